@@ -1,0 +1,612 @@
+Norham-TRSV interface
+=====================
+
+Norham-TRSV is one tile of an iterative-solver accelerator. It runs the
+sparse lower-triangular solve and the sparse matrix-vector product (SpMV)
+on a subdomain of 512 x ``LANES`` unknowns in FP64. ``LANES`` is 8 in this
+release, so the tile serves 4,096 unknowns. This document gives what you
+see at the tile's ports and registers, and the lane's ports, fully enough
+to build a testbench from. The plan, floorplan and clocking are in
+*Norham-TRSV specification*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1.176 ns (850 MHz)
+     - tile port ``clk``
+   * - ``clk_axi``
+     - 2.352 ns (425 MHz)
+     - tile port ``clk_axi``, ``clk`` divided by 2 outside the tile
+   * - scan shift
+     - 10 ns
+     - both clock ports, ``scan_en`` high
+
+The two functional clocks are synchronous. Their rising edges must be
+aligned at the tile's pins, and every transfer between them is timed as a
+single-cycle path of the faster clock. Every crossing is registered on
+the receiving side. There is no asynchronous input.
+
+Both resets are synchronous and active low. ``rst_n`` is sampled on
+``clk`` and ``axi_rst_n`` on ``clk_axi``.
+
+Core reset alone (``rst_n`` low)
+   The tile registers ``rst_n`` at its west end, stretches it, and sends
+   it to the top's core logic and to every lane with the same depth. The
+   core stays in reset for at least 8 ``clk`` cycles after ``rst_n`` is
+   sampled high, so that every lane and every top unit is in reset
+   together, however short the pulse at the pin. While the core is in
+   reset ``nz_ready`` and ``res_valid`` are low, every beat and result in
+   flight is discarded, and the sticky error bits and counters of the core
+   are cleared. The AXI4-Lite block keeps its registers, shows
+   ``STATUS.CORE_RESET`` = 1, clears ``STATUS.BUSY`` and any start that the
+   core has not yet taken, and answers a write of ``START`` with SLVERR.
+   ``nz_ready`` first rises in the cycle after ``STATUS.CORE_RESET`` would
+   read 0 from the core side, and a beat is never taken at the edge at
+   which the logic behind it enters or leaves reset.
+
+AXI reset alone (``axi_rst_n`` low)
+   The AXI4-Lite port accepts nothing (``axi_awready``, ``axi_wready``,
+   ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low), and its
+   registers return to their reset values. A running operation goes on
+   with the configuration that it latched at its start and ends normally.
+   After the AXI reset ends, ``STATUS.BUSY`` shows the core's activity and
+   ``STATUS.DONE`` is 0.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``clk_axi``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``clk_axi``
+     - AXI4-Lite reset
+   * - ``nz_valid``
+     - in
+     - LANES
+     - ``clk``
+     - one stream a lane, bit i for lane i
+   * - ``nz_ready``
+     - out
+     - LANES
+     - ``clk``
+     -
+   * - ``nz_data``
+     - in
+     - 96 x LANES
+     - ``clk``
+     - lane i in bits 96i+95 to 96i
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - result stream
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``res_data``
+     - out
+     - 160
+     - ``clk``
+     - two result slots
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_axi``
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``clk_axi``
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``clk_axi``
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_axi``
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``clk_axi``
+     - read data
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_axi``
+     - level-sensitive interrupt, ``STATUS.DONE`` and ``CTRL.IRQ_EN``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     -
+     - chains 0 to 31 are the lanes' (lane i has 4i to 4i+3), 32 to 34
+       the top's on ``clk``, 35 the top's on ``clk_axi``
+
+The AXI4-Lite port has no ``AxPROT`` signals, because the tile gives every
+access the same treatment. The scan ports are present in the RTL with
+``scan_out`` tied low, and the chains are stitched after placement.
+
+Nonzero streams
+---------------
+
+Each lane has its own valid/ready stream. A beat is taken at a rising edge
+of ``clk`` at which ``nz_valid`` and ``nz_ready`` are both high. A beat has
+96 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:0
+     - value, FP64
+   * - 79:64
+     - column. Bits 11:0 are the global row of the x value; bits 15:12
+       must be 0
+   * - 88:80
+     - local row of the receiving lane
+   * - 91:89
+     - kind
+   * - 92
+     - last, in ``LEVEL_END`` only: this barrier ends the operation
+   * - 95:93
+     - reserved, must be 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Code
+     - Fields used
+     - Effect
+   * - ``NZ``
+     - 0
+     - value, column, row
+     - adds value x x[column] to the row (SpMV), or subtracts it (solve)
+   * - ``NZ_LAST``
+     - 1
+     - value, column, row
+     - as ``NZ``, then closes the row
+   * - ``ROW_EMPTY``
+     - 2
+     - row
+     - closes the row with no further term
+   * - ``LOAD_B``
+     - 3
+     - value, row
+     - b of the row; must be followed at once by ``LOAD_DINV`` of the same
+       row
+   * - ``LOAD_DINV``
+     - 4
+     - value, row
+     - 1/d of the row; writes b and 1/d together
+   * - ``LOAD_X``
+     - 5
+     - value, row
+     - writes x of the lane's local row
+   * - ``LEVEL_END``
+     - 6
+     - last
+     - barrier
+   * - reserved
+     - 7
+     -
+     - malformed
+
+Global row g belongs to lane g mod ``LANES`` as local row g div
+``LANES``. The column of a nonzero names a global row, so the x value is
+fetched from lane (column mod ``LANES``), local row (column div
+``LANES``). A local row's bit 0 selects its bank in the x store and in the
+b/1/d store, and bits 8:1 the word.
+
+A row is open from its first ``NZ`` or ``NZ_LAST`` to its ``NZ_LAST`` or
+``ROW_EMPTY``. A ``ROW_EMPTY`` for a row that is not open produces its
+result at once. A lane keeps at most eight rows open, and the workloads
+interleave exactly eight. Within a row, terms are added in stream order.
+
+Operations and barriers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation is started by a write of ``START`` and ends at a
+``LEVEL_END`` with last = 1, which every lane's stream must carry at the
+same barrier. Until the start, and again after the last barrier is
+released, each lane holds the beats behind it in its intake and takes
+nothing more than its buffer holds, so the beats of the next operation
+wait for its start and run with its mode.
+
+A ``LEVEL_END`` is a barrier. A lane completes it when every beat ahead of
+it has taken effect: every product is in its row, every row's result has
+been formed, and every x write (from the finisher or from ``LOAD_X``) is in
+its SRAM. When every lane has completed barrier k, the level sequencer
+releases barrier k to all lanes in the same cycle. No gather and no load
+behind a barrier takes effect before its release. A solve uses one barrier
+after each level, and SpMV one after its ``LOAD_X`` beats. If the lanes
+disagree on the last bit of a barrier, the barrier is taken as the last
+one and ``ERROR.LAST_MISMATCH`` is set.
+
+Malformed beats
+~~~~~~~~~~~~~~~
+
+A malformed beat sets a sticky error bit and never stops the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bit
+     - Outcome
+   * - reserved kind, reserved bits set, or last = 1 on a kind other than
+       ``LEVEL_END``
+     - ``BAD_KIND``
+     - dropped, except that an ``NZ`` or ``NZ_LAST`` with only reserved
+       bits set passes on as a malformed nonzero
+   * - column bits 15:12 not 0, or column at least 512 x ``LANES``
+     - ``BAD_COLUMN``
+     - ``NZ`` or ``NZ_LAST`` passes on with no gather and adds -0 to its
+       row, which leaves the sum unchanged. The row still opens and closes
+   * - ``LOAD_B`` not followed at once by ``LOAD_DINV`` of the same row, or
+       ``LOAD_DINV`` without it
+     - ``BAD_PAIR``
+     - both beats of a broken pair are dropped; a beat that breaks the pair
+       is then taken on its own
+   * - a beat that would open a ninth row
+     - ``ROW_LIMIT``
+     - dropped
+   * - a ``LEVEL_END`` while rows are open
+     - ``ROW_OPEN``
+     - each open row is closed as by ``ROW_EMPTY`` and gives its result,
+       then the barrier takes effect
+
+Result stream
+-------------
+
+A beat is taken at a rising edge of ``clk`` at which ``res_valid`` and
+``res_ready`` are both high. ``res_valid`` is high only when slot 0 is
+valid. Slot 0 is in bits 79:0 and slot 1 in bits 159:80.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot bits
+     - Field
+   * - 63:0
+     - value, FP64
+   * - 75:64
+     - global row
+   * - 76
+     - valid
+   * - 77
+     - kind: 0 for y (SpMV), 1 for x (solve)
+   * - 79:78
+     - 0
+
+Results of one lane keep their order. The order between lanes is free,
+and so is the slot that a result takes. An invalid slot has all bits 0.
+
+Numerics
+--------
+
+Arithmetic is IEEE 754 binary64, round to nearest even, with these
+exceptions.
+
+* A subnormal operand is taken as a zero of the same sign.
+* A finite result is rounded to 53 significant bits with an unbounded
+  exponent. If the rounded magnitude is below 2^-1022 the result is a zero
+  with the exact result's sign, and no flag is set. If it is 2^1024 or
+  more the result is an infinity of that sign and ``OVERFLOW`` is set.
+* A NaN operand gives the canonical quiet NaN 0x7FF8000000000000 with no
+  flag. 0 x infinity and infinity - infinity give the canonical NaN and
+  set ``INVALID``.
+* An exact zero sum is +0, unless both operands are -0.
+
+For a row with terms v_k x x[c_k] in stream order, and b, 1/d from its
+loads:
+
+* SpMV: s = +0, then s = s + p_k for each product p_k = v_k x x[c_k]; the
+  result y = s.
+* Solve: s = b, then s = s + (-p_k) for each product, where -p_k is p_k
+  with its sign bit inverted (a NaN product stays the canonical NaN); the
+  result x = s x (1/d). The finisher writes x to the lane's x store and
+  sends it out.
+* A malformed nonzero adds -0, in either mode.
+
+Registers
+---------
+
+The AXI4-Lite block decodes bits 11:2 of the address. Bits 1:0 must be 0,
+and an unaligned or unmapped access gets SLVERR with read data 0 and no
+effect. A write takes effect only on the bytes that ``axi_wstrb`` enables.
+The block takes one write and one read at a time. A write takes effect in
+the cycle in which both its address and data have been taken, and when a
+read and a write are taken in the same cycle the read sees the value from
+before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0 ``MODE`` (1 solve, 0 SpMV), 1 ``IRQ_EN``; reset 0
+   * - 0x004
+     - ``START``
+     - W
+     - writing 1 to bit 0 starts an operation; reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO, bit 1 W1C
+     - 0 ``BUSY``, 1 ``DONE``, 2 ``CORE_RESET``
+   * - 0x00C
+     - ``ERROR``
+     - RO, bit 8 W1C
+     - 0 ``BAD_KIND``, 1 ``BAD_COLUMN``, 2 ``BAD_PAIR``, 3 ``ROW_LIMIT``,
+       4 ``ROW_OPEN``, 5 ``INVALID``, 6 ``OVERFLOW``, 7 ``LAST_MISMATCH``,
+       8 ``START_REFUSED``
+   * - 0x010
+     - ``NNZ_COUNT``
+     - RO
+     - ``NZ`` and ``NZ_LAST`` beats taken since the last start
+   * - 0x014
+     - ``RESULT_COUNT``
+     - RO
+     - results sent since the last start
+   * - 0x018
+     - ``CYCLE_COUNT``
+     - RO
+     - ``clk`` cycles from the last start to its operation's end
+   * - 0x01C
+     - ``LEVEL_COUNT``
+     - RO
+     - barriers released since the last start
+   * - 0x020
+     - ``CONFIG``
+     - RO
+     - 3:0 ``LANES``
+
+Start and status
+~~~~~~~~~~~~~~~~
+
+A write of 1 to ``START`` bit 0 while ``STATUS.BUSY`` and
+``STATUS.CORE_RESET`` are 0 is answered OKAY. In the cycle in which it is
+taken, ``DONE`` is cleared and ``BUSY`` is set, so a status read that
+follows the write response sees the new operation. The start is held as a
+request until the core takes it. The core then latches ``CTRL.MODE``,
+clears its error bits and counters, and starts the lanes. ``BUSY`` stays
+set until the operation's last barrier has been released, and ``DONE``
+is set in the cycle in which ``BUSY`` falls. A write of 1 to ``START``
+while ``BUSY`` or ``CORE_RESET`` is 1 gets SLVERR, sets
+``ERROR.START_REFUSED`` and changes nothing else. A write of 0 to
+``START`` bit 0 is answered OKAY and does nothing.
+
+``ERROR`` bits 7:0 are the core's sticky bits of the running or last
+operation, seen two to three ``clk_axi`` cycles late. ``NNZ_COUNT``,
+``RESULT_COUNT``, ``CYCLE_COUNT`` and ``LEVEL_COUNT`` are the core's
+counters, equally late, and stop at their maximum.
+
+``irq`` is ``STATUS.DONE`` and ``CTRL.IRQ_EN``, registered.
+
+Throughput
+----------
+
+Throughput counts ``NZ`` and ``NZ_LAST`` beats, from the first such beat
+taken to the last result sent. With columns spread evenly over the lanes,
+SpMV reaches at least 0.75 x ``LANES`` nonzeros a cycle with three or more
+nonzeros a row, and a solve at least 0.5 x ``LANES`` with levels of
+8 x ``LANES`` rows or more and six or more nonzeros a row.
+
+Lane ports
+----------
+
+The lane is hardened once and placed ``LANES`` times. It has no parameter
+that differs between instances, and it does not know its own index. All
+ports are on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - the core reset, registered and stretched by the top
+   * - ``nz_valid``, ``nz_ready``, ``nz_data``
+     - in, out, in
+     - 1, 1, 96
+     - nonzero stream
+   * - ``gq_valid``
+     - out
+     - 1
+     - gather request, registered
+   * - ``gq_lane``
+     - out
+     - 3
+     - target lane
+   * - ``gq_bank``
+     - out
+     - 1
+     - target bank
+   * - ``gq_addr``
+     - out
+     - 8
+     - target word
+   * - ``gq_tag``
+     - out
+     - 4
+     - tag, returned with the response
+   * - ``gq_credit``
+     - in
+     - 1
+     - one entry of the lane's crossbar queue was freed; the lane starts
+       with 8 credits
+   * - ``gs_valid``
+     - in
+     - 2
+     - read request to bank b (bit b), from the crossbar
+   * - ``gs_addr``
+     - in
+     - 16
+     - bank b's word in bits 8b+7 to 8b
+   * - ``gs_data``
+     - out
+     - 128
+     - bank b's read data in bits 64b+63 to 64b, registered
+   * - ``gs_write_wait``
+     - out
+     - 2
+     - bank b has a local write waiting, registered
+   * - ``gr_valid``, ``gr_tag``, ``gr_data``
+     - in, in, in
+     - 1, 4, 64
+     - gather response
+   * - ``lv_done``
+     - out
+     - 1
+     - one-cycle pulse: the lane completed a barrier
+   * - ``lv_last``
+     - out
+     - 1
+     - with ``lv_done``: that barrier had last = 1
+   * - ``lv_release``
+     - in
+     - 1
+     - one-cycle pulse: the oldest unreleased barrier is released
+   * - ``lv_finish``
+     - in
+     - 1
+     - with ``lv_release``: the operation has ended
+   * - ``rs_valid``, ``rs_ready``, ``rs_data``
+     - out, in, out
+     - 1, 1, 74
+     - result: value in 63:0, local row in 72:64, kind in 73
+   * - ``cfg_start``
+     - in
+     - 1
+     - one-cycle pulse: an operation starts
+   * - ``cfg_mode``
+     - in
+     - 1
+     - 1 solve, 0 SpMV; latched with ``cfg_start``
+   * - ``st_error``
+     - out
+     - 7
+     - sticky ``ERROR`` bits 6:0, cleared by ``cfg_start`` and reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+Gather round trip
+~~~~~~~~~~~~~~~~~
+
+Every request takes the same number of cycles from one lane to any bank
+and back, so that a lane receives at most one response a cycle. Counting
+from the edge at which a request is registered at the ``gq_`` port (cycle
+0), with no conflict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - request registered at the source lane's ``gq_`` port
+   * - 1
+     - crossbar input queue
+   * - 2
+     - grant, request registered toward the target
+   * - 3
+     - target lane's ``gs_`` input register
+   * - 4
+     - SRAM read
+   * - 5
+     - read data registered at the target's ``gs_data``
+   * - 6
+     - crossbar response register
+   * - 7
+     - response registered toward the source
+   * - 8
+     - source lane's ``gr_`` input register
+   * - 9
+     - data in the reorder buffer
+
+A waiting local write takes its bank in a cycle in which the ``gs_``
+input register holds no read for that bank. While ``gs_write_wait`` is
+set for a bank, the crossbar leaves that bank ungranted at least one
+cycle in every four.
+
+Level release
+~~~~~~~~~~~~~
+
+The time from a level's last x write to the next level's first gather is
+exactly 8 cycles. It counts from the edge at which the last x write of
+level k, over all lanes, is written into its SRAM, to the edge at which a
+lane whose next gather is waiting registers it at its ``gq_`` port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - last x write into the SRAM, and the lane's ``lv_done`` register
+   * - 1
+     - sequencer input register
+   * - 2
+     - sequencer release register
+   * - 3 to 6
+     - release stations on the spine; the last drives ``lv_release``
+   * - 7
+     - lane's release input register
+   * - 8
+     - first gather of the next level at the ``gq_`` port
