@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and
+the changes made after it were reviewed in the same way. Each row below is
+a case that fails under the earlier plan, with the fix that *Norham-TRSV
+specification* and *Norham-TRSV interface* now carry. No requirement was
+eased. Rows 1 to 11 come from the first review and rows 12 to 16 from the
+second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A lane gets nine open rows. The eight accumulator slots fill, the
+       ninth row's product waits, and only beats queued behind it could
+       close a row. The reorder buffer, the tags and the intake fill, and
+       every lane stops at the next barrier.
+     - high
+     - At most eight open rows is a stream rule. The intake drops a beat
+       that would open a ninth row and sets ``ROW_LIMIT``.
+     - ``+test=malformed`` with nine open rows, ``+test=spmv`` and
+       ``+test=solve`` at exactly eight
+   * - 2
+     - One solve ends and the next operation's ``LOAD_B`` and
+       ``LOAD_DINV`` for row r are written before the finisher of the
+       first solve has read 1/d of row r, so x of row r is wrong and
+       nothing is flagged. A ``LOAD_X`` for SpMV can likewise overwrite x
+       that another lane, still in the last solve level, is gathering.
+     - high
+     - Every operation ends with a barrier. Loads behind an unreleased
+       barrier wait in the intake, and a lane completes a barrier only
+       when its units behind the gather unit are empty and its x writes
+       are in the SRAM.
+     - ``+test=ordering``, and the protocol models of the barrier and the
+       x store
+   * - 3
+     - A dropped ``NZ_LAST`` leaves its row open, so the barrier never
+       completes. A row split by a ``LEVEL_END`` waits behind the stopped
+       gather unit. With six lanes, a column that would belong to lane 6
+       or 7 is never granted and stops the reorder buffer.
+     - high
+     - The intake checks the column against 512 x ``LANES``. A malformed
+       ``NZ`` or ``NZ_LAST`` goes on with no gather and adds -0. A
+       ``LEVEL_END`` closes any open row and flags it. No malformed beat
+       stops the lane.
+     - ``+test=malformed``
+   * - 4
+     - A start written while ``rst_n`` is low is answered OKAY and lost
+       in the core's reset, and the old ``DONE`` remains, so old results
+       look new. A start written during a solve latches a new mode in
+       mid-operation.
+     - high
+     - A start crosses as a request held until the core takes it. A start
+       while ``BUSY`` or ``CORE_RESET`` is set gets SLVERR and sets
+       ``START_REFUSED``.
+     - ``+test=regs``, ``+test=core_reset``, ``+test=axi_reset``
+   * - 5
+     - ``rst_n`` is sampled low at one edge while the station's registered
+       ready is still high. A beat is then handshaken at the next edge, at
+       which the station resets and discards it.
+     - medium
+     - Every ready and valid at a port is gated by the registered reset of
+       its domain.
+     - ``+test=core_reset`` with a beat offered in every cycle around the
+       reset
+   * - 6
+     - A station on each of the four gather legs makes the round trip 13
+       cycles, over the limit of 11. Stations on some lanes' legs only
+       make the latency unequal, so two responses can reach one lane in
+       the same cycle with nothing to arbitrate them, and a tag is never
+       filled.
+     - high
+     - No station on the gather paths. Each leg of at most 385 um is one
+       cycle, and any stage added later goes on every path alike.
+     - ``+test=budgets``, and flat timing of the four gather legs at the
+       slow corner
+   * - 7
+     - With a four-cycle credit loop, four credits leave about 1.6
+       requests in a queue on average, and the window of the two oldest
+       is often one deep. The matching then gives 0.80 requests a lane a
+       cycle (6.4 for SpMV), and 0.61 to 0.67 with a station on the loop,
+       below the 0.75 needed.
+     - high
+     - Eight-entry queues with eight credits, estimated at 6.8 nonzeros a
+       cycle for SpMV and 4.5 for a solve.
+     - throughput figures of ``+test=spmv`` and ``+test=solve``
+   * - 8
+     - Level scheduling often numbers the rows of a level consecutively.
+       With rows assigned to lanes in blocks of 512, a 64-row level on
+       rows 576 to 639 lies in lane 1 alone, and its 512 nonzeros take at
+       least 545 cycles, 0.94 a cycle against 4.
+     - medium
+     - Rows are interleaved, global row g in lane g mod ``LANES``, so 64
+       consecutive rows put eight in each lane.
+     - ``+test=solve``, whose levels are consecutive rows
+   * - 9
+     - With six lanes the tile owns 3,072 rows, and columns 3,072 to 4,095
+       name no lane.
+     - medium
+     - With fewer lanes the tile serves 512 x ``LANES`` unknowns, as the
+       specification and the README state, and a larger column is flagged
+       as ``BAD_COLUMN``.
+     - specification, Lane count, and ``+test=malformed`` with a column of
+       512 x ``LANES``
+   * - 10
+     - The solve estimate used the average lane. A level ends with its
+       slowest lane, whose last grant comes at about 84 cycles rather than
+       76, so a level takes about 114 cycles, 4.5 a cycle. Five or four
+       nonzeros a row give only 3.9 or 3.6, and even a crossbar without
+       conflicts needs about four a row.
+     - high
+     - The specification derives and states the bound of six or more
+       nonzeros a row at 64-row levels. The solve workload has eight a
+       row, and a second run has six.
+     - ``+test=solve``, ``+test=solve6``
+   * - 11
+     - The result stream carries two results a cycle, one for each row, so
+       SpMV with two nonzeros a row cannot exceed 4 a cycle.
+     - medium
+     - The specification states the bound of three or more nonzeros a row
+       for SpMV, and the SpMV workload has 16.
+     - ``+test=spmv``
+   * - 12
+     - Nothing in the stream marked the barrier that ends an operation, so
+       the core could not tell when to clear ``BUSY``, and beats of the
+       next operation could run under the old mode.
+     - high
+     - Bit 92 of ``LEVEL_END`` (last) marks that barrier. ``DONE`` is set
+       when it completes in every lane, and later beats wait for the next
+       start.
+     - ``+test=backpressure`` with a three-level then a four-level solve
+   * - 13
+     - The port registers balanced with the rest of the clock tree get
+       about 590 um of trunk in their latency. That uses all of the 550 to
+       610 ps that the I/O budgets leave for latency, clock-to-output and
+       the port buffer.
+     - high
+     - The port registers are clocked from an early branch near the root,
+       within 250 ps of the ``clk`` pin at the slow corner.
+     - flat timing of the tile ports after clock tree synthesis, not yet
+       run
+   * - 14
+     - The adder waits for a full finisher, the finisher waits for the
+       multiplier, and the multiplier waits for the adder, so all three
+       stop.
+     - high
+     - The multiplier and the adder never stall. A product issues only
+       when its row's sum will be ready and, if it closes the row, with a
+       finisher entry reserved. A finish starts only with result space
+       reserved.
+     - ``+test=ordering``
+   * - 15
+     - After a new start was answered, ``STATUS`` still showed the
+       previous operation as done until the core took the request, so
+       software could mistake old results for new ones.
+     - medium
+     - ``DONE`` is cleared and ``BUSY`` set in the cycle in which the
+       ``START`` write is taken.
+     - ``+test=regs``
+   * - 16
+     - A core reset shorter than the reset's path through the tile left
+       gather requests sent before it in the crossbar, which then answered
+       lanes that had already been reset.
+     - high
+     - The core reset is stretched inside the tile to at least eight
+       cycles after ``rst_n`` rises, and reaches every unit with equal
+       depth.
+     - ``+test=core_reset``
