@@ -43,8 +43,8 @@ Core reset alone (``rst_n`` low)
    sampled high, so that every lane and every top unit is in reset
    together, however short the pulse at the pin. While the core is in
    reset ``nz_ready`` and ``res_valid`` are low, every beat and result in
-   flight is discarded, and the sticky error bits and counters of the core
-   are cleared. The AXI4-Lite block keeps its registers, shows
+   flight is discarded (level done and release pulses on the spine too),
+   and the sticky error bits and counters of the core are cleared. The AXI4-Lite block keeps its registers, shows
    ``STATUS.CORE_RESET`` = 1, clears ``STATUS.BUSY`` and any start that the
    core has not yet taken, and answers a write of ``START`` with SLVERR.
    ``nz_ready`` first rises in the cycle after ``STATUS.CORE_RESET`` would
@@ -581,9 +581,13 @@ from the edge at which a request is registered at the ``gq_`` port (cycle
      - data in the reorder buffer
 
 A waiting local write takes its bank in a cycle in which the ``gs_``
-input register holds no read for that bank. While ``gs_write_wait`` is
-set for a bank, the crossbar leaves that bank ungranted at least one
-cycle in every four.
+input register holds no read for that bank. The crossbar never grants a
+bank four cycles in a row while it sees that bank's ``gs_write_wait``,
+and grants made before the signal rose count toward the four. The
+crossbar registers ``gs_write_wait`` at most once, so the write at the
+head of a bank's queue waits at most four cycles. A write further back
+waits that long again for each write ahead of it. When a bank's queue is
+full, the finisher and the intake's ``LOAD_X`` hold until it has room.
 
 Level release
 ~~~~~~~~~~~~~
@@ -599,7 +603,8 @@ lane whose next gather is waiting registers it at its ``gq_`` port.
    * - Edge
      - Register
    * - 0
-     - last x write into the SRAM, and the lane's ``lv_done`` register
+     - last x write into the SRAM, and the lane's ``lv_done`` register,
+       which is computed from the write queue's state after that edge
    * - 1
      - sequencer input register
    * - 2
