@@ -1,5 +1,5 @@
-Protocol models
-===============
+Norham-TRSV protocol models
+===========================
 
 Two Murphi models in ``formal/`` check the level barrier and the ordering
 of reads and writes in the x store. The barrier model works at the level of
