@@ -243,6 +243,9 @@ A row is open from its first ``NZ`` or ``NZ_LAST`` to its ``NZ_LAST`` or
 ``ROW_EMPTY``. A ``ROW_EMPTY`` for a row that is not open produces its
 result at once. A lane keeps at most eight rows open, and the workloads
 interleave exactly eight. Within a row, terms are added in stream order.
+Loads take effect in stream order too, after every term ahead of them.
+b, 1/d and x are undefined after a reset until they are loaded or
+written, and so is a result that reads them.
 
 Operations and barriers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,7 +265,8 @@ releases barrier k to all lanes in the same cycle. No gather and no load
 behind a barrier takes effect before its release. A solve uses one barrier
 after each level, and SpMV one after its ``LOAD_X`` beats. If the lanes
 disagree on the last bit of a barrier, the barrier is taken as the last
-one and ``ERROR.LAST_MISMATCH`` is set.
+one and ``ERROR.LAST_MISMATCH`` is set. Beats behind it then wait for
+the next start in every lane.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
@@ -278,8 +282,9 @@ A malformed beat sets a sticky error bit and never stops the lane.
    * - reserved kind, reserved bits set, or last = 1 on a kind other than
        ``LEVEL_END``
      - ``BAD_KIND``
-     - dropped, except that an ``NZ`` or ``NZ_LAST`` with only reserved
-       bits set passes on as a malformed nonzero
+     - an ``NZ`` or ``NZ_LAST`` passes on as a malformed nonzero, a
+       ``LEVEL_END`` still takes effect as a barrier with its last bit, and
+       any other beat is dropped
    * - column bits 15:12 not 0, or column at least 512 x ``LANES``
      - ``BAD_COLUMN``
      - ``NZ`` or ``NZ_LAST`` passes on with no gather and adds -0 to its
@@ -436,7 +441,10 @@ Throughput counts ``NZ`` and ``NZ_LAST`` beats, from the first such beat
 taken to the last result sent. With columns spread evenly over the lanes,
 SpMV reaches at least 0.75 x ``LANES`` nonzeros a cycle with three or more
 nonzeros a row, and a solve at least 0.5 x ``LANES`` with levels of
-8 x ``LANES`` rows or more and six or more nonzeros a row.
+8 x ``LANES`` rows or more and six or more nonzeros a row. Both figures
+assume that each lane's stream interleaves its open rows in turn, so that
+a row's terms are at least four beats apart. A term that follows its
+row's previous term more closely waits for that term's sum.
 
 Lane ports
 ----------
