@@ -34,7 +34,9 @@ single-cycle path of the faster clock. Every crossing is registered on
 the receiving side. There is no asynchronous input.
 
 Both resets are synchronous and active low. ``rst_n`` is sampled on
-``clk`` and ``axi_rst_n`` on ``clk_axi``.
+``clk`` and ``axi_rst_n`` on ``clk_axi``. Every output is known and every
+valid and ready is low from the eighth edge of its clock after its reset
+is first sampled low, and stays so while that reset is held.
 
 Core reset alone (``rst_n`` low)
    The tile registers ``rst_n`` at its west end, stretches it, and sends
