@@ -1,0 +1,1218 @@
+// Tile testbench
+
+`timescale 1ns / 1ps
+
+module trsv_tile_tb;
+
+  localparam int LANES = 8;
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_RESULTS = 4096;
+  localparam int MAX_OPS = 16;
+  localparam int OP_WORDS = 24;
+  localparam int ROWS = 4096;
+
+  // End-to-end latency bound of one request, from the specification
+  localparam int SINGLE_LATENCY_LIMIT = 30;
+
+  // Level release bound, from the specification
+  localparam int LEVEL_GAP_LIMIT = 60;
+
+  // Edges that rst_n may take to reach the ports. The interface states the
+  // stretch after rst_n rises but not the depth of the reset tree.
+  localparam int RESET_ENTRY_CYCLES = 8;
+
+  // Register map
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_START = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERROR = 12'h00C;
+  localparam logic [11:0] REG_NNZ_COUNT = 12'h010;
+  localparam logic [11:0] REG_RESULT_COUNT = 12'h014;
+  localparam logic [11:0] REG_CYCLE_COUNT = 12'h018;
+  localparam logic [11:0] REG_LEVEL_COUNT = 12'h01C;
+  localparam logic [11:0] REG_CONFIG = 12'h020;
+
+  localparam logic [31:0] CTRL_MODE = 32'h1;
+  localparam logic [31:0] CTRL_IRQ_EN = 32'h2;
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_DONE = 32'h2;
+  localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
+  localparam logic [31:0] ERROR_START_REFUSED = 32'h100;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Result stream modes
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // Clocks
+  real period_ns;
+  logic clk;
+  logic clk_axi;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    clk_axi = 1'b0;
+
+    // Raise clk_axi with every second rising edge of clk, in the same time step
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      clk_axi = ~clk_axi;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Device under test
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic [LANES-1:0] nz_valid = '0;
+  logic [LANES-1:0] nz_ready;
+  logic [96*LANES-1:0] nz_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [159:0] res_data;
+  logic axi_awvalid = 1'b0;
+  logic axi_awready;
+  logic [11:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  logic axi_bvalid;
+  logic axi_bready = 1'b1;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  logic axi_arready;
+  logic [11:0] axi_araddr = '0;
+  logic axi_rvalid;
+  logic axi_rready = 1'b1;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic irq;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  trsv_tile dut (
+    .clk         (clk),
+    .clk_axi     (clk_axi),
+    .rst_n       (rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .nz_valid    (nz_valid),
+    .nz_ready    (nz_ready),
+    .nz_data     (nz_data),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_data    (res_data),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .irq         (irq),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Check counts
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void report_failure(string what);
+    failed++;
+    if (failed <= 40) begin
+      $display("FAIL %s", what);
+    end
+  endfunction
+
+  function automatic void check(bit condition, string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      report_failure(what);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (passed == 0) begin
+      report_failure("no check ran");
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+
+    // Hold the calling process so that nothing prints after the verdict
+    forever @(posedge clk);
+  endtask
+
+  // Cycle counter
+  longint cycle = 0;
+  longint watchdog_cycles = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Case data
+  string test_name;
+  logic [95:0] beat_mem [LANES * MAX_BEATS];
+  logic [79:0] result_mem [LANES * MAX_RESULTS];
+  logic [31:0] op_mem [1 + MAX_OPS * OP_WORDS];
+  int op_count;
+  int op_beat_start [MAX_OPS + 1][LANES];
+  int op_result_start [MAX_OPS + 1][LANES];
+
+  function automatic logic [31:0] op_word(int op, int word);
+    return op_mem[1 + op * OP_WORDS + word];
+  endfunction
+
+  function automatic int op_beats(int op, int lane);
+    return op_beat_start[op + 1][lane] - op_beat_start[op][lane];
+  endfunction
+
+  task automatic load_case();
+    string directory;
+    directory = {"tests/cases/", test_name, "/"};
+    for (int lane = 0; lane < LANES; lane++) begin
+      $readmemh({directory, $sformatf("beats_%0d.hex", lane)}, beat_mem, lane * MAX_BEATS);
+      $readmemh({directory, $sformatf("results_%0d.hex", lane)}, result_mem, lane * MAX_RESULTS);
+    end
+    $readmemh({directory, "ops.hex"}, op_mem);
+    op_count = int'(op_mem[0]);
+    if (op_count < 1 || op_count > MAX_OPS) begin
+      report_failure($sformatf("%sops.hex names %0d operations", directory, op_count));
+      finish_run();
+    end
+
+    // Sum the per-operation counts into stream positions
+    for (int lane = 0; lane < LANES; lane++) begin
+      op_beat_start[0][lane] = 0;
+      op_result_start[0][lane] = 0;
+    end
+    for (int op = 0; op < op_count; op++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        op_beat_start[op + 1][lane] = op_beat_start[op][lane] + int'(op_word(op, 8 + lane));
+        op_result_start[op + 1][lane] = op_result_start[op][lane] + int'(op_word(op, 16 + lane));
+      end
+    end
+    $display("case %s: %0d operations, %0d beats and %0d results in lane 0", test_name, op_count,
+             op_beat_start[op_count][0], op_result_start[op_count][0]);
+
+    // Scale the watchdog with the longest stream
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (30000 + 6 * longint'(op_beat_start[op_count][lane]) > watchdog_cycles) begin
+        watchdog_cycles = 30000 + 6 * longint'(op_beat_start[op_count][lane]);
+      end
+    end
+  endtask
+
+  // Beat stream drivers
+  int stream_index [LANES];
+  int stream_limit [LANES];
+  bit bridge [LANES];
+  int bridge_index [LANES];
+  logic [8:0] bridge_row [LANES];
+  int bubble_percent = 0;
+  longint take_cycle [LANES];
+  longint nz_taken = 0;
+  longint first_nz_cycle = -1;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_index[lane] = 0;
+      stream_limit[lane] = 0;
+      bridge[lane] = 1'b0;
+      bridge_index[lane] = 0;
+      take_cycle[lane] = -1;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic taken;
+      logic [95:0] beat;
+      int next;
+      taken = nz_valid[lane] && nz_ready[lane];
+      next = stream_index[lane];
+
+      // Record a taken beat
+      if (taken) begin
+        beat = nz_data[96*lane +: 96];
+        take_cycle[lane] = cycle;
+        if (beat[91:89] <= 3'd1) begin
+          nz_taken++;
+          if (first_nz_cycle < 0) begin
+            first_nz_cycle = cycle;
+          end
+        end
+        next = bridge[lane] ? bridge_index[lane] : stream_index[lane] + 1;
+      end
+
+      // Hold an offered beat until it is taken, else offer the next one
+      if (nz_valid[lane] && !taken) begin
+        nz_valid[lane] <= 1'b1;
+      end else if (next < stream_limit[lane] && $urandom_range(99) >= bubble_percent) begin
+        nz_valid[lane] <= 1'b1;
+        nz_data[96*lane +: 96] <= beat_mem[lane * MAX_BEATS + next];
+      end else begin
+        nz_valid[lane] <= 1'b0;
+      end
+      stream_index[lane] = next;
+    end
+  end
+
+  // Result stream ready
+  int ready_mode = READY_HIGH;
+  int ready_percent = 100;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      READY_HIGH: res_ready <= 1'b1;
+      READY_LOW: res_ready <= 1'b0;
+      default: res_ready <= ($urandom_range(99) < ready_percent);
+    endcase
+  end
+
+  // Result checks
+  bit judge = 1'b0;
+  int result_index [LANES];
+  int result_limit [LANES];
+  longint row_arrival [ROWS];
+  longint last_result_cycle = -1;
+  int protocol_errors = 0;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_index[lane] = 0;
+      result_limit[lane] = 0;
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      row_arrival[row] = -1;
+    end
+  end
+
+  function automatic int op_of_result(int lane, int index);
+    for (int op = 0; op < op_count; op++) begin
+      if (index < op_result_start[op + 1][lane]) begin
+        return op;
+      end
+    end
+    return op_count;
+  endfunction
+
+  function automatic string slot_text(logic [79:0] slot);
+    return $sformatf("row %0d kind %0d value %016h", slot[75:64], slot[77], slot[63:0]);
+  endfunction
+
+  function automatic void take_result(logic [79:0] slot);
+    int lane;
+    int index;
+    int op;
+    logic [79:0] expected;
+    lane = int'(slot[66:64]);
+    index = result_index[lane];
+    row_arrival[slot[75:64]] = cycle;
+    last_result_cycle = cycle;
+
+    // Drop results of a held beat taken before the reset reached the lane
+    if (bridge[lane] && slot[75:67] == bridge_row[lane]) begin
+      return;
+    end
+    if (index >= result_limit[lane]) begin
+      report_failure($sformatf("lane %0d: result %0d not expected, seen %s", lane, index, slot_text(slot)));
+      return;
+    end
+    expected = result_mem[lane * MAX_RESULTS + index];
+    op = op_of_result(lane, index);
+    check(slot == expected,
+          $sformatf("lane %0d result %0d (operation %0d result %0d): expected %s, seen %s", lane, index, op,
+                    index - op_result_start[op][lane], slot_text(expected), slot_text(slot)));
+    result_index[lane] = index + 1;
+  endfunction
+
+  function automatic void protocol_error(string what);
+    protocol_errors++;
+    report_failure($sformatf("cycle %0d: %s", cycle, what));
+  endfunction
+
+  always @(posedge clk) begin
+    if (judge) begin
+      logic [79:0] slot [2];
+      slot[0] = res_data[79:0];
+      slot[1] = res_data[159:80];
+
+      // Check the slot rules in every cycle
+      for (int index = 0; index < 2; index++) begin
+        if (!slot[index][76] && slot[index] != '0) begin
+          protocol_error($sformatf("invalid slot %0d not all zero: %020h", index, slot[index]));
+        end
+        if (slot[index][79:78] != 2'b00) begin
+          protocol_error($sformatf("slot %0d bits 79:78 set: %020h", index, slot[index]));
+        end
+      end
+      if (res_valid && !slot[0][76]) begin
+        protocol_error("res_valid with slot 0 invalid");
+      end
+      if (slot[1][76] && !slot[0][76]) begin
+        protocol_error("slot 1 valid with slot 0 invalid");
+      end
+
+      // Take results, slot 0 first
+      if (res_valid && res_ready) begin
+        for (int index = 0; index < 2; index++) begin
+          if (slot[index][76]) begin
+            take_result(slot[index]);
+          end
+        end
+      end
+    end
+  end
+
+  // Core reset window
+  int low_run = 1;
+  int exit_hold = 0;
+
+  always @(posedge clk) begin
+    if (judge && (low_run > RESET_ENTRY_CYCLES || exit_hold > 0)) begin
+      if ((nz_valid & nz_ready) != '0) begin
+        protocol_error($sformatf("beat taken in core reset, lanes %08b", nz_valid & nz_ready));
+      end
+      if (res_valid) begin
+        protocol_error("res_valid in core reset");
+      end
+    end
+
+    // Count the edges with rst_n low and the stretch after it rises
+    if (!rst_n) begin
+      low_run++;
+      exit_hold = 0;
+    end else begin
+      if (low_run != 0) begin
+        exit_hold = 8;
+      end else if (exit_hold > 0) begin
+        exit_hold--;
+      end
+      low_run = 0;
+    end
+  end
+
+  // AXI reset window
+  logic axi_reset_seen = 1'b1;
+
+  always @(posedge clk_axi) begin
+    if (judge && axi_reset_seen) begin
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
+        protocol_error("AXI handshake signal high in AXI reset");
+      end
+    end
+    axi_reset_seen = !axi_rst_n;
+  end
+
+  // Interrupt edges
+  longint irq_rise_cycle = -1;
+  logic irq_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (irq && !irq_last) begin
+      irq_rise_cycle = cycle;
+    end
+    irq_last = irq;
+  end
+
+  // Watchdog
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
+        report_failure($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+        finish_run();
+      end
+    end
+  end
+
+  // AXI4-Lite master
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  logic [1:0] write_response;
+  int write_requests = 0;
+  int writes_served = 0;
+  logic [11:0] read_address;
+  logic [31:0] read_data;
+  logic [1:0] read_response;
+  int read_requests = 0;
+  int reads_served = 0;
+  longint write_taken_cycle;
+  longint read_taken_cycle;
+  logic [31:0] start_refused = '0;
+
+  // Drive inputs from tasks only at the falling edge of clk. Verilator commits a
+  // resumed task's non-blocking writes before the clocked blocks of the same edge.
+  task automatic drive_point();
+    @(negedge clk);
+  endtask
+
+  task automatic timeout(string what);
+    report_failure(what);
+    finish_run();
+  endtask
+
+  initial begin
+    forever begin
+      bit address_done;
+      bit data_done;
+      int edges;
+      wait (write_requests != writes_served);
+      drive_point();
+      axi_awaddr = write_address;
+      axi_awvalid = 1'b1;
+      axi_wdata = write_data;
+      axi_wstrb = write_strobe;
+      axi_wvalid = 1'b1;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      edges = 0;
+
+      // Offer address and data until both are taken
+      while (!(address_done && data_done)) begin
+        bit address_taken;
+        bit data_taken;
+        @(posedge clk_axi);
+        address_taken = axi_awvalid && axi_awready;
+        data_taken = axi_wvalid && axi_wready;
+        address_done |= address_taken;
+        data_done |= data_taken;
+        if (address_done && data_done) begin
+          write_taken_cycle = cycle;
+        end
+        drive_point();
+        if (address_taken) begin
+          axi_awvalid = 1'b0;
+        end
+        if (data_taken) begin
+          axi_wvalid = 1'b0;
+        end
+        if (++edges > 1000) begin
+          timeout($sformatf("AXI write to %03h not taken", write_address));
+        end
+      end
+
+      // Wait for the response
+      do begin
+        @(posedge clk_axi);
+        if (++edges > 2000) begin
+          timeout($sformatf("AXI write to %03h got no response", write_address));
+        end
+      end while (!(axi_bvalid && axi_bready));
+      write_response = axi_bresp;
+      writes_served++;
+    end
+  end
+
+  initial begin
+    forever begin
+      int edges;
+      wait (read_requests != reads_served);
+      drive_point();
+      axi_araddr = read_address;
+      axi_arvalid = 1'b1;
+      edges = 0;
+      do begin
+        @(posedge clk_axi);
+        if (++edges > 1000) begin
+          timeout($sformatf("AXI read of %03h not taken", read_address));
+        end
+      end while (!(axi_arvalid && axi_arready));
+      read_taken_cycle = cycle;
+      drive_point();
+      axi_arvalid = 1'b0;
+      do begin
+        @(posedge clk_axi);
+        if (++edges > 2000) begin
+          timeout($sformatf("AXI read of %03h got no response", read_address));
+        end
+      end while (!(axi_rvalid && axi_rready));
+      read_data = axi_rdata;
+      read_response = axi_rresp;
+      reads_served++;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_requests++;
+    wait (writes_served == write_requests);
+    response = write_response;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    read_address = address;
+    read_requests++;
+    wait (reads_served == read_requests);
+    data = read_data;
+    response = read_response;
+  endtask
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      REG_CTRL: return "CTRL";
+      REG_START: return "START";
+      REG_STATUS: return "STATUS";
+      REG_ERROR: return "ERROR";
+      REG_NNZ_COUNT: return "NNZ_COUNT";
+      REG_RESULT_COUNT: return "RESULT_COUNT";
+      REG_CYCLE_COUNT: return "CYCLE_COUNT";
+      REG_LEVEL_COUNT: return "LEVEL_COUNT";
+      REG_CONFIG: return "CONFIG";
+      default: return $sformatf("offset %03h", address);
+    endcase
+  endfunction
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] expected = OKAY,
+                                logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    check(response == expected, $sformatf("write %08h to %s (strobes %04b): response %02b, expected %02b", data,
+                                          register_name(address), strobe, response, expected));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    check(response == OKAY, $sformatf("read of %s: response %02b", register_name(address), response));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1,
+                                 string what = "");
+    logic [31:0] data;
+    read_register(address, data);
+    check((data & mask) == (expected & mask),
+          $sformatf("%s%s%s reads %08h, expected %08h under mask %08h", what, what == "" ? "" : ": ",
+                    register_name(address), data, expected, mask));
+  endtask
+
+  task automatic expect_slverr_read(logic [11:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    check(response == SLVERR && data == '0,
+          $sformatf("read of %03h: response %02b data %08h, expected SLVERR and 0", address, response, data));
+  endtask
+
+  // Operation helpers
+  task automatic allow_streams(int op);
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_limit[lane] = op_beat_start[op][lane];
+    end
+  endtask
+
+  task automatic expect_results(int op);
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_limit[lane] = op_result_start[op + 1][lane];
+    end
+  endtask
+
+  task automatic skip_results(int op);
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_index[lane] = op_result_start[op][lane];
+      result_limit[lane] = op_result_start[op + 1][lane];
+    end
+  endtask
+
+  task automatic start_operation(int op, logic [31:0] extra_ctrl = '0);
+    logic [31:0] status;
+    expect_results(op);
+    write_register(REG_CTRL, op_word(op, 0) & CTRL_MODE | extra_ctrl);
+    write_register(REG_START, 32'h1);
+
+    // Read STATUS straight after the response
+    read_register(REG_STATUS, status);
+    check((status & (STATUS_BUSY | STATUS_DONE)) == STATUS_BUSY,
+          $sformatf("operation %0d: STATUS %08h right after START, expected BUSY=1 DONE=0", op, status));
+    $display("operation %0d (mode %0d) started at cycle %0d", op, op_word(op, 0), cycle);
+  endtask
+
+  task automatic wait_done(int op, int limit = 200000);
+    logic [31:0] status;
+    longint begin_cycle;
+    begin_cycle = cycle;
+    do begin
+      read_register(REG_STATUS, status);
+      if (cycle - begin_cycle > longint'(limit)) begin
+        report_failure($sformatf("operation %0d: STATUS.DONE not set after %0d cycles", op, limit));
+        finish_run();
+      end
+    end while ((status & STATUS_DONE) == '0);
+    check((status & STATUS_BUSY) == '0, $sformatf("operation %0d: STATUS %08h with DONE and BUSY", op, status));
+  endtask
+
+  task automatic wait_results(int op, int limit = 100000);
+    longint begin_cycle;
+    bit complete;
+    begin_cycle = cycle;
+    do begin
+      @(posedge clk);
+      complete = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (result_index[lane] < op_result_start[op + 1][lane]) begin
+          complete = 1'b0;
+        end
+      end
+      if (cycle - begin_cycle > longint'(limit)) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (result_index[lane] < op_result_start[op + 1][lane]) begin
+            report_failure($sformatf("operation %0d lane %0d: %0d of %0d results after DONE", op, lane,
+                                     result_index[lane] - op_result_start[op][lane], op_word(op, 16 + lane)));
+          end
+        end
+        finish_run();
+      end
+    end while (!complete);
+  endtask
+
+  task automatic check_errors(int op);
+    repeat (8) @(posedge clk_axi);
+    expect_register(REG_ERROR, op_word(op, 1) | start_refused, '1, $sformatf("operation %0d", op));
+    expect_register(REG_RESULT_COUNT, op_word(op, 3), '1, $sformatf("operation %0d", op));
+    expect_register(REG_LEVEL_COUNT, op_word(op, 4), '1, $sformatf("operation %0d", op));
+  endtask
+
+  task automatic finish_operation(int op, int limit = 200000);
+    wait_done(op, limit);
+    wait_results(op);
+    check_errors(op);
+    $display("operation %0d done at cycle %0d, %0d results", op, cycle, op_word(op, 3));
+  endtask
+
+  task automatic run_operation(int op, logic [31:0] extra_ctrl = '0);
+    start_operation(op, extra_ctrl);
+    finish_operation(op);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_stream(int lane, int index, int limit = 50000);
+    longint begin_cycle;
+    begin_cycle = cycle;
+    while (stream_index[lane] < index) begin
+      @(posedge clk);
+      if (cycle - begin_cycle > longint'(limit)) begin
+        report_failure($sformatf("lane %0d: beat %0d not taken after %0d cycles", lane, index, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_core_out_of_reset();
+    logic [31:0] status;
+    longint begin_cycle;
+    begin_cycle = cycle;
+    do begin
+      read_register(REG_STATUS, status);
+      if (cycle - begin_cycle > 2000) begin
+        report_failure("STATUS.CORE_RESET still set 2000 cycles after rst_n rose");
+        finish_run();
+      end
+    end while ((status & STATUS_CORE_RESET) != '0);
+  endtask
+
+  // Return just before a rising edge of clk_axi, at a falling edge of clk
+  task automatic before_axi_edge();
+    @(posedge clk_axi);
+    @(posedge clk);
+    drive_point();
+  endtask
+
+  // Bring up both domains
+  task automatic reset_tile();
+    repeat (16) @(posedge clk);
+    before_axi_edge();
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_core_out_of_reset();
+    drive_point();
+    judge = 1'b1;
+    $display("tile out of reset at cycle %0d", cycle);
+  endtask
+
+  function automatic real rate(longint count, longint first, longint last);
+    if (first < 0 || last < first) begin
+      return 0.0;
+    end
+    return real'(count) / real'(last - first + 1);
+  endfunction
+
+  // Workloads
+  task automatic test_workload(string figure);
+    logic [31:0] config_value;
+    real figure_value;
+    allow_streams(op_count);
+    run_operation(0);
+    expect_register(REG_NNZ_COUNT, op_word(0, 2));
+
+    figure_value = rate(nz_taken, first_nz_cycle, last_result_cycle);
+    check(nz_taken == longint'(op_word(0, 2)),
+          $sformatf("%0d nonzero beats taken, %0d in the stream", nz_taken, op_word(0, 2)));
+    $display("%0d nonzeros from cycle %0d to cycle %0d", nz_taken, first_nz_cycle, last_result_cycle);
+    $display("FIGURE %s_nnz_per_cycle %0.3f", figure, figure_value);
+    if (figure == "spmv") begin
+      read_register(REG_CONFIG, config_value);
+      check(config_value == 32'(LANES), $sformatf("CONFIG reads %08h", config_value));
+      $display("FIGURE lanes %0d", config_value[3:0]);
+    end
+  endtask
+
+  task automatic test_sequence();
+    allow_streams(op_count);
+    for (int op = 0; op < op_count; op++) begin
+      run_operation(op);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    bubble_percent = 30;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    test_sequence();
+  endtask
+
+  // Resets
+  task automatic bridge_streams(int op);
+    longint begin_cycle;
+    bit ready;
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      bridge_index[lane] = op_beat_start[op][lane];
+      bridge_row[lane] = beat_mem[lane * MAX_BEATS + bridge_index[lane]][88:80];
+      bridge[lane] = 1'b1;
+    end
+
+    // Wait until every lane offers the first beat of the next operation
+    begin_cycle = cycle;
+    do begin
+      @(negedge clk);
+      ready = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!(nz_valid[lane] && stream_index[lane] == bridge_index[lane])) begin
+          ready = 1'b0;
+        end
+      end
+    end while (!ready && cycle - begin_cycle < 2000);
+    check(ready, $sformatf("every lane offers the first beat of operation %0d before the reset", op));
+  endtask
+
+  task automatic end_bridge(int edges);
+    repeat (edges) @(posedge clk);
+    drive_point();
+    for (int lane = 0; lane < LANES; lane++) begin
+      bridge[lane] = 1'b0;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [1:0] write_response;
+    logic [31:0] status;
+    logic [1:0] read_response;
+    allow_streams(op_count);
+
+    // Cut an SpMV by a long reset
+    start_operation(0, CTRL_IRQ_EN);
+    wait_stream(0, op_beat_start[0][0] + op_beats(0, 0) / 2);
+    bridge_streams(1);
+    before_axi_edge();
+    rst_n = 1'b0;
+    $display("rst_n low at cycle %0d", cycle);
+    end_bridge(RESET_ENTRY_CYCLES + 1);
+
+    // Check the AXI view during the core reset
+    expect_register(REG_CTRL, CTRL_IRQ_EN, '1, "in core reset");
+    write_register(REG_START, 32'h1, SLVERR);
+    start_refused = ERROR_START_REFUSED;
+    expect_register(REG_ERROR, start_refused, '1, "in core reset");
+    expect_register(REG_NNZ_COUNT, '0, '1, "in core reset");
+    expect_register(REG_RESULT_COUNT, '0, '1, "in core reset");
+    expect_register(REG_LEVEL_COUNT, '0, '1, "in core reset");
+    expect_register(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET | STATUS_BUSY, "in core reset");
+    skip_results(1);
+
+    // Release, with a read and a START in the first cycle
+    before_axi_edge();
+    rst_n = 1'b1;
+    $display("rst_n high at cycle %0d", cycle);
+    fork
+      axi_write(REG_START, 32'h1, 4'hF, write_response);
+      axi_read(REG_STATUS, status, read_response);
+    join
+    check(write_response == SLVERR, $sformatf("START in the first cycle after rst_n rose: response %02b",
+                                              write_response));
+    check(read_response == OKAY && (status & STATUS_CORE_RESET) != '0,
+          $sformatf("STATUS in the first cycle after rst_n rose: %08h, response %02b", status, read_response));
+    wait_core_out_of_reset();
+
+    // Start as soon as the core is out of reset
+    start_operation(1);
+    finish_operation(1);
+    write_register(REG_ERROR, ERROR_START_REFUSED);
+    start_refused = '0;
+    expect_register(REG_ERROR, '0);
+
+    // Cut the next SpMV by a one-cycle pulse, then run a gather burst
+    start_operation(2);
+    wait_stream(0, op_beat_start[2][0] + op_beats(2, 0) / 2);
+    bridge_streams(3);
+    drive_point();
+    rst_n = 1'b0;
+    drive_point();
+    rst_n = 1'b1;
+    $display("rst_n pulse at cycle %0d", cycle);
+    fork
+      axi_write(REG_START, 32'h1, 4'hF, write_response);
+      axi_read(REG_STATUS, status, read_response);
+      end_bridge(RESET_ENTRY_CYCLES);
+    join
+    check(write_response == OKAY || write_response == SLVERR,
+          $sformatf("START right after the pulse: response %02b", write_response));
+    if (write_response == SLVERR) begin
+      start_refused = ERROR_START_REFUSED;
+    end
+    skip_results(3);
+    wait_core_out_of_reset();
+    expect_register(REG_STATUS, '0, STATUS_BUSY | STATUS_DONE, "after the pulse");
+    start_operation(3);
+    finish_operation(3);
+  endtask
+
+  task automatic test_axi_reset();
+    logic [31:0] status;
+    logic [1:0] read_response;
+    logic [1:0] write_response;
+    allow_streams(op_count);
+
+    // Reset the AXI block in the middle of a solve
+    start_operation(0, CTRL_IRQ_EN);
+    wait_stream(0, op_beats(0, 0) / 3);
+    before_axi_edge();
+    axi_rst_n = 1'b0;
+    $display("axi_rst_n low at cycle %0d", cycle);
+    repeat (3) @(posedge clk_axi);
+
+    // Offer a write during the reset and a read in its first cycle after
+    fork
+      axi_write(REG_CTRL, CTRL_MODE, 4'hF, write_response);
+      begin
+        repeat (2) @(posedge clk_axi);
+        before_axi_edge();
+        axi_rst_n = 1'b1;
+        start_refused = '0;
+        @(posedge clk_axi);
+        $display("axi_rst_n high at cycle %0d", cycle);
+        axi_read(REG_STATUS, status, read_response);
+      end
+    join
+    check(write_response == OKAY, $sformatf("CTRL write held over the AXI reset: response %02b", write_response));
+    check(read_response == OKAY && (status & (STATUS_BUSY | STATUS_DONE)) == STATUS_BUSY,
+          $sformatf("STATUS in the first cycle after the AXI reset: %08h, expected BUSY=1 DONE=0", status));
+    expect_register(REG_CTRL, CTRL_MODE, '1, "after the AXI reset");
+    check(irq == 1'b0, "irq low after the AXI reset");
+
+    // Let the solve finish with its latched mode
+    finish_operation(0);
+    repeat (8) @(posedge clk_axi);
+    check(irq == 1'b0, "irq stays low with IRQ_EN reset");
+    run_operation(1);
+  endtask
+
+  // Registers
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    longint start_cycle;
+    longint interval;
+    longint write_cycle;
+    longint read_cycle;
+
+    // Reset values
+    expect_register(REG_CTRL, '0, '1, "reset value");
+    expect_register(REG_START, '0, '1, "reset value");
+    expect_register(REG_STATUS, '0, '1, "reset value");
+    expect_register(REG_ERROR, '0, '1, "reset value");
+    expect_register(REG_NNZ_COUNT, '0, '1, "reset value");
+    expect_register(REG_RESULT_COUNT, '0, '1, "reset value");
+    expect_register(REG_CYCLE_COUNT, '0, '1, "reset value");
+    expect_register(REG_LEVEL_COUNT, '0, '1, "reset value");
+    expect_register(REG_CONFIG, 32'(LANES), '1, "reset value");
+    $display("reset values checked");
+
+    // Write strobes
+    write_register(REG_CTRL, 32'h3, OKAY, 4'h0);
+    expect_register(REG_CTRL, '0, '1, "no strobe");
+    write_register(REG_CTRL, 32'h3, OKAY, 4'h1);
+    expect_register(REG_CTRL, 32'h3, '1, "byte 0");
+    write_register(REG_CTRL, 32'h0, OKAY, 4'hE);
+    expect_register(REG_CTRL, 32'h3, '1, "bytes 1 to 3");
+    write_register(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, CTRL_IRQ_EN, '1, "unused bits");
+    write_register(REG_CTRL, 32'h0);
+    $display("write strobes checked");
+
+    // Unaligned and unmapped accesses
+    write_register(12'h001, 32'h3, SLVERR);
+    write_register(12'h006, 32'h1, SLVERR);
+    write_register(12'h024, 32'h1, SLVERR);
+    write_register(12'hFFC, 32'h1, SLVERR);
+    expect_register(REG_CTRL, '0, '1, "after SLVERR writes");
+    expect_register(REG_STATUS, '0, '1, "after SLVERR writes");
+    expect_slverr_read(12'h002);
+    expect_slverr_read(12'h00B);
+    expect_slverr_read(12'h024);
+    expect_slverr_read(12'h200);
+    expect_slverr_read(12'hFFC);
+    $display("SLVERR accesses checked");
+
+    // Read-only registers and START without bit 0
+    write_register(REG_STATUS, 32'h5);
+    write_register(REG_ERROR, 32'hFF);
+    write_register(REG_CONFIG, 32'h0);
+    write_register(REG_NNZ_COUNT, 32'h55);
+    write_register(REG_START, 32'hFFFF_FFFE);
+    axi_write(REG_START, 32'h1, 4'hE, write_response);
+    repeat (8) @(posedge clk_axi);
+    expect_register(REG_STATUS, '0, '1, "after writes that start nothing");
+    expect_register(REG_ERROR, '0, '1, "after writes that start nothing");
+    expect_register(REG_CONFIG, 32'(LANES), '1, "after a write");
+    expect_register(REG_NNZ_COUNT, '0, '1, "after a write");
+
+    // A read and a write taken together see the old value
+    write_register(REG_CTRL, CTRL_MODE);
+    fork
+      axi_write(REG_CTRL, CTRL_IRQ_EN, 4'hF, write_response);
+      axi_read(REG_CTRL, value, read_response);
+    join
+    write_cycle = write_taken_cycle;
+    read_cycle = read_taken_cycle;
+    if (read_cycle <= write_cycle) begin
+      check(value == CTRL_MODE, $sformatf("CTRL read with a write: %08h, expected the old value", value));
+    end else begin
+      check(value == CTRL_IRQ_EN, $sformatf("CTRL read after a write: %08h, expected the new value", value));
+    end
+    write_register(REG_CTRL, 32'h0);
+    $display("register accesses checked");
+
+    // Start with the beats held back, and read STATUS at once
+    expect_results(0);
+    write_register(REG_CTRL, CTRL_IRQ_EN);
+    write_register(REG_START, 32'h1);
+    start_cycle = write_taken_cycle;
+    expect_register(REG_STATUS, STATUS_BUSY, '1, "right after START");
+    allow_streams(1);
+
+    // START while busy
+    write_register(REG_START, 32'h1, SLVERR);
+    start_refused = ERROR_START_REFUSED;
+    expect_register(REG_ERROR, ERROR_START_REFUSED, '1, "START while busy");
+    expect_register(REG_CTRL, CTRL_IRQ_EN, '1, "START while busy");
+    expect_register(REG_STATUS, STATUS_BUSY, '1, "START while busy");
+
+    // Wait for irq and check the counters
+    irq_rise_cycle = -1;
+    while (irq_rise_cycle < 0 && cycle - start_cycle < 100000) begin
+      @(posedge clk);
+    end
+    check(irq_rise_cycle >= 0, "irq rises at the end of operation 0");
+    interval = irq_rise_cycle - start_cycle;
+    expect_register(REG_STATUS, STATUS_DONE, '1, "after irq");
+    wait_results(0);
+    check_errors(0);
+    expect_register(REG_NNZ_COUNT, op_word(0, 2), '1, "operation 0");
+    read_register(REG_CYCLE_COUNT, value);
+    check(longint'(value) <= interval && longint'(value) + 40 >= interval && value != 0,
+          $sformatf("CYCLE_COUNT %0d for %0d cycles from START to irq", value, interval));
+    $display("operation 0: CYCLE_COUNT %0d, %0d cycles from START to irq", value, interval);
+
+    // Clear START_REFUSED and DONE
+    write_register(REG_ERROR, ERROR_START_REFUSED);
+    start_refused = '0;
+    expect_register(REG_ERROR, '0, '1, "after W1C");
+    write_register(REG_STATUS, 32'h0);
+    expect_register(REG_STATUS, STATUS_DONE, '1, "after writing 0");
+    check(irq == 1'b1, "irq high with DONE and IRQ_EN");
+    write_register(REG_STATUS, STATUS_DONE);
+    expect_register(REG_STATUS, '0, '1, "after W1C");
+    repeat (2) @(posedge clk_axi);
+    check(irq == 1'b0, "irq falls with DONE");
+
+    // Solve with the interrupt disabled, then enable it
+    expect_results(1);
+    write_register(REG_CTRL, CTRL_MODE);
+    write_register(REG_START, 32'h1);
+    allow_streams(2);
+    wait_done(1);
+    wait_results(1);
+    check_errors(1);
+    expect_register(REG_NNZ_COUNT, op_word(1, 2), '1, "operation 1");
+    check(irq == 1'b0, "irq low with IRQ_EN clear");
+    write_register(REG_CTRL, CTRL_MODE | CTRL_IRQ_EN);
+    repeat (3) @(posedge clk_axi);
+    check(irq == 1'b1, "irq rises when IRQ_EN is set after DONE");
+    write_register(REG_CTRL, CTRL_MODE);
+    repeat (3) @(posedge clk_axi);
+    check(irq == 1'b0, "irq falls when IRQ_EN is cleared");
+  endtask
+
+  // Budgets
+  task automatic test_budgets();
+    int latency;
+    int first_latency;
+    int worst_latency;
+    int best_latency;
+    int gap;
+    int source_row;
+    int target_row;
+    worst_latency = 0;
+    best_latency = 1 << 30;
+
+    // Let the x loads and the first barrier through
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_limit[lane] = op_beat_start[0][lane] + 3;
+    end
+    start_operation(0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_stream(lane, 3);
+    end
+    wait_cycles(100);
+
+    // Send one nonzero at a time from every lane to every lane
+    for (int source = 0; source < LANES; source++) begin
+      first_latency = -1;
+      for (int target = 0; target < LANES; target++) begin
+        int row;
+        row = (8 + target) * LANES + source;
+        @(negedge clk);
+        stream_limit[source] = 3 + target + 1;
+        wait_stream(source, 3 + target + 1);
+        while (row_arrival[row] < 0 && cycle - take_cycle[source] < 1000) begin
+          @(posedge clk);
+        end
+        latency = int'(row_arrival[row] - take_cycle[source]);
+        if (first_latency < 0) begin
+          first_latency = latency;
+        end
+        worst_latency = latency > worst_latency ? latency : worst_latency;
+        best_latency = latency < best_latency ? latency : best_latency;
+        check(row_arrival[row] >= 0 && latency == first_latency && latency <= SINGLE_LATENCY_LIMIT,
+              $sformatf("lane %0d to lane %0d: latency %0d cycles, %0d to lane 0, bound %0d", source, target,
+                        latency, first_latency, SINGLE_LATENCY_LIMIT));
+        wait_cycles(4);
+      end
+    end
+    $display("single requests: %0d to %0d cycles", best_latency, worst_latency);
+    $display("FIGURE single_latency_cycles %0d", worst_latency);
+    allow_streams(op_count);
+    finish_operation(0);
+
+    // Level release from lane 0 to lane 7
+    source_row = 20 * LANES + 0;
+    target_row = 21 * LANES + 7;
+    run_operation(1);
+    gap = int'(row_arrival[target_row] - row_arrival[source_row]);
+    check(row_arrival[source_row] >= 0 && gap > 0 && gap <= LEVEL_GAP_LIMIT,
+          $sformatf("level release: %0d cycles from x[%0d] to x[%0d], bound %0d", gap, source_row, target_row,
+                    LEVEL_GAP_LIMIT));
+    $display("FIGURE level_gap_cycles %0d", gap);
+  endtask
+
+  // Ordering
+  task automatic test_ordering();
+    allow_streams(op_count);
+
+    // Heavy back-pressure on the result stream
+    ready_mode = READY_RANDOM;
+    ready_percent = 15;
+    run_operation(0);
+
+    // Results held back for a long time, then released
+    drive_point();
+    ready_mode = READY_LOW;
+    start_operation(1);
+    wait_cycles(4000);
+    drive_point();
+    ready_mode = READY_HIGH;
+    $display("res_ready released at cycle %0d", cycle);
+    finish_operation(1);
+
+    // Long row among single rows, with bubbles on both streams
+    drive_point();
+    bubble_percent = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    run_operation(2);
+  endtask
+
+  // Test selection
+  initial begin
+    test_name = "spmv";
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+    load_case();
+    reset_tile();
+
+    case (test_name)
+      "spmv": test_workload("spmv");
+      "solve": test_workload("solve");
+      "solve6": test_workload("solve6");
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "malformed": test_sequence();
+      "regs": test_regs();
+      "fp_special": test_sequence();
+      "budgets": test_budgets();
+      "ordering": test_ordering();
+      default: report_failure($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Close the run
+    wait_cycles(16);
+    check(protocol_errors == 0, $sformatf("%0d result stream or reset rule violations", protocol_errors));
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(result_index[lane] == result_limit[lane],
+            $sformatf("lane %0d: %0d results checked, %0d expected", lane, result_index[lane], result_limit[lane]));
+    end
+    finish_run();
+  end
+
+endmodule
