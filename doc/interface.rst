@@ -246,6 +246,14 @@ A row is open from its first ``NZ`` or ``NZ_LAST`` to its ``NZ_LAST`` or
 result at once. A lane keeps at most eight rows open, and the workloads
 interleave exactly eight. Within a row, terms are added in stream order.
 Loads take effect in stream order too, after every term ahead of them.
+A beat of any kind between ``LOAD_B`` and ``LOAD_DINV``, a dropped one
+included, breaks the pair. An ``NZ_LAST`` that would open a ninth row is
+dropped like any other beat that would. A gather of an x that is written
+in the same level, by ``LOAD_X`` or by the finisher, returns either the
+old or the new value, and which one is free, so a stream must put a
+barrier between the write and the gather. The SRAMs keep their contents
+through a core reset, but an operation cut short by the reset may have
+written some of them.
 b, 1/d and x are undefined after a reset until they are loaded or
 written, and so is a result that reads them.
 
@@ -302,7 +310,8 @@ A malformed beat sets a sticky error bit and never stops the lane.
    * - a ``LEVEL_END`` while rows are open
      - ``ROW_OPEN``
      - each open row is closed as by ``ROW_EMPTY`` and gives its result,
-       then the barrier takes effect
+       then the barrier takes effect. The results of these rows follow
+       every earlier result of the lane, in a free order among themselves
 
 Result stream
 -------------
@@ -428,6 +437,12 @@ is set in the cycle in which ``BUSY`` falls. A write of 1 to ``START``
 while ``BUSY`` or ``CORE_RESET`` is 1 gets SLVERR, sets
 ``ERROR.START_REFUSED`` and changes nothing else. A write of 0 to
 ``START`` bit 0 is answered OKAY and does nothing.
+
+Bits that the table does not list read 0. A write to a read-only
+register is answered OKAY and has no effect. ``NNZ_COUNT`` counts the
+beats taken at the ``nz_`` ports from the cycle in which the core takes
+the start to the end of the operation, so it can include beats of the
+next operation that the stations take early.
 
 ``ERROR`` bits 7:0 are the core's sticky bits of the running or last
 operation, seen two to three ``clk_axi`` cycles late. ``NNZ_COUNT``,
@@ -599,6 +614,13 @@ head of a bank's queue waits at most four cycles. A write further back
 waits that long again for each write ahead of it. When a bank's queue is
 full, the finisher and the intake's ``LOAD_X`` hold until it has room.
 
+At the ports, a single nonzero with nothing else in flight takes at most
+31 cycles from the edge at which its beat is taken at ``nz_`` to the edge
+at which its result is taken at ``res_``, with ``res_ready`` high. The
+figure is the same for every target lane of a given source lane, and
+differs between source lanes only by their stream stations.
+
+
 Level release
 ~~~~~~~~~~~~~
 
@@ -625,3 +647,8 @@ lane whose next gather is waiting registers it at its ``gq_`` port.
      - lane's release input register
    * - 8
      - first gather of the next level at the ``gq_`` port
+
+At the ports, in a two-level solve whose second level has one row that
+gathers the first level's one x from another lane, the second result is
+taken at ``res_`` at most 35 cycles after the first, with ``res_ready``
+high.

@@ -257,17 +257,17 @@ module trsv_accum
   assign pipe_idle = !(|history_term) && !(|history_finish);
 
   // Checks
-  a_product_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+  a_product_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     product_valid == (history_term[4] || history_finish[4]) &&
     (!product_valid || product_finish == history_finish[4]));
-  a_sum_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+  a_sum_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sum_out_valid == history_term[8] && (!sum_out_valid || sum_out_last == history_last[8]));
-  a_adder_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_adder_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !adder_valid || history_first[4] ||
     !((history_term[5] && history_slot[5] == history_slot[4]) ||
       (history_term[6] && history_slot[6] == history_slot[4]) ||
       (history_term[7] && history_slot[7] == history_slot[4])));
-  a_one_multiplier_user: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_multiplier_user: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(history_term[0] && history_finish[0]));
 
 endmodule

@@ -204,13 +204,13 @@ module trsv_finisher
   end
 
   // Checks
-  a_result_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(sum_valid && x_valid));
-  a_result_reserved: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     result_count <= result_reserved && result_reserved <= 4'(RESULT_DEPTH));
-  a_spare_behind_output: assert property (@(posedge clk) disable iff (!rst_n)
+  a_spare_behind_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !spare_valid || rs_valid);
-  a_bank_single_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bank_single_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(b_read_valid && dinv_read_valid && b_read_row[0] == dinv_read_row[0]));
 
 endmodule

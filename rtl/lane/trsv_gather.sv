@@ -350,13 +350,13 @@ module trsv_gather
   assign idle = reorder_idle && queue_count == 2'd0;
 
   // Checks
-  a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !beat_valid || queue_count - {1'b0, queue_pop} != 2'd2);
-  a_rob_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_rob_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rob_count <= 5'(TAGS));
-  a_credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= 4'(QUEUE_DEPTH));
-  a_response_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !response_valid || (rob_valid[response_tag] && rob_pending[response_tag]));
 
 endmodule

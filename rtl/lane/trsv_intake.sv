@@ -168,7 +168,7 @@ module trsv_intake
   assign kind_closes = kind == KIND_NZ_LAST || kind == KIND_ROW_EMPTY;
   assign bad_kind = kind == KIND_RESERVED || reserved != 3'd0 || (level_last && kind != KIND_LEVEL_END);
   assign bad_column = kind_nonzero && (column[15:12] != 4'd0 || {1'b0, column[11:0]} >= 13'(UNKNOWNS));
-  assign dropped = bad_kind && !kind_nonzero;
+  assign dropped = bad_kind && !kind_nonzero && kind != KIND_LEVEL_END;
 
   // Look up the open rows
   logic [ROW_SLOTS-1:0] open_valid;
@@ -461,9 +461,9 @@ module trsv_intake
   assign error_row_open = dispatch_close;
 
   // Checks
-  a_buffer_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !input_valid || buffer_count != 3'(BUFFER_DEPTH) || buffer_pop);
-  a_barrier_count: assert property (@(posedge clk) disable iff (!rst_n)
+  a_barrier_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     barrier_count < 3'd4);
 
 endmodule

@@ -134,16 +134,16 @@ module trsv_xstore
     );
 
     // Checks
-    a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !push || count < 3'(WRITE_DEPTH) || write_go);
-    a_reserved_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    a_reserved_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       outstanding <= 3'(WRITE_DEPTH) && count <= outstanding);
   end
 
   assign writes_idle_next = &queue_empty_next;
 
   // Checks
-  a_one_writer: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(x_write_valid && load_valid));
 
 endmodule
