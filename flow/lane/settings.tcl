@@ -1,0 +1,46 @@
+# Lane flow settings
+
+# Floorplan
+# The core is 312 rows deep, just over the 84 um of a b/1/d bank, with 2.16 um margins that keep
+# every macro edge on both the row grid and the M4 track grid. Its width, 3584 sites, is that of
+# 53% utilization at the first synthesis, in whole steps of 0.432 um.
+set core_rows 312
+set core_sites 3584
+set core_margin 2.16
+set core_utilization 0.53
+set site asap7sc7p5t
+
+# Macros
+set bank_master fakeram_256x128
+set xstore_master fakeram_256x64
+set macro_halo 1.08
+set macro_channel 4.32
+
+# Pins
+set pin_layer M5
+set pin_length 0.48
+set pin_gap 1.08
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 6.48
+set m6_strap_width 0.288
+set m6_strap_pitch 8.64
+set supply_pin_layer M6
+
+# Scan
+set scan_chains 4
+set scan_enable_fanout 64
+
+# Placement
+set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6

@@ -1,0 +1,16 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
+tile_place_default_repair,tile,9_detail_place,-0.071,-0.546,0.001,,,6755,tile_place_repair
+tile_place_area_for_slack,tile,9_detail_place,-0.059,-0.321,0.001,,,6817,tile_place_repair
+tile_place_wide_lane,tile,9_detail_place,-0.146,-1.544,0.003,,,6515,tile_grid_drop
+tile_place_spine_m5,tile,9_detail_place,-0.130,-1.544,0.001,,,6563,tile_grid_drop
+tile_place_spine_m6,tile,9_detail_place,-0.145,-0.890,0.001,9,,6065,tile_scan_ports
+tile_place_scan_en_as_given,tile,9_detail_place,-0.143,-1.288,-8.204,,,,tile_scan_enable
+tile_place_scan_en_launch_cycles,tile,9_detail_place,-0.222,-2.141,0.002,73,,6575,tile_scan_enable
+lane_place_first,lane,9_detail_place,-0.007,-0.007,0.001,,,4649,lane_first_place
+lane_place_repair,lane,9_detail_place,0.078,0.000,0.003,,,4695,lane_first_place
+lane_place_scan_enable,lane,9_detail_place,0.083,0.000,0.004,,,4654,lane_first_place
+tile_place_regions_middle,tile,9_detail_place,-0.235,-3.098,0.001,1702,,,tile_place_regions
+tile_place_regions_west_40,tile,9_detail_place,-0.216,-2.835,0.016,42983,,6322,tile_place_regions
+tile_place_regions_west_120,tile,9_detail_place,-0.219,-6.614,0.015,64143,,,tile_place_regions
+tile_place_free,tile,9_detail_place,-0.227,-2.609,-0.002,15,,6079,tile_place_regions
+tile_place_rtl_update,tile,9_detail_place,-0.244,-3.505,0.001,109,,6418,
