@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one step and keep its log
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   PASS $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# Check the RTL, bench and mutants at both levels
+step tile_function signoff run signoff/trsv_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
+step lane_function signoff run signoff/trsv_lane.toml --only lock,design,bench --out build/ci/lane_function
+
+# Run the unit bench of the FP units
+step fpu_unit make fpu-unit
+
+# Run the four-state simulation from reset
+step four_state make four-state-rtl
+
+# Place the lane and check it
+step lane_flow make lane-ci
+
+# Check the tile's constraints on its synthesized netlist
+step tile_early make tile-early
+
+echo
+echo "Failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
