@@ -41,9 +41,13 @@ is first sampled low, and stays so while that reset is held.
 Core reset alone (``rst_n`` low)
    The tile registers ``rst_n`` at its west end, stretches it, and sends
    it to the top's core logic and to every lane with the same depth. The
-   core stays in reset for at least 8 ``clk`` cycles after ``rst_n`` is
-   sampled high, so that every lane and every top unit is in reset
-   together, however short the pulse at the pin. While the core is in
+   reset reaches the stream ports at most 4 edges after the edge that
+   first samples ``rst_n`` low. It then holds them until at least 8 edges
+   after the edge that first samples ``rst_n`` high again, plus the same
+   delay, so that every lane and every top unit is in reset together for
+   at least 8 cycles, however short the pulse at the pin. A beat taken in
+   the cycles before the reset reaches the port is discarded with
+   everything else in flight. While the core is in
    reset ``nz_ready`` and ``res_valid`` are low, every beat and result in
    flight is discarded (level done and release pulses on the spine too),
    and the sticky error bits and counters of the core are cleared. The AXI4-Lite block keeps its registers, shows
@@ -59,7 +63,8 @@ AXI reset alone (``axi_rst_n`` low)
    registers return to their reset values. A running operation goes on
    with the configuration that it latched at its start and ends normally.
    After the AXI reset ends, ``STATUS.BUSY`` shows the core's activity and
-   ``STATUS.DONE`` is 0.
+   ``STATUS.DONE`` is 0 until the running operation ends, when it is set
+   as usual. A core reset clears ``BUSY`` and never sets ``DONE``.
 
 Tile ports
 ----------
@@ -165,8 +170,12 @@ Tile ports
        the top's on ``clk``, 35 the top's on ``clk_axi``
 
 The AXI4-Lite port has no ``AxPROT`` signals, because the tile gives every
-access the same treatment. The scan ports are present in the RTL with
-``scan_out`` tied low, and the chains are stitched after placement.
+access the same treatment. The scan ports are present in the RTL. Each
+lane chain passes through one ``clk`` register at the west end on its way
+in and one on its way out, so that the scan ports meet their functional
+budget, and these registers are stages of that chain in shift mode. The
+top's own chains 32 to 35 are tied low in the RTL and stitched after
+placement.
 
 Nonzero streams
 ---------------
@@ -432,7 +441,8 @@ taken, ``DONE`` is cleared and ``BUSY`` is set, so a status read that
 follows the write response sees the new operation. The start is held as a
 request until the core takes it. The core then latches ``CTRL.MODE``,
 clears its error bits and counters, and starts the lanes. ``BUSY`` stays
-set until the operation's last barrier has been released, and ``DONE``
+set until the operation's last barrier has been released and the core's
+acknowledgement of the start has been withdrawn, and ``DONE``
 is set in the cycle in which ``BUSY`` falls. A write of 1 to ``START``
 while ``BUSY`` or ``CORE_RESET`` is 1 gets SLVERR, sets
 ``ERROR.START_REFUSED`` and changes nothing else. A write of 0 to
@@ -618,7 +628,9 @@ At the ports, a single nonzero with nothing else in flight takes at most
 31 cycles from the edge at which its beat is taken at ``nz_`` to the edge
 at which its result is taken at ``res_``, with ``res_ready`` high. The
 figure is the same for every target lane of a given source lane, and
-differs between source lanes only by their stream stations.
+differs between source lanes only by their stream stations. Lanes 2, 3,
+6 and 7, in the columns far from the west end, have one more station on
+their nonzero and result streams than lanes 0, 1, 4 and 5.
 
 
 Level release
