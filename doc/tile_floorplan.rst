@@ -131,8 +131,9 @@ via spacing rules. The M5 and M6 straps end at the lanes' obstructions.
 
 The drop estimate assumes the bump array of *Norham-TRSV integration
 notes*, 16 x 5 sites at a pitch of 50 um, centred on the die, with VDD
-and VSS alternating in both directions. Sign-off's power sources must
-list the same sites. Each lane is charged with an assumed 30 mW, of which
+and VSS alternating in both directions. Sign-off takes the same sites
+from ``signoff/trsv_tile.toml``, where each bump feeds the M9 straps of
+its rail that lie wholly under its 16 um pad, three at most. Each lane is charged with an assumed 30 mW, of which
 16 mW is its SRAMs, until the lane's own run measures its power.
 
 =====  ===========  ==================  ==============
@@ -150,17 +151,58 @@ records how the grid got here.
 Clocks
 ------
 
-``clk`` enters near the middle of the west end, so its trunk can run
-straight along the spine on M6 with a non-default rule, with a tap at
-each lane column. The crossbar and station registers are balanced against
-the lanes' insertion delay from the lane's timing view. The port
-registers take an early branch near the root, which must reach them
-within 250 ps of the ``clk`` pin at the slow corner, as the specification
-derives. The trunk to the farthest tap is now about 724 um, which makes
-that early branch the more necessary, and the port registers are placed
-up to 280 um from the west edge, so the branch must reach that far.
-``clk_axi`` stays local to the west end. The clock tree is not built yet,
-so none of this is measured.
+``clk`` enters at y = 135.4 um on the west edge and drives one root buffer
+beside the pin. The root feeds two structures.
+
+The trunk runs east along the middle of the spine on M6, under a
+non-default rule of twice the width and spacing. Its buffers stand at each
+lane column, on the x of the lanes' ``clk`` pins (99.0, 307.2, 515.4 and
+723.7 um), and beside each trunk buffer a tap buffer drives a tree of its
+own. A tap serves the two lanes of its column and every top register that
+is nearer to that column than to any other and is not a port register. The
+tree builder balances each tap's registers against the lanes' insertion
+delay from the lane's timing view (169 to 256 ps at the slow corner, by
+input slew), so that a path across the lane boundary sees about the same
+latency at both ends. The taps are not balanced against each other, so the
+latency grows from west to east with the trunk.
+
+The early branch starts from a buffer at the middle of the port registers
+(x = 194 um), which the root reaches over about 190 um of M6. A port
+register is one that a ``clk`` input port reaches or that drives a ``clk``
+output port, found from the netlist after placement, together with its
+clock gate. The trees behind the 49 clock gates are built first, so that
+the early branch and the taps are balanced against the gated registers
+(``runs/tile_clock_tree.rst``). ``clk_axi`` gets a local tree at the west
+end.
+
+=====================================  ==================  ==================
+Figure, routed and extracted           slow (SS)           fast (FF)
+=====================================  ==================  ==================
+mean latency, all 7,589 registers      409.9 ps            256.3 ps
+earliest and latest register           294.9 to 570.5 ps   182.0 to 378.8 ps
+mean latency, 3,014 port registers     311.4 ps            190.7 ps
+latest port register                   322.7 ps            197.8 ps
+port registers about their mean        16.4 ps             8.8 ps
+port registers before the mean of all  98.5 ps             65.6 ps
+worst clock pin slew                   35.1 ps
+worst hold slack into the lanes                            15.6 ps
+=====================================  ==================  ==================
+
+The latencies are the mean of the early and late arrival at each register,
+as the port budgets count them. The early branch reaches the port registers
+at 323 ps at the slow corner, against the 250 ps that the specification
+asks. It serves 3,014 of the 7,589 registers on ``clk``,
+because ``res_ready`` reaches the result stations next to the merge, with
+their clock gates, through the merge's combinational ready. The branch
+also lies 99 ps before the mean of all registers, from which the port
+budgets count and against which sign-off holds the port registers.
+Both are open (``runs/tile_clock_tree.rst``).
+
+The stage checks the tree after repair (``flow/tile/clock_check.tcl``).
+It holds the port registers to 5% of the period or 30 ps about their mean
+and to 250 ps at the slow corner, every register clock pin to a slew of
+60 ps at the slow corner, which is stricter than the typical corner of
+sign-off, and reports the worst hold slack into the lanes.
 
 Scan
 ----
@@ -182,19 +224,29 @@ You build the tile with make from the repository's root. The stages read
 the lane from its abstract and its slow and fast timing views. Until the
 lane flow writes its own views into ``build/lane/views``, ``make
 tile-views`` writes them into ``build/tile/lane_views`` from the lane's
-latest placed database, one corner a session, from the lane SDC without
-its driving cells.
+clock tree stage, or from its placement before that stage exists, one
+corner a session, from the lane SDC without its driving cells. Behind a
+clock tree those views carry the lane's insertion delay. Note that a tile
+target also brings the lane's views up to date, which runs the lane's own
+stages if their inputs have changed. While the lane is being worked on,
+give make ``-o`` for each lane view file.
 
-=================  ==============================================================
-Target             Result
-=================  ==============================================================
-``tile-views``     lane abstract and timing views, if the lane flow has none
-``tile-synth``     ``build/tile/synth/trsv_tile.v``, the top against the lane view
-``tile-place``     every stage through ``9_detail_place``
-``tile-ir``        ``build/tile/ir/drop.txt``, which is written only if the drop passes
-``tile-picture``   ``doc/images/tile_placed.png``
-``tile-early``     early sign-off of the synthesized netlist
-=================  ==============================================================
+=======================  ==============================================================
+Target                   Result
+=======================  ==============================================================
+``tile-views``           lane abstract and timing views, if the lane flow has none
+``tile-synth``           ``build/tile/synth/trsv_tile.v``, the top against the lane view
+``tile-place``           every stage through ``9_detail_place``
+``tile-ir``              ``build/tile/ir/drop.txt``, which is written only if the drop passes
+``tile-picture``         ``doc/images/tile_placed.png``
+``tile-early``           early sign-off of the synthesized netlist
+``tile-route``           every stage through ``12_detail_route``
+``tile-final``           the routed layout, netlist, SDC and SPEF in ``build/tile/final``
+``tile-gds``             ``build/tile/final/trsv_tile.gds``, with the lanes' layout merged
+``tile-gds-check``       fails unless all eight lanes carry the lane's own layout
+``tile-routed-picture``  ``doc/images/tile_routed.png``, the clock nets alone
+``tile-signoff-timing``  sign-off's slack, electrical and clocks checks
+=======================  ==============================================================
 
 Each stage writes ``build/tile/STAGE.odb`` and ``STAGE.def`` and its log
 in ``build/tile/logs``. A stage runs again when the content of its
@@ -213,13 +265,18 @@ Stage                     What it does
 ``7_global_place``        places the spine's cells, timing-driven
 ``8_scan_stitch``         stitches chains 32 to 35 by location
 ``9_detail_place``        buffers the ports, repairs, legalizes and reports
+``10_clock_tree``         builds the trunk, the early branch and the trees, repairs
+``11_global_route``       routes globally, repairs on the routes and reports
+``12_detail_route``       fills the rows, routes in detail, extracts and reports
 ========================  ==============================================================
 
 Results at placement
 --------------------
 
 The figures are at the slow corner with 5% derates, 35 ps of setup
-uncertainty, an ideal clock and the lane's view from a placed lane.
+uncertainty, an ideal clock and the lane's view from a placed lane. They
+are from the top before the lane scan registers were added to the RTL,
+which ended the misses at the scan ports (see the results after routing).
 
 =================================================  ===============
 Figure                                             Value
@@ -248,11 +305,81 @@ a cycle by itself. ``runs/tile_scan_ports.rst`` traces the worst path.
 Meeting it needs a register on each lane chain end at the west end, which
 is a change to the RTL.
 
+Results after routing
+---------------------
+
+The figures are from the routed layout, extracted, at the slow corner for
+setup and the fast corner for hold, with the lane's routed views. The
+layout is the top after the lane scan registers were added to the RTL.
+
+=================================================  ===============
+Figure                                             Value
+=================================================  ===============
+worst setup slack at placement, ideal clock        +109.2 ps
+worst setup slack at global routing                +100.9 ps
+worst setup slack, routed                          +119.1 ps
+worst hold slack, routed                           +7.8 ps
+total negative slack, routed                       0
+gcell edges over the adjusted capacity             9, by one track each
+router markers after detailed routing              0
+top cell area, without lanes, fill and taps        8,866 um2
+fill and decap cells                               807,865
+=================================================  ===============
+
+Global routing keeps a quarter of every layer's tracks back, and its
+tightest spot is beside the crossbar at 103% of what detailed routing can
+fill. Detailed routing of the whole tile takes about half a minute.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the tile with every lane linked flat, from the
+tile's routed netlist and extraction and the lane's routed views. Setup is
+met flat at the slow corner by 35 ps, and hold misses at the fast corner by
+30 ps, at the output ports on the early branch (``scan_out[6]``,
+``nz_ready[0]``, ``res_data[78]``). Flat timing takes the mean clock
+arrival over the lanes' registers as well, which is about 45 ps later at
+the fast corner than the mean of the top's own registers that sign-off and
+the flow use, so these misses are not seen in the flow.
+
+The lane ports below exceed their budget in ``build/flat/port_budget.csv``,
+worst over the eight lanes and both corners. A figure over the budget
+means the top needs the lane to meet a larger outside delay than the lane
+was built for. The budgets themselves are left as they are.
+
+===============  =========  ========  ========  =========  =============
+Port             Direction  Budget    Flat      Over by    Worst lane
+===============  =========  ========  ========  =========  =============
+``nz_ready``     output     0.700 ns  0.777 ns  77 ps      7
+``gq_addr``      output     0.700 ns  0.770 ns  70 ps      7
+``gr_data``      input      0.700 ns  0.755 ns  55 ps      0
+``rs_data``      output     0.700 ns  0.748 ns  48 ps      7
+``gs_data``      output     0.700 ns  0.737 ns  37 ps      7
+``gq_tag``       output     0.700 ns  0.735 ns  35 ps      7
+``scan_out``     output     0.700 ns  0.732 ns  32 ps      7
+``gq_lane``      output     0.700 ns  0.728 ns  28 ps      7
+``gs_addr``      input      0.700 ns  0.717 ns  17 ps      0
+``nz_data``      input      0.700 ns  0.715 ns  15 ps      3
+``gq_valid``     output     0.700 ns  0.709 ns  9 ps       7
+``rs_valid``     output     0.700 ns  0.702 ns  2 ps       7
+``rs_ready``     input      0 ns min  -0.007    7 ps       3
+``st_error``     output     0 ns min  -0.006    6 ps       7
+===============  =========  ========  ========  =========  =============
+
+The gather ports of lanes 0 and 7 are the ends of the longest crossbar
+legs, and the stream ports of lane 7 sit behind the latest tap. In shift
+mode ``scan_en`` reaches lanes 5 and 6 1.47 ns after its 4 ns budget,
+since the flow gives it eight cycles.
+
 Not yet done
 ------------
 
-The clock tree, routing and the flat timing across both levels come
-next. The per-port table of lane budgets against the worst flat figure
-will be added here once flat timing exists. The lane's views come from a
-placed lane without a clock tree, so its insertion delay is not yet in
-them, and its power is assumed.
+Sign-off's slack and electrical checks pass on the routed tile (setup
++89 ps, hold +8.8 ps). Its clocks check fails on one item, the port
+registers at the slow corner, the earliest of which lies 72 ps before the
+mean of 328 ps against a bar of 58.8 ps, with 572 of 1,830 port registers
+over it. The fast and typical corners pass. Sign-off's extraction makes
+the trunk faster than the flow's estimate does, so the gap is smaller
+there than the flow reports. The early branch still misses its 250 ps.
+The whole sign-off of the tile waits for the lane's whole run, and the
+lane's power is still assumed in the drop estimate.

@@ -14,3 +14,11 @@ tile_place_regions_west_40,tile,9_detail_place,-0.216,-2.835,0.016,42983,,6322,t
 tile_place_regions_west_120,tile,9_detail_place,-0.219,-6.614,0.015,64143,,,tile_place_regions
 tile_place_free,tile,9_detail_place,-0.227,-2.609,-0.002,15,,6079,tile_place_regions
 tile_place_rtl_update,tile,9_detail_place,-0.244,-3.505,0.001,109,,6418,
+tile_clock_one_call,tile,12_detail_route,0.047,0.000,0.011,0,0,8954,tile_clock_tree
+tile_clock_gates_first,tile,12_detail_route,0.077,0.000,0.009,0,0,8506,tile_clock_tree
+tile_route_fill_after,tile,12_detail_route,0.062,0.000,0.006,0,0,8920,tile_route
+tile_route_decap_before,tile,12_detail_route,0.119,0.000,0.008,0,0,8866,tile_route
+lane_route_sram_on_leaf,lane,12_detail_route,0.116,0.000,0.006,0,0,5122,lane_clock_slew
+lane_route_sram_buffer,lane,12_detail_route,0.085,0.000,-0.0004,0,0,5069,lane_route
+lane_route_eco_signoff_parasitics,lane,13_eco,0.086,0.000,0.012,0,0,5125,lane_route
+lane_route_eco_extracted,lane,13_eco,0.086,0.000,0.011,0,0,5120,lane_route

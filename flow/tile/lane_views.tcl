@@ -7,11 +7,19 @@ foreach lib $::env(VIEW_LIBS) {
 set_thread_count $::env(NUM_THREADS)
 
 # Time the lane on its placed wires
-# scan_en is left free, as in the flow, so that the scan ports keep their arcs.
+# scan_en is left free, as in the flow, so that the scan ports keep their arcs. Behind a clock
+# tree the clock is propagated, so that the view carries the lane's insertion delay and the
+# small load of the tree's root in place of every clock pin.
+set clock_loads [llength [[[ord::get_db_block] findNet clk] getITerms]]
+set ::clock_tree_built [expr {$clock_loads <= 16}]
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+puts "lane views: clk drives $clock_loads pins, clock [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 # Write this corner's timing view, and the abstract once
 set top [[ord::get_db_block] getName]

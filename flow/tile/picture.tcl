@@ -7,7 +7,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(PICTURE_DEF)
 
 # Show lanes, cells and pins, without the supply mesh that covers them
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false} \
-  $::env(PICTURE_PNG)
+# A routed picture shows the clock nets alone, so that the trunk and the
+# early branch stand out from the spine's signal wires.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false}]
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Reset false}
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)

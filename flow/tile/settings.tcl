@@ -57,3 +57,40 @@ set drop_limit_pct 1.5
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+
+# Clock tree
+# The trunk runs along the middle of the spine on M6, and the trees below it
+# are estimated on M5. Clock cells are LVT for a short insertion delay.
+set clock_root_x 3.0
+set clock_root_master BUFx16f_ASAP7_75t_L
+set clock_trunk_master BUFx16f_ASAP7_75t_L
+set clock_trunk_layer M6
+set clock_leaf_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 32
+set clock_buffer_distance 100
+
+# Clock checks
+# Port registers stay within 5% of the period or 30 ps of their mean, and
+# within the 250 ps of the early branch at the slow corner.
+set port_skew_share 0.05
+set port_skew_least 30.0
+set early_latency_limit 250.0
+set clock_slew_limit 60.0
+
+# Repair after the clock tree
+set setup_margin 10.0
+set hold_margin 5.0
+set hold_buffer_percent 30
+
+# Global routing
+# The clock leaves M2 and M3 to the cells' pins. The adjustment keeps a
+# quarter of every layer's tracks back for detailed routing.
+set clock_min_routing_layer M4
+set route_adjustment 0.25
+
+# Fill
+# The wide decap cells keep the count of fill cells in the empty spine down.
+set filler_masters {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

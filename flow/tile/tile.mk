@@ -8,12 +8,14 @@ TILE_SDC = constraints/trsv_tile_func.sdc
 
 # Lane views
 # The lane flow's own views serve once it has written them. Until then the
-# views are written here from its latest placed database.
-LANE_PLACED = $(LANE_LAST).odb
+# views are written here from its clock tree stage, or from its placement
+# before that stage exists.
+LANE_PLACED = $(lastword $(LANE_LAST).odb $(wildcard $(LANE)/10_clock_tree.odb))
 TILE_LANE_VIEWS ?= $(if $(wildcard $(LANE)/views/trsv_lane.lef),$(LANE)/views,$(TILE)/lane_views)
 TILE_LANE_LEF = $(TILE_LANE_VIEWS)/trsv_lane.lef
 TILE_LANE_SLOW = $(TILE_LANE_VIEWS)/trsv_lane_slow.lib
 TILE_LANE_FAST = $(TILE_LANE_VIEWS)/trsv_lane_fast.lib
+TILE_LANE_TYPICAL = $(TILE_LANE_VIEWS)/trsv_lane_typical.lib
 TILE_LANE_VIEW_FILES = $(TILE_LANE_LEF) $(TILE_LANE_SLOW) $(TILE_LANE_FAST)
 
 $(TILE)/lane_views.sha256: flow/tile/lane_views.tcl $(LANE_PLACED) $(LANE_SDC) FORCE
@@ -21,8 +23,8 @@ $(TILE)/lane_views.sha256: flow/tile/lane_views.tcl $(LANE_PLACED) $(LANE_SDC) F
 
 # Write each corner's view in a session of its own, from a copy of the lane
 # SDC without its driving cells, which would count into every arc.
-$(TILE)/lane_views/trsv_lane.lef $(TILE)/lane_views/trsv_lane_slow.lib $(TILE)/lane_views/trsv_lane_fast.lib &: \
-    $(TILE)/lane_views.sha256
+$(TILE)/lane_views/trsv_lane.lef $(TILE)/lane_views/trsv_lane_slow.lib $(TILE)/lane_views/trsv_lane_fast.lib \
+    $(TILE)/lane_views/trsv_lane_typical.lib &: $(TILE)/lane_views.sha256
 	@echo "== tile lane views"
 	mkdir -p $(TILE)/lane_views $(TILE)/logs
 	grep -v '^set_driving_cell' $(LANE_SDC) > $(TILE)/lane_views/trsv_lane_views.sdc
@@ -32,6 +34,9 @@ $(TILE)/lane_views/trsv_lane.lef $(TILE)/lane_views/trsv_lane_slow.lib $(TILE)/l
 	STAGE_IN=$(LANE_PLACED) SDC_FILE=$(TILE)/lane_views/trsv_lane_views.sdc VIEW_CORNER=fast \
 	  VIEW_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" VIEW_DIR=$(TILE)/lane_views \
 	  $(call run_router,flow/tile/lane_views.tcl) 2>&1 | tee $(TILE)/logs/lane_views_fast.log
+	STAGE_IN=$(LANE_PLACED) SDC_FILE=$(TILE)/lane_views/trsv_lane_views.sdc VIEW_CORNER=typical \
+	  VIEW_LIBS="$(call cell_libs,TT,RVT LVT SLVT) $(MACRO_LIBS)" VIEW_DIR=$(TILE)/lane_views \
+	  $(call run_router,flow/tile/lane_views.tcl) 2>&1 | tee $(TILE)/logs/lane_views_typical.log
 
 # Tile synthesis
 # The lanes are hardened, so the top is synthesized alone against the
@@ -53,8 +58,8 @@ $(TILE)/synth/$(TILE_TOP).v: $(TILE)/synth.sha256
 
 # Tile layout stages
 # The lane stands in every stage by its abstract and its slow and fast views.
-TILE_FLOW_FILES = $(wildcard flow/common/*.tcl) flow/tile/settings.tcl $(TILE_SDC) $(wildcard tools/hooks/*.tcl) \
-  $(TILE_LANE_VIEW_FILES)
+TILE_FLOW_FILES = $(wildcard flow/common/*.tcl) flow/tile/settings.tcl flow/tile/clock_check.tcl $(TILE_SDC) \
+  $(wildcard tools/hooks/*.tcl) $(TILE_LANE_VIEW_FILES)
 TILE_FLOW_TEXT = $(TOOL_VERSIONS) $(TILE_TOP) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(PLATFORM_DIR)
 TILE_ENV = TOP=$(TILE_TOP) SDC_FILE=$(TILE_SDC) MACRO_LEFS="$(TILE_LANE_LEF)" MACRO_LIBS= \
   SLOW_LIBS="$(SLOW_LIBS) $(TILE_LANE_SLOW)" FAST_LIBS="$(FAST_LIBS) $(TILE_LANE_FAST)"
@@ -84,6 +89,39 @@ $(eval $(call tile_stage,6_pins,$(TILE)/5_grid.odb))
 $(eval $(call tile_stage,7_global_place,$(TILE)/6_pins.odb))
 $(eval $(call tile_stage,8_scan_stitch,$(TILE)/7_global_place.odb))
 $(eval $(call tile_stage,9_detail_place,$(TILE)/8_scan_stitch.odb))
+$(eval $(call tile_stage,10_clock_tree,$(TILE)/9_detail_place.odb))
+$(eval $(call tile_stage,11_global_route,$(TILE)/10_clock_tree.odb))
+$(eval $(call tile_stage,12_detail_route,$(TILE)/11_global_route.odb))
+
+# Final layout, netlist and constraints
+TILE_FINAL = $(TILE)/final
+
+$(TILE_FINAL)/$(TILE_TOP).odb $(TILE_FINAL)/$(TILE_TOP).def $(TILE_FINAL)/$(TILE_TOP).v $(TILE_FINAL)/$(TILE_TOP).sdc &: \
+    $(TILE)/12_detail_route.odb flow/tile/final.tcl
+	@echo "== tile final layout"
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE)/12_detail_route.odb $(TILE_FINAL)/$(TILE_TOP).odb
+	cp $(TILE)/12_detail_route.def $(TILE_FINAL)/$(TILE_TOP).def
+	STAGE_IN=$(TILE_FINAL)/$(TILE_TOP).odb FINAL_DIR=$(TILE_FINAL) $(TILE_ENV) \
+	  $(call run_router,flow/tile/final.tcl) 2>&1 | tee $(TILE)/logs/final.log
+
+# Tile GDS, with each lane's layout merged into its instances
+# Until the lane flow has streamed its own, the lanes stay as their abstracts, and the check
+# after streaming fails.
+TILE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_LANE_GDS = $(wildcard $(LANE)/final/trsv_lane.gds)
+
+$(TILE_FINAL)/$(TILE_TOP).gds: $(TILE_FINAL)/$(TILE_TOP).def flow/common/stream_gds.py flow/tile/gds_lanes.py $(TILE_LANE_GDS)
+	@echo "== tile GDS"
+	rm -f $@
+	GDS_DEF=$< GDS_OUT=$@ TOP=$(TILE_TOP) CELL_GDS="$(TILE_CELL_GDS) $(TILE_LANE_GDS)" MACRO_LEFS="$(TILE_LANE_LEF)" \
+	  klayout -zz -r flow/common/stream_gds.py 2>&1 | tee $(TILE)/logs/gds.log
+
+.PHONY: tile-gds-check
+tile-gds-check: $(TILE_FINAL)/$(TILE_TOP).gds
+	@echo "== tile GDS lanes"
+	GDS_IN=$< LANE_GDS="$(TILE_LANE_GDS)" LANE_LEF=$(TILE_LANE_LEF) LANE_COUNT=8 \
+	  python3 flow/tile/gds_lanes.py 2>&1 | tee $(TILE)/logs/gds_lanes.log
 
 # Static drop estimate
 $(TILE)/ir/drop.txt: $(TILE)/9_detail_place.odb flow/tile/ir_estimate.tcl flow/tile/settings.tcl
@@ -92,6 +130,15 @@ $(TILE)/ir/drop.txt: $(TILE)/9_detail_place.odb flow/tile/ir_estimate.tcl flow/t
 	mkdir -p $(TILE)/ir $(TILE)/logs
 	STAGE_IN=$< IR_DIR=$(TILE)/ir $(TILE_ENV) \
 	  $(call run_router,flow/tile/ir_estimate.tcl) 2>&1 | tee $(TILE)/logs/ir_estimate.log
+
+# Routed picture
+doc/images/tile_routed.png: $(TILE_FINAL)/$(TILE_TOP).def flow/tile/picture.tcl
+	@echo "== tile routed picture"
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 PICTURE_ROUTED=1 \
+	  MACRO_LEFS="$(TILE_LANE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/tile/picture.tcl 2>&1 | tee $(TILE)/logs/picture_routed.log
+	test -s $@
 
 # Placed picture
 doc/images/tile_placed.png: $(TILE)/9_detail_place.odb flow/tile/picture.tcl
@@ -106,9 +153,18 @@ doc/images/tile_placed.png: $(TILE)/9_detail_place.odb flow/tile/picture.tcl
 tile-early: $(TILE)/synth/$(TILE_TOP).v
 	signoff run signoff/trsv_tile.toml -j $(NUM_THREADS) --early $< --out build/signoff/trsv_tile.early
 
-.PHONY: tile-synth tile-views tile-place tile-ir tile-picture tile-early
+# Timing sign-off between layouts
+tile-signoff-timing: $(TILE_FINAL)/$(TILE_TOP).def $(TILE_FINAL)/$(TILE_TOP).gds
+	signoff run signoff/trsv_tile.toml -j $(NUM_THREADS) --only slack,electrical,clocks --out build/signoff/tile_timing
+
+.PHONY: tile-synth tile-views tile-place tile-route tile-final tile-gds tile-ir tile-picture tile-routed-picture \
+  tile-early tile-signoff-timing
 tile-synth: $(TILE)/synth/$(TILE_TOP).v
 tile-views: $(TILE_LANE_VIEW_FILES)
 tile-place: $(TILE)/9_detail_place.odb
 tile-ir: $(TILE)/ir/drop.txt
 tile-picture: doc/images/tile_placed.png
+tile-route: $(TILE)/12_detail_route.odb
+tile-final: $(TILE_FINAL)/$(TILE_TOP).def
+tile-gds: $(TILE_FINAL)/$(TILE_TOP).gds
+tile-routed-picture: doc/images/tile_routed.png
