@@ -142,10 +142,13 @@ second.
        610 ps that the I/O budgets leave for latency, clock-to-output and
        the port buffer.
      - high
-     - The port registers are clocked from an early branch near the root,
-       within 250 ps of the ``clk`` pin at the slow corner.
-     - flat timing of the tile ports after clock tree synthesis, not yet
-       run
+     - The tile's port budgets count from the mean clock arrival at its
+       registers, the port registers are balanced within 58.8 ps of that
+       mean, and the integration notes give the tile's insertion delay for
+       the chip's clock tree to balance. An early branch was built first
+       and failed the port-skew check.
+     - sign-off's clocks and slack checks of the routed tile, and flat
+       timing of the tile ports
    * - 14
      - The adder waits for a full finisher, the finisher waits for the
        multiplier, and the multiplier waits for the adder, so all three

@@ -1,7 +1,7 @@
-Integration notes
-=================
+Norham-TRSV integration notes
+=============================
 
-Norham-TRSV is a hard tile of about 674 x 273 um, and the accelerator
+Norham-TRSV is a hard tile of 822.5 x 272.2 um, and the accelerator
 places 32 of them. All signal pins sit at the west end of the tile's
 central spine, on M4 and M6. The tile routes signals on M1 to M7 and
 carries power on M8 and M9, so no chip wiring may cross it on M1 to M9.

@@ -39,8 +39,15 @@ Case                          LANES  Lane cells      Top cells  Unknowns  SpMV t
 planned                       8      26,000          15,000     4,096     6.0          4.0
 seven lanes                   7      at most 32,800  15,000     3,584     5.25         3.5
 six lanes                     6      at most 38,300  15,000     3,072     4.5          3.0
-measured at first synthesis
+measured at first synthesis   8      21,843          27,247     4,096     6.0          4.0
 ============================  =====  ==============  =========  ========  ===========  ============
+
+The first synthesis at the slow corner gave 21,843 cells for the lane and
+27,247 for the top, 201,991 for the tile, so the tile keeps eight lanes.
+The lane came out smaller than planned and the top larger, because the
+24 stream stations and the crossbar's eight queues hold about 7,700
+registers. The figures come from the runs ``lane_place_first`` and
+``tile_place_default_repair`` in ``runs/``.
 
 Lane
 ----
@@ -303,6 +310,13 @@ The plan's die of 674 um implies channels of 10 um. At the 12 um limit the
 die would be 680 um wide. The die has no margin outside the lanes and the
 spine, and any core margin that the floorplan adds widens it.
 
+The lane as built is 197.856 x 88.56 um, 37 um wider than this estimate,
+because its 7,404 flops are counted as scan flops of 0.3645 um2 when the
+outline is set. The tile is then 822.5 x 272.2 um with channels of
+10.368 um, the clock trunk to the farthest tap is about 724 um, and the
+longest gather leg stays at about 360 um. *Norham-TRSV lane floorplan*
+and *Norham-TRSV floorplan* derive these figures.
+
 Counting bus widths from the lane ports gives 197 wires a lane on the
 stream, result, level, configuration, status, reset and scan paths and 235
 on the gather paths. A cut at the west end then crosses about 1,580
@@ -329,26 +343,18 @@ internal insertion delay, taken from the lane's timing view. A path
 across the lane boundary then sees the same latency at both ends. Flat
 timing across both levels confirms the skew at each such crossing.
 
-The tile's port registers take their clock from an early branch near the
-root, because the I/O budgets leave no room for the balanced latency. At
-1,176 ps with 35 ps of uncertainty, the 590 ps output delay of
-``nz_ready`` leaves 551 ps and the 530 ps of the result stream leave
-611 ps for clock latency, clock-to-output and the port buffer. A balanced
-latency includes the trunk to the farthest tap, about 590 um, which uses
-all of that by itself. The early branch must therefore reach each port
-register within 250 ps of the ``clk`` pin at the slow corner, which leaves
-about 300 ps at ``nz_ready`` for the register and its buffer. Lower is
-better, because the inputs have a minimum input delay of 0 and their
-registers need hold padding equal to their clock latency.
-
-The skew between the early branch and the balanced tree has to be paid
-where the two meet. Paths from balanced registers into output port
-registers lose it from setup and carry a wire and no logic. Paths
-from input port registers into balanced registers gain it for setup but
-need the same amount of hold delay. The crossing is therefore placed on a
-stretch of spine wire where possible, and hold repair adds the rest. The
-streams of the two lanes nearest the west end have the shortest wire and
-need the most padding, and these buffers count against the top's cells.
+The tile's port budgets count from the mean clock arrival at the tile's
+own registers, not from the ``clk`` pin. At 1,176 ps with 35 ps of
+uncertainty, the 590 ps output delay of ``nz_ready`` leaves 551 ps and
+the 530 ps of the result stream leave 611 ps for clock-to-output, the
+port buffer and the wire, counted from that mean. The port registers are
+therefore balanced with the rest of the top's registers, within 5% of
+the period (58.8 ps) of their mean arrival at every corner, and the
+tile's insertion delay is stated in *Norham-TRSV integration notes* so
+that the chip's clock tree can balance it. An early branch for the port
+registers was tried first. It reached them at 323 ps at the slow corner,
+over its 250 ps aim, and it put the port registers 72 ps from the mean,
+over the 58.8 ps allowed, so it was taken out (``runs/tile_clock_tree.rst``).
 
 The ``clk_axi`` tree is local to the west end and balanced against the
 ``clk`` registers that it meets.
@@ -412,7 +418,7 @@ then timed flat with extracted parasitics across both levels, the set is
 revised once from the flat figures, and both levels are closed again. The
 budget at each port must cover the worst flat figure over the eight
 instances with no flat violation. The figures and the per-port table of
-budget against worst flat figure are in *Norham-TRSV floorplan*.
+budget against worst flat figure are in *Norham-TRSV lane floorplan*.
 
 Verification
 ------------
