@@ -41,13 +41,14 @@ is first sampled low, and stays so while that reset is held.
 Core reset alone (``rst_n`` low)
    The tile registers ``rst_n`` at its west end, stretches it, and sends
    it to the top's core logic and to every lane with the same depth. The
-   reset reaches the stream ports at most 4 edges after the edge that
-   first samples ``rst_n`` low. It then holds them until at least 8 edges
-   after the edge that first samples ``rst_n`` high again, plus the same
-   delay, so that every lane and every top unit is in reset together for
-   at least 8 cycles, however short the pulse at the pin. A beat taken in
-   the cycles before the reset reaches the port is discarded with
-   everything else in flight. While the core is in
+   stream ports take no beat and send no result from the 4th edge after
+   the edge that first samples ``rst_n`` low until at least the 8th edge
+   after the edge that first samples it high again, so that every lane
+   and every top unit is in reset together for at least 8 cycles, however
+   short the pulse at the pin. A beat taken in the cycles before the reset
+   reaches the port is discarded with everything else in flight. This
+   rule is the core reset's, and the 8-edge rule for outputs in general
+   applies to the AXI reset. While the core is in
    reset ``nz_ready`` and ``res_valid`` are low, every beat and result in
    flight is discarded (level done and release pulses on the spine too),
    and the sticky error bits and counters of the core are cleared. The AXI4-Lite block keeps its registers, shows
@@ -260,7 +261,9 @@ included, breaks the pair. An ``NZ_LAST`` that would open a ninth row is
 dropped like any other beat that would. A gather of an x that is written
 in the same level, by ``LOAD_X`` or by the finisher, returns either the
 old or the new value, and which one is free, so a stream must put a
-barrier between the write and the gather. The SRAMs keep their contents
+barrier between the write and the gather. Likewise, b and 1/d of a row
+that is open may be reloaded, but whether the row's result uses the old
+or the new values is free. The SRAMs keep their contents
 through a core reset, but an operation cut short by the reset may have
 written some of them.
 b, 1/d and x are undefined after a reset until they are loaded or
@@ -290,7 +293,8 @@ the next start in every lane.
 Malformed beats
 ~~~~~~~~~~~~~~~
 
-A malformed beat sets a sticky error bit and never stops the lane.
+A malformed beat sets a sticky error bit and never stops the lane. A beat
+sets every bit that applies to it, also when it is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +472,10 @@ Throughput counts ``NZ`` and ``NZ_LAST`` beats, from the first such beat
 taken to the last result sent. With columns spread evenly over the lanes,
 SpMV reaches at least 0.75 x ``LANES`` nonzeros a cycle with three or more
 nonzeros a row, and a solve at least 0.5 x ``LANES`` with levels of
-8 x ``LANES`` rows or more and six or more nonzeros a row. Both figures
+8 x ``LANES`` rows or more and six or more nonzeros a row. These are
+goals of the design, measured by the testbench's workloads and held by
+the sign-off configuration, and a run that falls short of one does not
+fail the testbench. Both figures
 assume that each lane's stream interleaves its open rows in turn, so that
 a row's terms are at least four beats apart. A term that follows its
 row's previous term more closely waits for that term's sum.

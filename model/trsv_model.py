@@ -31,7 +31,8 @@ PLUS_ZERO = 0
 MINUS_ZERO = 1 << 63
 
 Beat = namedtuple("Beat", "value column row kind last reserved")
-Result = namedtuple("Result", "row kind value")
+# A result with joined set shares a free-order group with the result before it
+Result = namedtuple("Result", "row kind value joined", defaults=(False,))
 
 
 class Hazard(Exception):
@@ -62,6 +63,11 @@ def split_beat(bits):
 
 def result_slot(result):
     return (result.kind << 77) | (1 << 76) | (result.row << 64) | result.value
+
+
+def result_line(result):
+    """Expected result with its group flag in bit 80."""
+    return (int(result.joined) << 80) | result_slot(result)
 
 
 def global_row(lane, local_row):
@@ -140,7 +146,6 @@ class TileModel:
     def _run_level(self, state, outcome, reads, writes):
         lane = state.lane
         stream = self.streams[lane]
-        touched = set()
 
         while True:
             position = self.position[lane]
@@ -153,7 +158,6 @@ class TileModel:
                 outcome.nonzeros += 1
 
             # Check the kind, reserved and last bits
-            malformed = False
             bad_kind = (
                 beat.kind == RESERVED
                 or beat.reserved != 0
@@ -161,26 +165,22 @@ class TileModel:
             )
             if bad_kind:
                 outcome.errors |= 1 << BAD_KIND
-                if beat.kind in (NZ, NZ_LAST) and not beat.last:
-                    malformed = True
-                else:
-                    if state.pending_b is not None:
-                        raise Hazard(f"lane {lane} beat {position} drops a beat inside a LOAD_B pair")
-                    if beat.kind == LEVEL_END:
-                        raise Hazard(f"lane {lane} beat {position} drops a barrier")
-                    continue
+            dropped = bad_kind and beat.kind not in (NZ, NZ_LAST, LEVEL_END)
+            malformed = bad_kind and not dropped and beat.kind != LEVEL_END
 
-            # Pair LOAD_B with LOAD_DINV
+            # Pair LOAD_B with LOAD_DINV, broken by any other beat, a dropped one too
             if state.pending_b is not None:
                 b_row, b_value = state.pending_b
                 state.pending_b = None
-                if beat.kind == LOAD_DINV and beat.row == b_row:
+                if not dropped and beat.kind == LOAD_DINV and beat.row == b_row:
                     row = global_row(lane, beat.row)
-                    if row in touched:
-                        raise Hazard(f"lane {lane} beat {position} loads row {row} after its use in the level")
+                    if row in state.open:
+                        raise Hazard(f"lane {lane} beat {position} loads row {row} while it is open")
                     self.coefficients[row] = (b_value, beat.value)
                     continue
                 outcome.errors |= 1 << BAD_PAIR
+            if dropped:
+                continue
             if beat.kind == LOAD_DINV:
                 outcome.errors |= 1 << BAD_PAIR
                 continue
@@ -203,7 +203,6 @@ class TileModel:
             row = global_row(lane, beat.row)
 
             if beat.kind == ROW_EMPTY:
-                touched.add(row)
                 if row in state.open:
                     total = state.open.pop(row)
                 else:
@@ -213,17 +212,16 @@ class TileModel:
 
             # Check the column
             if beat.column >= UNKNOWNS:
+                if malformed:
+                    raise Hazard(f"lane {lane} beat {position} has both a bad kind and a bad column")
                 outcome.errors |= 1 << BAD_COLUMN
                 malformed = True
 
-            # Open the row, or drop a ninth
+            # Open the row, or drop a ninth, NZ_LAST included
             if row not in state.open:
                 if len(state.open) >= OPEN_ROWS:
-                    if beat.kind == NZ_LAST:
-                        raise Hazard(f"lane {lane} beat {position} is an NZ_LAST for a ninth row")
                     outcome.errors |= 1 << ROW_LIMIT
                     continue
-                touched.add(row)
                 state.open[row] = self._initial_sum(outcome, row, position)
 
             # Add the term
@@ -250,9 +248,9 @@ class TileModel:
             raise Hazard(f"row {row} at beat {position} is solved without b and 1/d")
         return self.coefficients[row][0]
 
-    def _finish(self, outcome, lane, row, total, writes, position):
+    def _finish(self, outcome, lane, row, total, writes, position, joined=False):
         if outcome.mode == SPMV:
-            outcome.results[lane].append(Result(row, SPMV, total))
+            outcome.results[lane].append(Result(row, SPMV, total, joined))
             return
 
         # Scale by 1/d and write x back
@@ -261,16 +259,16 @@ class TileModel:
         if row in writes:
             raise Hazard(f"lane {lane} beat {position} writes x[{row}] twice in one level")
         writes[row] = value
-        outcome.results[lane].append(Result(row, SOLVE, value))
+        outcome.results[lane].append(Result(row, SOLVE, value, joined))
 
     def _close_open_rows(self, state, outcome, writes, position):
         if not state.open:
             return
-        if len(state.open) > 1:
-            raise Hazard(f"lane {state.lane} barrier at beat {position} closes more than one open row")
         outcome.errors |= 1 << ROW_OPEN
-        for row, total in list(state.open.items()):
-            self._finish(outcome, state.lane, row, total, writes, position)
+
+        # Close every open row as one group, whose results come in any order
+        for number, (row, total) in enumerate(state.open.items()):
+            self._finish(outcome, state.lane, row, total, writes, position, joined=number > 0)
         state.open.clear()
 
     @staticmethod

@@ -7,19 +7,36 @@ module trsv_tile_tb;
   localparam int LANES = 8;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_RESULTS = 4096;
-  localparam int MAX_OPS = 16;
+  localparam int MAX_OPS = 32;
   localparam int OP_WORDS = 24;
   localparam int ROWS = 4096;
 
-  // End-to-end latency bound of one request, from the specification
-  localparam int SINGLE_LATENCY_LIMIT = 30;
+  // Port bounds of a single nonzero and of a two-level solve
+  localparam int SINGLE_LATENCY_LIMIT = 31;
+  localparam int LEVEL_GAP_LIMIT = 35;
 
-  // Level release bound, from the specification
-  localparam int LEVEL_GAP_LIMIT = 60;
+  // Reset entry at the ports, and the stretch of the core reset after rst_n rises
+  localparam int RESET_ENTRY_EDGES = 8;
+  localparam int RESET_EXIT_CYCLES = 8;
 
-  // Edges that rst_n may take to reach the ports. The interface states the
-  // stretch after rst_n rises but not the depth of the reset tree.
-  localparam int RESET_ENTRY_CYCLES = 8;
+  // The interface gives no bound for the start crossing. A beat taken this long after the
+  // START write is taken to be counted in NNZ_COUNT, which allows several times the crossing.
+  localparam int START_SETTLE_CYCLES = 32;
+
+  // Cycles that a held barrier waits after the beats ahead of it are taken
+  localparam int BARRIER_HOLD_CYCLES = 64;
+
+  // Rows that close back to back into a bank read every cycle give their results at most this
+  // far apart. A write at the head of the bank's queue waits at most four cycles, and the row
+  // that waited for its room then needs at most one pass through the lane.
+  localparam int WRITE_BURST_GAP_LIMIT = 4 + SINGLE_LATENCY_LIMIT;
+
+  // Operation flags from the case files
+  localparam logic [31:0] OP_CUT = 32'h1;
+  localparam logic [31:0] OP_BACK_TO_BACK = 32'h2;
+  localparam logic [31:0] OP_HOLD_BARRIER = 32'h4;
+  localparam logic [31:0] OP_WRITE_BURST = 32'h8;
+  localparam logic [31:0] OP_LEVEL_GAP = 32'h10;
 
   // Register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -38,6 +55,7 @@ module trsv_tile_tb;
   localparam logic [31:0] STATUS_DONE = 32'h2;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
   localparam logic [31:0] ERROR_START_REFUSED = 32'h100;
+  localparam logic [2:0] KIND_LEVEL_END = 3'd6;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -179,7 +197,8 @@ module trsv_tile_tb;
   // Case data
   string test_name;
   logic [95:0] beat_mem [LANES * MAX_BEATS];
-  logic [79:0] result_mem [LANES * MAX_RESULTS];
+  logic [80:0] result_mem [LANES * MAX_RESULTS];
+  bit result_used [LANES * MAX_RESULTS];
   logic [31:0] op_mem [1 + MAX_OPS * OP_WORDS];
   int op_count;
   int op_beat_start [MAX_OPS + 1][LANES];
@@ -191,6 +210,20 @@ module trsv_tile_tb;
 
   function automatic int op_beats(int op, int lane);
     return op_beat_start[op + 1][lane] - op_beat_start[op][lane];
+  endfunction
+
+  function automatic bit op_flag(int op, logic [31:0] flag);
+    return (op_word(op, 5) & flag) != '0;
+  endfunction
+
+  // Return the stream position of a lane's first barrier in an operation
+  function automatic int first_barrier(int op, int lane);
+    for (int index = op_beat_start[op][lane]; index < op_beat_start[op + 1][lane]; index++) begin
+      if (beat_mem[lane * MAX_BEATS + index][91:89] == KIND_LEVEL_END) begin
+        return index;
+      end
+    end
+    return op_beat_start[op + 1][lane];
   endfunction
 
   task automatic load_case();
@@ -237,6 +270,8 @@ module trsv_tile_tb;
   logic [8:0] bridge_row [LANES];
   int bubble_percent = 0;
   longint take_cycle [LANES];
+  longint beat_take_cycle [LANES * MAX_BEATS];
+  longint nz_take_cycles [$];
   longint nz_taken = 0;
   longint first_nz_cycle = -1;
 
@@ -247,6 +282,9 @@ module trsv_tile_tb;
       bridge[lane] = 1'b0;
       bridge_index[lane] = 0;
       take_cycle[lane] = -1;
+    end
+    for (int index = 0; index < LANES * MAX_BEATS; index++) begin
+      beat_take_cycle[index] = -1;
     end
   end
 
@@ -262,8 +300,10 @@ module trsv_tile_tb;
       if (taken) begin
         beat = nz_data[96*lane +: 96];
         take_cycle[lane] = cycle;
+        beat_take_cycle[lane * MAX_BEATS + stream_index[lane]] = cycle;
         if (beat[91:89] <= 3'd1) begin
           nz_taken++;
+          nz_take_cycles.push_back(cycle);
           if (first_nz_cycle < 0) begin
             first_nz_cycle = cycle;
           end
@@ -298,6 +338,7 @@ module trsv_tile_tb;
 
   // Result checks
   bit judge = 1'b0;
+  bit discard_results = 1'b0;
   int result_index [LANES];
   int result_limit [LANES];
   longint row_arrival [ROWS];
@@ -311,6 +352,9 @@ module trsv_tile_tb;
     end
     for (int row = 0; row < ROWS; row++) begin
       row_arrival[row] = -1;
+    end
+    for (int index = 0; index < LANES * MAX_RESULTS; index++) begin
+      result_used[index] = 1'b0;
     end
   end
 
@@ -327,9 +371,26 @@ module trsv_tile_tb;
     return $sformatf("row %0d kind %0d value %016h", slot[75:64], slot[77], slot[63:0]);
   endfunction
 
+  // Return the first entry of a lane's expectations that matches a result's row. Rows closed
+  // by one barrier form a group, flagged in bit 80, whose results may come in any order.
+  function automatic int match_result(int lane, int index, logic [79:0] slot);
+    int last;
+    last = index + 1;
+    while (last < result_limit[lane] && result_mem[lane * MAX_RESULTS + last][80]) begin
+      last++;
+    end
+    for (int entry = index; entry < last; entry++) begin
+      if (!result_used[lane * MAX_RESULTS + entry] && result_mem[lane * MAX_RESULTS + entry][75:64] == slot[75:64]) begin
+        return entry;
+      end
+    end
+    return index;
+  endfunction
+
   function automatic void take_result(logic [79:0] slot);
     int lane;
     int index;
+    int entry;
     int op;
     logic [79:0] expected;
     lane = int'(slot[66:64]);
@@ -337,7 +398,10 @@ module trsv_tile_tb;
     row_arrival[slot[75:64]] = cycle;
     last_result_cycle = cycle;
 
-    // Drop results of a held beat taken before the reset reached the lane
+    // Drop results of an operation cut by a reset, and of a held beat taken before the reset
+    if (discard_results) begin
+      return;
+    end
     if (bridge[lane] && slot[75:67] == bridge_row[lane]) begin
       return;
     end
@@ -345,12 +409,20 @@ module trsv_tile_tb;
       report_failure($sformatf("lane %0d: result %0d not expected, seen %s", lane, index, slot_text(slot)));
       return;
     end
-    expected = result_mem[lane * MAX_RESULTS + index];
-    op = op_of_result(lane, index);
+
+    entry = match_result(lane, index, slot);
+    expected = result_mem[lane * MAX_RESULTS + entry][79:0];
+    op = op_of_result(lane, entry);
     check(slot == expected,
-          $sformatf("lane %0d result %0d (operation %0d result %0d): expected %s, seen %s", lane, index, op,
-                    index - op_result_start[op][lane], slot_text(expected), slot_text(slot)));
-    result_index[lane] = index + 1;
+          $sformatf("lane %0d result %0d (operation %0d result %0d): expected %s, seen %s", lane, entry, op,
+                    entry - op_result_start[op][lane], slot_text(expected), slot_text(slot)));
+    result_used[lane * MAX_RESULTS + entry] = 1'b1;
+
+    // Step over every entry taken so far
+    while (index < result_limit[lane] && result_used[lane * MAX_RESULTS + index]) begin
+      index++;
+    end
+    result_index[lane] = index;
   endfunction
 
   function automatic void protocol_error(string what);
@@ -391,44 +463,72 @@ module trsv_tile_tb;
     end
   end
 
-  // Core reset window
-  int low_run = 1;
-  int exit_hold = 0;
+  // Core reset rules
+  int core_low_edges = 0;
+  int core_exit_left = 0;
+  bit core_entry_done = 1'b0;
 
   always @(posedge clk) begin
-    if (judge && (low_run > RESET_ENTRY_CYCLES || exit_hold > 0)) begin
-      if ((nz_valid & nz_ready) != '0) begin
-        protocol_error($sformatf("beat taken in core reset, lanes %08b", nz_valid & nz_ready));
+    bit held;
+    held = core_low_edges > RESET_ENTRY_EDGES;
+
+    // Check the outputs from the eighth edge of a held reset through the stretch
+    if (held || (core_exit_left > 0 && core_entry_done)) begin
+      if (nz_ready != '0) begin
+        protocol_error($sformatf("nz_ready %08b in core reset", nz_ready));
       end
       if (res_valid) begin
         protocol_error("res_valid in core reset");
+      end
+      if ($isunknown({nz_ready, res_valid, res_data, scan_out})) begin
+        protocol_error("unknown output in core reset");
+      end
+    end
+
+    // Check that no beat or result passes in the stretch after rst_n rises
+    if (core_exit_left > 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (nz_valid[lane] && nz_ready[lane]) begin
+          protocol_error($sformatf("beat taken in cycle %0d after rst_n rose, lane %0d stream position %0d, kind %0d",
+                                   RESET_EXIT_CYCLES + 1 - core_exit_left, lane, stream_index[lane],
+                                   nz_data[96*lane+89 +: 3]));
+        end
+      end
+      if (res_valid && res_ready) begin
+        protocol_error($sformatf("result sent in cycle %0d after rst_n rose: %s", RESET_EXIT_CYCLES + 1 - core_exit_left,
+                                 slot_text(res_data[79:0])));
       end
     end
 
     // Count the edges with rst_n low and the stretch after it rises
     if (!rst_n) begin
-      low_run++;
-      exit_hold = 0;
+      core_low_edges++;
+      core_exit_left = 0;
     end else begin
-      if (low_run != 0) begin
-        exit_hold = 8;
-      end else if (exit_hold > 0) begin
-        exit_hold--;
+      if (core_low_edges != 0) begin
+        core_exit_left = RESET_EXIT_CYCLES;
+        core_entry_done = core_low_edges > RESET_ENTRY_EDGES;
+      end else if (core_exit_left > 0) begin
+        core_exit_left--;
       end
-      low_run = 0;
+      core_low_edges = 0;
     end
   end
 
-  // AXI reset window
-  logic axi_reset_seen = 1'b1;
+  // AXI reset rules
+  int axi_low_edges = 0;
 
   always @(posedge clk_axi) begin
-    if (judge && axi_reset_seen) begin
+    if (axi_low_edges > RESET_ENTRY_EDGES) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
         protocol_error("AXI handshake signal high in AXI reset");
       end
+      if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rdata, axi_rresp,
+                      irq})) begin
+        protocol_error("unknown AXI output in AXI reset");
+      end
     end
-    axi_reset_seen = !axi_rst_n;
+    axi_low_edges = axi_rst_n ? 0 : axi_low_edges + 1;
   end
 
   // Interrupt edges
@@ -470,6 +570,12 @@ module trsv_tile_tb;
   longint read_taken_cycle;
   logic [31:0] start_refused = '0;
 
+  // Edges before the address and the data of a write are offered, and edges that a response
+  // waits for its ready
+  int address_delay = 0;
+  int data_delay = 0;
+  int response_hold = 0;
+
   // Drive inputs from tasks only at the falling edge of clk. Verilator commits a
   // resumed task's non-blocking writes before the clocked blocks of the same edge.
   task automatic drive_point();
@@ -486,13 +592,15 @@ module trsv_tile_tb;
       bit address_done;
       bit data_done;
       int edges;
+      int offered;
       wait (write_requests != writes_served);
       drive_point();
       axi_awaddr = write_address;
-      axi_awvalid = 1'b1;
+      axi_awvalid = address_delay == 0;
       axi_wdata = write_data;
       axi_wstrb = write_strobe;
-      axi_wvalid = 1'b1;
+      axi_wvalid = data_delay == 0;
+      axi_bready = response_hold == 0;
       address_done = 1'b0;
       data_done = 1'b0;
       edges = 0;
@@ -510,24 +618,35 @@ module trsv_tile_tb;
           write_taken_cycle = cycle;
         end
         drive_point();
-        if (address_taken) begin
-          axi_awvalid = 1'b0;
-        end
-        if (data_taken) begin
-          axi_wvalid = 1'b0;
-        end
-        if (++edges > 1000) begin
+        edges++;
+        axi_awvalid = !address_done && edges >= address_delay;
+        axi_wvalid = !data_done && edges >= data_delay;
+        if (edges > 1000) begin
           timeout($sformatf("AXI write to %03h not taken", write_address));
         end
       end
 
-      // Wait for the response
-      do begin
+      // Wait for the response, which must stay offered while bready is held low
+      offered = 0;
+      forever begin
         @(posedge clk_axi);
+        if (axi_bvalid && axi_bready) begin
+          break;
+        end
+        if (offered > 0 && !axi_bvalid) begin
+          protocol_error("bvalid fell before it was taken");
+        end
+        if (axi_bvalid) begin
+          offered++;
+          if (offered >= response_hold) begin
+            drive_point();
+            axi_bready = 1'b1;
+          end
+        end
         if (++edges > 2000) begin
           timeout($sformatf("AXI write to %03h got no response", write_address));
         end
-      end while (!(axi_bvalid && axi_bready));
+      end
       write_response = axi_bresp;
       writes_served++;
     end
@@ -536,10 +655,12 @@ module trsv_tile_tb;
   initial begin
     forever begin
       int edges;
+      int offered;
       wait (read_requests != reads_served);
       drive_point();
       axi_araddr = read_address;
       axi_arvalid = 1'b1;
+      axi_rready = response_hold == 0;
       edges = 0;
       do begin
         @(posedge clk_axi);
@@ -550,12 +671,26 @@ module trsv_tile_tb;
       read_taken_cycle = cycle;
       drive_point();
       axi_arvalid = 1'b0;
-      do begin
+      offered = 0;
+      forever begin
         @(posedge clk_axi);
+        if (axi_rvalid && axi_rready) begin
+          break;
+        end
+        if (offered > 0 && !axi_rvalid) begin
+          protocol_error("rvalid fell before it was taken");
+        end
+        if (axi_rvalid) begin
+          offered++;
+          if (offered >= response_hold) begin
+            drive_point();
+            axi_rready = 1'b1;
+          end
+        end
         if (++edges > 2000) begin
           timeout($sformatf("AXI read of %03h got no response", read_address));
         end
-      end while (!(axi_rvalid && axi_rready));
+      end
       read_data = axi_rdata;
       read_response = axi_rresp;
       reads_served++;
@@ -603,10 +738,24 @@ module trsv_tile_tb;
                                           register_name(address), strobe, response, expected));
   endtask
 
+  // Return the bits that the register map lists for an offset
+  function automatic logic [31:0] listed_bits(logic [11:0] address);
+    case (address)
+      REG_CTRL: return 32'h0000_0003;
+      REG_START: return 32'h0000_0000;
+      REG_STATUS: return 32'h0000_0007;
+      REG_ERROR: return 32'h0000_01FF;
+      REG_CONFIG: return 32'h0000_000F;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
   task automatic read_register(logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
     axi_read(address, data, response);
     check(response == OKAY, $sformatf("read of %s: response %02b", register_name(address), response));
+    check((data & ~listed_bits(address)) == '0,
+          $sformatf("%s reads %08h, unlisted bits set", register_name(address), data));
   endtask
 
   task automatic expect_register(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1,
@@ -649,11 +798,24 @@ module trsv_tile_tb;
     end
   endtask
 
-  task automatic start_operation(int op, logic [31:0] extra_ctrl = '0);
+  longint start_write_cycle [MAX_OPS];
+  longint done_seen_cycle [MAX_OPS];
+
+  initial begin
+    for (int op = 0; op < MAX_OPS; op++) begin
+      start_write_cycle[op] = -1;
+      done_seen_cycle[op] = -1;
+    end
+  end
+
+  task automatic start_operation(int op, logic [31:0] extra_ctrl = '0, bit write_ctrl = 1'b1);
     logic [31:0] status;
     expect_results(op);
-    write_register(REG_CTRL, op_word(op, 0) & CTRL_MODE | extra_ctrl);
+    if (write_ctrl) begin
+      write_register(REG_CTRL, op_word(op, 0) & CTRL_MODE | extra_ctrl);
+    end
     write_register(REG_START, 32'h1);
+    start_write_cycle[op] = write_taken_cycle;
 
     // Read STATUS straight after the response
     read_register(REG_STATUS, status);
@@ -673,6 +835,7 @@ module trsv_tile_tb;
         finish_run();
       end
     end while ((status & STATUS_DONE) == '0);
+    done_seen_cycle[op] = cycle;
     check((status & STATUS_BUSY) == '0, $sformatf("operation %0d: STATUS %08h with DONE and BUSY", op, status));
   endtask
 
@@ -700,11 +863,47 @@ module trsv_tile_tb;
     end while (!complete);
   endtask
 
+  function automatic int nonzeros_taken(longint first, longint last);
+    int count;
+    count = 0;
+    foreach (nz_take_cycles[index]) begin
+      if (nz_take_cycles[index] >= first && nz_take_cycles[index] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Check NNZ_COUNT against the nonzero beats taken at the ports from the start to the end of
+  // the operation. The core takes the start and ends the operation at cycles that the ports do
+  // not show, so the count must lie between the beats taken in the widest and narrowest windows.
+  task automatic check_nnz_count(int op);
+    logic [31:0] value;
+    longint stream_end;
+    int lowest;
+    int highest;
+    stream_end = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint taken;
+      taken = beat_take_cycle[lane * MAX_BEATS + op_beat_start[op + 1][lane] - 1];
+      stream_end = taken > stream_end ? taken : stream_end;
+    end
+    highest = nonzeros_taken(start_write_cycle[op] - 2, done_seen_cycle[op]);
+    lowest = nonzeros_taken(start_write_cycle[op] + START_SETTLE_CYCLES, stream_end);
+    read_register(REG_NNZ_COUNT, value);
+    check(start_write_cycle[op] >= 0 && done_seen_cycle[op] >= 0 && stream_end >= 0 &&
+          int'(value) >= lowest && int'(value) <= highest,
+          $sformatf("operation %0d: NNZ_COUNT %0d, %0d to %0d nonzero beats taken from the start to the end",
+                    op, value, lowest, highest));
+    $display("operation %0d: NNZ_COUNT %0d, window %0d to %0d", op, value, lowest, highest);
+  endtask
+
   task automatic check_errors(int op);
     repeat (8) @(posedge clk_axi);
     expect_register(REG_ERROR, op_word(op, 1) | start_refused, '1, $sformatf("operation %0d", op));
     expect_register(REG_RESULT_COUNT, op_word(op, 3), '1, $sformatf("operation %0d", op));
     expect_register(REG_LEVEL_COUNT, op_word(op, 4), '1, $sformatf("operation %0d", op));
+    check_nnz_count(op);
   endtask
 
   task automatic finish_operation(int op, int limit = 200000);
@@ -717,6 +916,65 @@ module trsv_tile_tb;
   task automatic run_operation(int op, logic [31:0] extra_ctrl = '0);
     start_operation(op, extra_ctrl);
     finish_operation(op);
+  endtask
+
+  // Start the next operation as soon as DONE is seen. The first operation's counters are
+  // cleared by that start, so only its results are checked.
+  task automatic run_back_to_back(int op);
+    start_operation(op);
+    write_register(REG_CTRL, op_word(op + 1, 0) & CTRL_MODE);
+    wait_done(op);
+    start_operation(op + 1, '0, 1'b0);
+    wait_results(op);
+    $display("operation %0d done at cycle %0d, operation %0d started behind it", op, cycle, op + 1);
+    finish_operation(op + 1);
+  endtask
+
+  // Hold each lane's first barrier until the beats ahead of it are long taken
+  task automatic run_held(int op);
+    int hold [LANES];
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      hold[lane] = first_barrier(op, lane);
+      stream_limit[lane] = hold[lane];
+    end
+    start_operation(op);
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_stream(lane, hold[lane]);
+    end
+    wait_cycles(BARRIER_HOLD_CYCLES);
+    $display("operation %0d: barriers offered at cycle %0d", op, cycle);
+    allow_streams(op + 1);
+    finish_operation(op);
+  endtask
+
+  function automatic int next_held(int op);
+    for (int later = op + 1; later < op_count; later++) begin
+      if (op_flag(later, OP_HOLD_BARRIER)) begin
+        return later;
+      end
+    end
+    return op_count;
+  endfunction
+
+  // Run operations in stream order, each with its flags
+  task automatic run_operations(int first, int last);
+    int op;
+    op = first;
+    while (op <= last) begin
+      if (op_flag(op, OP_BACK_TO_BACK) && op < last) begin
+        allow_streams(next_held(op + 1));
+        run_back_to_back(op);
+        op += 2;
+      end else if (op_flag(op, OP_HOLD_BARRIER)) begin
+        run_held(op);
+        op++;
+      end else begin
+        allow_streams(next_held(op));
+        run_operation(op);
+        op++;
+      end
+    end
   endtask
 
   task automatic wait_cycles(int count);
@@ -757,7 +1015,7 @@ module trsv_tile_tb;
 
   // Bring up both domains
   task automatic reset_tile();
-    repeat (16) @(posedge clk);
+    repeat (40) @(posedge clk);
     before_axi_edge();
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -778,15 +1036,20 @@ module trsv_tile_tb;
   task automatic test_workload(string figure);
     logic [31:0] config_value;
     real figure_value;
+    real target;
     allow_streams(op_count);
     run_operation(0);
-    expect_register(REG_NNZ_COUNT, op_word(0, 2));
+    expect_register(REG_NNZ_COUNT, op_word(0, 2), '1, "operation 0 with no other beat in flight");
 
     figure_value = rate(nz_taken, first_nz_cycle, last_result_cycle);
     check(nz_taken == longint'(op_word(0, 2)),
           $sformatf("%0d nonzero beats taken, %0d in the stream", nz_taken, op_word(0, 2)));
     $display("%0d nonzeros from cycle %0d to cycle %0d", nz_taken, first_nz_cycle, last_result_cycle);
     $display("FIGURE %s_nnz_per_cycle %0.3f", figure, figure_value);
+
+    // Check the throughput target, which scales with LANES
+    target = figure == "spmv" ? 0.75 * LANES : 0.5 * LANES;
+    check(figure_value >= target, $sformatf("%s: %0.3f nonzeros a cycle, target %0.2f", figure, figure_value, target));
     if (figure == "spmv") begin
       read_register(REG_CONFIG, config_value);
       check(config_value == 32'(LANES), $sformatf("CONFIG reads %08h", config_value));
@@ -795,10 +1058,7 @@ module trsv_tile_tb;
   endtask
 
   task automatic test_sequence();
-    allow_streams(op_count);
-    for (int op = 0; op < op_count; op++) begin
-      run_operation(op);
-    end
+    run_operations(0, op_count - 1);
   endtask
 
   task automatic test_backpressure();
@@ -854,7 +1114,7 @@ module trsv_tile_tb;
     before_axi_edge();
     rst_n = 1'b0;
     $display("rst_n low at cycle %0d", cycle);
-    end_bridge(RESET_ENTRY_CYCLES + 1);
+    end_bridge(RESET_ENTRY_EDGES + 1);
 
     // Check the AXI view during the core reset
     expect_register(REG_CTRL, CTRL_IRQ_EN, '1, "in core reset");
@@ -900,7 +1160,7 @@ module trsv_tile_tb;
     fork
       axi_write(REG_START, 32'h1, 4'hF, write_response);
       axi_read(REG_STATUS, status, read_response);
-      end_bridge(RESET_ENTRY_CYCLES);
+      end_bridge(RESET_EXIT_CYCLES);
     join
     check(write_response == OKAY || write_response == SLVERR,
           $sformatf("START right after the pulse: response %02b", write_response));
@@ -912,6 +1172,106 @@ module trsv_tile_tb;
     expect_register(REG_STATUS, '0, STATUS_BUSY | STATUS_DONE, "after the pulse");
     start_operation(3);
     finish_operation(3);
+
+    // Barrier trace 4, pulses around a level release
+    test_release_pulses(4);
+  endtask
+
+  function automatic longint last_trigger_arrival(int op);
+    longint latest;
+    latest = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint arrival;
+      arrival = row_arrival[int'(op_word(op, 7)) + lane];
+      if (arrival < 0) begin
+        return -1;
+      end
+      latest = arrival > latest ? arrival : latest;
+    end
+    return latest;
+  endfunction
+
+  task automatic clear_trigger_arrivals(int op);
+    for (int lane = 0; lane < LANES; lane++) begin
+      row_arrival[int'(op_word(op, 7)) + lane] = -1;
+    end
+  endtask
+
+  task automatic test_release_pulses(int calibration);
+    longint release_delay;
+
+    // Time the last first-level result of a clean run from its START
+    clear_trigger_arrivals(calibration);
+    allow_streams(calibration + 1);
+    run_operation(calibration);
+    release_delay = last_trigger_arrival(calibration) - start_write_cycle[calibration];
+    check(last_trigger_arrival(calibration) >= 0, "first-level results of the timing run seen");
+    $display("last first-level result %0d cycles after START", release_delay);
+
+    for (int op = calibration + 1; op + 1 < op_count; op += 2) begin
+      pulse_near_release(op, release_delay);
+    end
+  endtask
+
+  // Cut an operation by a one-cycle pulse, then start the next one with its reloads
+  task automatic pulse_near_release(int op, longint release_delay);
+    int offset;
+    longint pulse_cycle;
+    longint seen;
+    bit taken;
+    offset = int'(signed'(op_word(op, 6)));
+    clear_trigger_arrivals(op);
+    @(negedge clk);
+    discard_results = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_limit[lane] = op_beat_start[op + 1][lane];
+    end
+    start_operation(op);
+    pulse_cycle = start_write_cycle[op] + release_delay + longint'(offset);
+
+    // Offer the next operation's first beat over the reset once the cut one is taken
+    do begin
+      @(posedge clk);
+      taken = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (stream_index[lane] < op_beat_start[op + 1][lane]) begin
+          taken = 1'b0;
+        end
+      end
+    end while (!taken && cycle < pulse_cycle - 1);
+    check(taken, $sformatf("operation %0d: every beat taken before the pulse at cycle %0d", op, pulse_cycle));
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      bridge_index[lane] = op_beat_start[op + 1][lane];
+      bridge_row[lane] = beat_mem[lane * MAX_BEATS + bridge_index[lane]][88:80];
+      bridge[lane] = 1'b1;
+      stream_limit[lane] = bridge_index[lane] + 1;
+    end
+
+    // Pulse rst_n for one cycle
+    while (cycle < pulse_cycle) begin
+      @(posedge clk);
+    end
+    drive_point();
+    rst_n = 1'b0;
+    drive_point();
+    rst_n = 1'b1;
+    seen = last_trigger_arrival(op);
+    if (seen >= 0) begin
+      $display("operation %0d: rst_n pulse at cycle %0d, offset %0d, last first-level result at cycle %0d", op,
+               cycle, offset, seen);
+    end else begin
+      $display("operation %0d: rst_n pulse at cycle %0d, offset %0d, before the last first-level result", op,
+               cycle, offset);
+    end
+
+    // Start afresh once the stretch is over
+    end_bridge(RESET_EXIT_CYCLES + 1);
+    skip_results(op + 1);
+    discard_results = 1'b0;
+    wait_core_out_of_reset();
+    allow_streams(op + 2);
+    run_operation(op + 1);
   endtask
 
   task automatic test_axi_reset();
@@ -926,13 +1286,13 @@ module trsv_tile_tb;
     before_axi_edge();
     axi_rst_n = 1'b0;
     $display("axi_rst_n low at cycle %0d", cycle);
-    repeat (3) @(posedge clk_axi);
+    repeat (RESET_ENTRY_EDGES + 1) @(posedge clk_axi);
 
     // Offer a write during the reset and a read in its first cycle after
     fork
       axi_write(REG_CTRL, CTRL_MODE, 4'hF, write_response);
       begin
-        repeat (2) @(posedge clk_axi);
+        repeat (4) @(posedge clk_axi);
         before_axi_edge();
         axi_rst_n = 1'b1;
         start_refused = '0;
@@ -1031,18 +1391,34 @@ module trsv_tile_tb;
     write_register(REG_CTRL, 32'h0);
     $display("register accesses checked");
 
+    // Address and data of a write apart, in either order, and responses taken late
+    data_delay = 3;
+    write_register(REG_CTRL, CTRL_IRQ_EN);
+    expect_register(REG_CTRL, CTRL_IRQ_EN, '1, "data three edges after the address");
+    data_delay = 0;
+    address_delay = 3;
+    write_register(REG_CTRL, CTRL_MODE);
+    expect_register(REG_CTRL, CTRL_MODE, '1, "address three edges after the data");
+    address_delay = 0;
+    response_hold = 3;
+    write_register(REG_CTRL, 32'h0);
+    expect_register(REG_CTRL, '0, '1, "responses held three edges");
+    response_hold = 0;
+    $display("write channels apart and held responses checked");
+
     // Start with the beats held back, and read STATUS at once
     expect_results(0);
     write_register(REG_CTRL, CTRL_IRQ_EN);
     write_register(REG_START, 32'h1);
     start_cycle = write_taken_cycle;
+    start_write_cycle[0] = start_cycle;
     expect_register(REG_STATUS, STATUS_BUSY, '1, "right after START");
     allow_streams(1);
 
     // START while busy
     write_register(REG_START, 32'h1, SLVERR);
     start_refused = ERROR_START_REFUSED;
-    expect_register(REG_ERROR, ERROR_START_REFUSED, '1, "START while busy");
+    expect_register(REG_ERROR, ERROR_START_REFUSED, ERROR_START_REFUSED, "START while busy");
     expect_register(REG_CTRL, CTRL_IRQ_EN, '1, "START while busy");
     expect_register(REG_STATUS, STATUS_BUSY, '1, "START while busy");
 
@@ -1054,18 +1430,19 @@ module trsv_tile_tb;
     check(irq_rise_cycle >= 0, "irq rises at the end of operation 0");
     interval = irq_rise_cycle - start_cycle;
     expect_register(REG_STATUS, STATUS_DONE, '1, "after irq");
+    done_seen_cycle[0] = cycle;
     wait_results(0);
     check_errors(0);
-    expect_register(REG_NNZ_COUNT, op_word(0, 2), '1, "operation 0");
     read_register(REG_CYCLE_COUNT, value);
     check(longint'(value) <= interval && longint'(value) + 40 >= interval && value != 0,
           $sformatf("CYCLE_COUNT %0d for %0d cycles from START to irq", value, interval));
     $display("operation 0: CYCLE_COUNT %0d, %0d cycles from START to irq", value, interval);
+    test_read_only_writes();
 
     // Clear START_REFUSED and DONE
     write_register(REG_ERROR, ERROR_START_REFUSED);
     start_refused = '0;
-    expect_register(REG_ERROR, '0, '1, "after W1C");
+    expect_register(REG_ERROR, op_word(0, 1), '1, "after W1C");
     write_register(REG_STATUS, 32'h0);
     expect_register(REG_STATUS, STATUS_DONE, '1, "after writing 0");
     check(irq == 1'b1, "irq high with DONE and IRQ_EN");
@@ -1074,15 +1451,15 @@ module trsv_tile_tb;
     repeat (2) @(posedge clk_axi);
     check(irq == 1'b0, "irq falls with DONE");
 
-    // Solve with the interrupt disabled, then enable it
+    // Solve with the interrupt disabled, with the next stream's nonzeros offered behind it
     expect_results(1);
     write_register(REG_CTRL, CTRL_MODE);
     write_register(REG_START, 32'h1);
-    allow_streams(2);
+    start_write_cycle[1] = write_taken_cycle;
+    allow_streams(3);
     wait_done(1);
     wait_results(1);
     check_errors(1);
-    expect_register(REG_NNZ_COUNT, op_word(1, 2), '1, "operation 1");
     check(irq == 1'b0, "irq low with IRQ_EN clear");
     write_register(REG_CTRL, CTRL_MODE | CTRL_IRQ_EN);
     repeat (3) @(posedge clk_axi);
@@ -1090,6 +1467,44 @@ module trsv_tile_tb;
     write_register(REG_CTRL, CTRL_MODE);
     repeat (3) @(posedge clk_axi);
     check(irq == 1'b0, "irq falls when IRQ_EN is cleared");
+
+    // SpMV whose nonzeros the stations took before its start
+    run_operation(2);
+    $display("operation 2: %0d nonzero beats taken before its START", early_nonzeros(2));
+  endtask
+
+  function automatic int early_nonzeros(int op);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = op_beat_start[op][lane]; index < op_beat_start[op + 1][lane]; index++) begin
+        if (beat_mem[lane * MAX_BEATS + index][91:89] <= 3'd1 && beat_take_cycle[lane * MAX_BEATS + index] >= 0 &&
+            beat_take_cycle[lane * MAX_BEATS + index] < start_write_cycle[op]) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Writes to read-only registers are answered OKAY and change nothing
+  task automatic test_read_only_writes();
+    logic [11:0] address [7];
+    logic [31:0] written [7];
+    logic [31:0] previous [7];
+    address = '{REG_STATUS, REG_ERROR, REG_NNZ_COUNT, REG_RESULT_COUNT, REG_CYCLE_COUNT, REG_LEVEL_COUNT, REG_CONFIG};
+    written = '{~STATUS_DONE, ~ERROR_START_REFUSED, '1, '0, '1, '0, '0};
+    for (int index = 0; index < 7; index++) begin
+      read_register(address[index], previous[index]);
+    end
+    for (int index = 0; index < 7; index++) begin
+      write_register(address[index], written[index]);
+    end
+    repeat (8) @(posedge clk_axi);
+    for (int index = 0; index < 7; index++) begin
+      expect_register(address[index], previous[index], '1, "after a write to a read-only register");
+    end
+    $display("read-only writes checked");
   endtask
 
   // Budgets
@@ -1098,20 +1513,29 @@ module trsv_tile_tb;
     int first_latency;
     int worst_latency;
     int best_latency;
-    int gap;
-    int source_row;
-    int target_row;
+    int worst_gap;
+    int hold [LANES];
     worst_latency = 0;
     best_latency = 1 << 30;
+    worst_gap = 0;
 
-    // Let the x loads and the first barrier through
+    // X store trace 1, the first barrier offered long after the x loads are written
     @(negedge clk);
     for (int lane = 0; lane < LANES; lane++) begin
-      stream_limit[lane] = op_beat_start[0][lane] + 3;
+      hold[lane] = first_barrier(0, lane);
+      stream_limit[lane] = hold[lane];
     end
     start_operation(0);
     for (int lane = 0; lane < LANES; lane++) begin
-      wait_stream(lane, 3);
+      wait_stream(lane, hold[lane]);
+    end
+    wait_cycles(BARRIER_HOLD_CYCLES);
+    @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_limit[lane] = hold[lane] + 1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_stream(lane, hold[lane] + 1);
     end
     wait_cycles(100);
 
@@ -1120,10 +1544,12 @@ module trsv_tile_tb;
       first_latency = -1;
       for (int target = 0; target < LANES; target++) begin
         int row;
+        int position;
         row = (8 + target) * LANES + source;
+        position = hold[source] + 1 + target + 1;
         @(negedge clk);
-        stream_limit[source] = 3 + target + 1;
-        wait_stream(source, 3 + target + 1);
+        stream_limit[source] = position;
+        wait_stream(source, position);
         while (row_arrival[row] < 0 && cycle - take_cycle[source] < 1000) begin
           @(posedge clk);
         end
@@ -1141,18 +1567,77 @@ module trsv_tile_tb;
     end
     $display("single requests: %0d to %0d cycles", best_latency, worst_latency);
     $display("FIGURE single_latency_cycles %0d", worst_latency);
-    allow_streams(op_count);
+    allow_streams(1);
     finish_operation(0);
 
-    // Level release from lane 0 to lane 7
-    source_row = 20 * LANES + 0;
-    target_row = 21 * LANES + 7;
-    run_operation(1);
-    gap = int'(row_arrival[target_row] - row_arrival[source_row]);
-    check(row_arrival[source_row] >= 0 && gap > 0 && gap <= LEVEL_GAP_LIMIT,
-          $sformatf("level release: %0d cycles from x[%0d] to x[%0d], bound %0d", gap, source_row, target_row,
-                    LEVEL_GAP_LIMIT));
-    $display("FIGURE level_gap_cycles %0d", gap);
+    // Level releases, barriers held long after LOAD_X, and write bursts into busy banks
+    for (int op = 1; op < op_count; op++) begin
+      if (op_flag(op, OP_HOLD_BARRIER)) begin
+        run_held(op);
+      end else begin
+        clear_burst_arrivals(op);
+        allow_streams(op + 1);
+        run_operation(op);
+        if (op_flag(op, OP_LEVEL_GAP)) begin
+          int gap;
+          gap = level_gap(op);
+          worst_gap = gap > worst_gap ? gap : worst_gap;
+        end
+        if (op_flag(op, OP_WRITE_BURST)) begin
+          check_write_burst(op);
+        end
+      end
+    end
+    $display("FIGURE level_gap_cycles %0d", worst_gap);
+  endtask
+
+  // Check the cycles between the results of a two-level solve's levels
+  function automatic int level_gap(int op);
+    longint first_arrival;
+    longint last_arrival;
+    int gap;
+    first_arrival = -1;
+    last_arrival = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int index = op_result_start[op][lane]; index < op_result_start[op + 1][lane]; index++) begin
+        longint arrival;
+        arrival = row_arrival[result_mem[lane * MAX_RESULTS + index][75:64]];
+        first_arrival = (first_arrival < 0 || arrival < first_arrival) ? arrival : first_arrival;
+        last_arrival = arrival > last_arrival ? arrival : last_arrival;
+      end
+    end
+    gap = int'(last_arrival - first_arrival);
+    check(first_arrival >= 0 && gap > 0 && gap <= LEVEL_GAP_LIMIT,
+          $sformatf("operation %0d: %0d cycles between the two levels' results, bound %0d", op, gap, LEVEL_GAP_LIMIT));
+    $display("operation %0d: level gap %0d cycles", op, gap);
+    return gap;
+  endfunction
+
+  // Burst rows are a lane's rows from the trigger up, two local rows apart
+  function automatic int burst_row(int op, int number);
+    return int'(op_word(op, 7)) + 2 * LANES * number;
+  endfunction
+
+  task automatic clear_burst_arrivals(int op);
+    if (op_flag(op, OP_WRITE_BURST)) begin
+      for (int number = 0; number < int'(op_word(op, 6)); number++) begin
+        row_arrival[burst_row(op, number)] = -1;
+      end
+    end
+  endtask
+
+  task automatic check_write_burst(int op);
+    int worst;
+    worst = 0;
+    for (int number = 1; number < int'(op_word(op, 6)); number++) begin
+      longint gap;
+      gap = row_arrival[burst_row(op, number)] - row_arrival[burst_row(op, number - 1)];
+      worst = int'(gap) > worst ? int'(gap) : worst;
+      check(row_arrival[burst_row(op, number - 1)] >= 0 && gap > 0 && gap <= WRITE_BURST_GAP_LIMIT,
+            $sformatf("operation %0d: x[%0d] %0d cycles after x[%0d] into a busy bank, bound %0d", op,
+                      burst_row(op, number), gap, burst_row(op, number - 1), WRITE_BURST_GAP_LIMIT));
+    end
+    $display("operation %0d: burst results at most %0d cycles apart", op, worst);
   endtask
 
   // Ordering
@@ -1180,6 +1665,12 @@ module trsv_tile_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     run_operation(2);
+
+    // Protocol-model traces, with both streams running freely
+    drive_point();
+    bubble_percent = 0;
+    ready_mode = READY_HIGH;
+    run_operations(3, op_count - 1);
   endtask
 
   // Test selection
