@@ -2,6 +2,7 @@
   "top": "trsv_lane",
   "files": [
     "rtl/common/trsv_pkg.sv",
+    "rtl/common/trsv_assert_arm.sv",
     "rtl/common/trsv_clock_gate.sv",
     "rtl/common/trsv_gated_register.sv",
     "rtl/common/trsv_sram_256x128.sv",

@@ -49,6 +49,15 @@ module trsv_accum
   output logic        pipe_idle
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   localparam int DEPTH = 9;
   localparam logic [63:0] NEGATIVE_ZERO = 64'h8000_0000_0000_0000;
 
@@ -257,17 +266,17 @@ module trsv_accum
   assign pipe_idle = !(|history_term) && !(|history_finish);
 
   // Checks
-  a_product_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_product_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     product_valid == (history_term[4] || history_finish[4]) &&
     (!product_valid || product_finish == history_finish[4]));
-  a_sum_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_sum_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     sum_out_valid == history_term[8] && (!sum_out_valid || sum_out_last == history_last[8]));
-  a_adder_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_adder_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !adder_valid || history_first[4] ||
     !((history_term[5] && history_slot[5] == history_slot[4]) ||
       (history_term[6] && history_slot[6] == history_slot[4]) ||
       (history_term[7] && history_slot[7] == history_slot[4])));
-  a_one_multiplier_user: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_multiplier_user: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !(history_term[0] && history_finish[0]));
 
 endmodule

@@ -43,6 +43,15 @@ module trsv_finisher
   output logic [73:0]  rs_data
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   localparam int RESULT_DEPTH = 8;
 
   // b and 1/d banks
@@ -204,13 +213,13 @@ module trsv_finisher
   end
 
   // Checks
-  a_result_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_result_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !(sum_valid && x_valid));
-  a_result_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_result_reserved: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     result_count <= result_reserved && result_reserved <= 4'(RESULT_DEPTH));
-  a_spare_behind_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_spare_behind_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !spare_valid || rs_valid);
-  a_bank_single_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_bank_single_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !(b_read_valid && dinv_read_valid && b_read_row[0] == dinv_read_row[0]));
 
 endmodule

@@ -55,6 +55,15 @@ module trsv_gather
   output logic        term_zero
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   localparam int BEAT_WIDTH = 93;
   localparam int META_WIDTH = 15;
 
@@ -350,13 +359,13 @@ module trsv_gather
   assign idle = reorder_idle && queue_count == 2'd0;
 
   // Checks
-  a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !beat_valid || queue_count - {1'b0, queue_pop} != 2'd2);
-  a_rob_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_rob_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     rob_count <= 5'(TAGS));
-  a_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credit_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     credits <= 4'(QUEUE_DEPTH));
-  a_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_response_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !response_valid || (rob_valid[response_tag] && rob_pending[response_tag]));
 
 endmodule

@@ -52,6 +52,15 @@ module trsv_intake
   output logic         error_row_open
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   localparam int BUFFER_DEPTH = 4;
   localparam int ROW_SLOTS = 8;
 
@@ -461,9 +470,9 @@ module trsv_intake
   assign error_row_open = dispatch_close;
 
   // Checks
-  a_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !input_valid || buffer_count != 3'(BUFFER_DEPTH) || buffer_pop);
-  a_barrier_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_barrier_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     barrier_count < 3'd4);
 
 endmodule

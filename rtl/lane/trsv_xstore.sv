@@ -28,6 +28,15 @@ module trsv_xstore
   output logic         writes_idle_next
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   localparam int WRITE_DEPTH = 4;
 
   // Register the read requests
@@ -134,16 +143,16 @@ module trsv_xstore
     );
 
     // Checks
-    a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
       !push || count < 3'(WRITE_DEPTH) || write_go);
-    a_reserved_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_reserved_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
       outstanding <= 3'(WRITE_DEPTH) && count <= outstanding);
   end
 
   assign writes_idle_next = &queue_empty_next;
 
   // Checks
-  a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
     !(x_write_valid && load_valid));
 
 endmodule

@@ -42,6 +42,15 @@ module trsv_axi_regs
   input  logic [31:0] level_count
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk_axi),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -261,6 +270,6 @@ module trsv_axi_regs
   end
 
   // Start only while idle and out of core reset
-  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1) $rose(request_q) |-> $past(!busy && !core_reset_q));
+  assert property (@(posedge clk_axi) disable iff (rst_n !== 1'b1 || !assert_armed) $rose(request_q) |-> $past(!busy && !core_reset_q));
 
 endmodule

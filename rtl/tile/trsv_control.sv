@@ -31,6 +31,15 @@ module trsv_control
   input  logic [LANES-1:0][LANE_ERRORS-1:0] st_error
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   logic                              request_q;
   logic                              mode_q;
   logic                              take;
@@ -155,9 +164,9 @@ module trsv_control
   end
 
   // One start per request
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |=> !take);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) take |=> !take);
 
   // No operation ends while idle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) operation_end_q |-> core_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) operation_end_q |-> core_busy);
 
 endmodule

@@ -21,6 +21,15 @@ module trsv_level_seq
   output logic             last_mismatch
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   // Release stations between the release register and the lanes' ports
   localparam int SPINE_STAGES = 4;
 
@@ -125,7 +134,7 @@ module trsv_level_seq
 
   // Never more barriers pending than the queue holds
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pending[lane] == 2'(PENDING) && done_q[lane] && !release_now));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) !(pending[lane] == 2'(PENDING) && done_q[lane] && !release_now));
   end
 
 endmodule

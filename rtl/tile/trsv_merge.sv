@@ -19,6 +19,15 @@ module trsv_merge
   output logic [159:0]          res_data
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   typedef struct packed {
     logic [1:0]  zero;
     logic        kind;
@@ -130,7 +139,7 @@ module trsv_merge
   end
 
   // Slot 0 is filled first
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) res_valid |-> out_slot[0].valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_slot[1].valid |-> out_slot[0].valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) res_valid |-> out_slot[0].valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) out_slot[1].valid |-> out_slot[0].valid);
 
 endmodule

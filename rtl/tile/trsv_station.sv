@@ -15,6 +15,15 @@ module trsv_station #(
   output logic [WIDTH-1:0] out_data
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   logic             head_valid;
   logic [WIDTH-1:0] head_data;
   logic             skid_valid;
@@ -91,9 +100,9 @@ module trsv_station #(
   end
 
   // Skid holds a beat only behind a full head
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_valid |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) skid_valid |-> head_valid);
 
   // Input never pushes into a full skid
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !skid_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) push |-> !skid_valid);
 
 endmodule

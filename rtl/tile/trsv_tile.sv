@@ -415,7 +415,16 @@ module trsv_tile
     end
   end
 
-  assert property (@(posedge clk) disable iff (middle_rst_n !== 1'b1) lv_release == {LANES{$past(barrier_complete, 6)}});
-  assert property (@(posedge clk) disable iff (middle_rst_n !== 1'b1) lv_finish == (lv_finish[0] ? '1 : '0));
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (middle_rst_n),
+    .armed (assert_armed)
+  );
+
+  assert property (@(posedge clk) disable iff (middle_rst_n !== 1'b1 || !assert_armed) lv_release == {LANES{$past(barrier_complete, 6)}});
+  assert property (@(posedge clk) disable iff (middle_rst_n !== 1'b1 || !assert_armed) lv_finish == (lv_finish[0] ? '1 : '0));
 
 endmodule

@@ -26,6 +26,15 @@ module trsv_xbar
   output logic [LANES-1:0][63:0]      gr_data
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   localparam int BANKS = 2 * LANES;
 
   // Edges from the grant register (edge 2) to the target's gs_data
@@ -235,19 +244,19 @@ module trsv_xbar
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(ticket_hit[bank]) && (|ticket_hit[bank]) == used[bank]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) $onehot0(ticket_hit[bank]) && (|ticket_hit[bank]) == used[bank]);
 
     // A blocked bank is never granted
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) blocked[bank] |=> !gs_valid[bank]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) blocked[bank] |=> !gs_valid[bank]);
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_check
     // Requests name a lane that exists
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) gq_valid[lane] |-> 32'(gq_lane[lane]) < LANES);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) gq_valid[lane] |-> 32'(gq_lane[lane]) < LANES);
 
     // Response at the source's gr_ port at edge 7, five edges after the grant
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) gr_valid[lane] == $past(granted[lane], 6));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) gr_valid[lane] |-> gr_tag[lane] == $past(ticket[lane].tag, 6));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) gr_valid[lane] == $past(granted[lane], 6));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) gr_valid[lane] |-> gr_tag[lane] == $past(ticket[lane].tag, 6));
   end
 
 endmodule

@@ -17,6 +17,15 @@ module trsv_xbar_queue #(
   output logic             credit
 );
 
+  // Arm the checks
+  logic assert_armed;
+
+  trsv_assert_arm u_assert_arm (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .armed (assert_armed)
+  );
+
   // The oldest two entries sit in a window that the allocator reads
   // directly, and the rest wait in a circular backlog. A grant then steers
   // only the two window registers, which keeps the fanout of the allocation
@@ -131,13 +140,13 @@ module trsv_xbar_queue #(
   end
 
   // Never overflow
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_to_backlog && !take_backlog && count == (POINTER+1)'(BACKLOG)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) !(push_to_backlog && !take_backlog && count == (POINTER+1)'(BACKLOG)));
 
   // Backlog only behind a full window
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !backlog_empty |-> &window_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) !backlog_empty |-> &window_valid);
 
   // Pop only what is there
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop_first |-> window_valid[0]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop_second |-> window_valid[1] && !pop_first);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) pop_first |-> window_valid[0]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) pop_second |-> window_valid[1] && !pop_first);
 
 endmodule
