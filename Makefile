@@ -69,7 +69,7 @@ $(LANE)/synth/$(LANE_TOP).v: $(LANE)/synth.sha256
 
 # Lane layout stages
 LANE_FLOW_FILES = $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl)) flow/lane/settings.tcl $(LANE_SDC) \
-  $(wildcard tools/hooks/report.tcl)
+  $(wildcard tools/hooks/report.tcl tools/hooks/finish_route.tcl)
 LANE_FLOW_TEXT = $(TOOL_VERSIONS) $(LANE_TOP) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(DONT_USE) $(PLATFORM_DIR)
 
 # lane_stage: name, input
@@ -97,10 +97,80 @@ $(eval $(call lane_stage,6_pins,$(LANE)/5_grid.odb))
 $(eval $(call lane_stage,7_global_place,$(LANE)/6_pins.odb))
 $(eval $(call lane_stage,8_scan_stitch,$(LANE)/7_global_place.odb))
 $(eval $(call lane_stage,9_detail_place,$(LANE)/8_scan_stitch.odb))
+$(eval $(call lane_stage,10_clock_tree,$(LANE)/9_detail_place.odb))
+$(eval $(call lane_stage,11_global_route,$(LANE)/10_clock_tree.odb))
+$(eval $(call lane_stage,12_detail_route,$(LANE)/11_global_route.odb))
+
+# The ECO stage repairs the routed layout on its own extraction, so that a fresh build gives the
+# same layout. LANE_ECO_SPEF=DIR has it read sign-off's parasitics instead, which must be those of
+# the routed layout itself.
+LANE_ECO_SPEF ?=
+export ECO_SPEF_DIR = $(LANE_ECO_SPEF)
+$(eval $(call lane_stage,13_eco,$(LANE)/12_detail_route.odb))
+$(LANE)/13_eco.sha256: $(if $(LANE_ECO_SPEF),$(LANE_ECO_SPEF)/SS.spef $(LANE_ECO_SPEF)/FF.spef)
 
 .PHONY: lane-synth lane-place
 lane-synth: $(LANE)/synth/$(LANE_TOP).v
 lane-place: $(LANE)/9_detail_place.odb
+
+# Lane final layout
+# The ECO stage gives the final layout.
+LANE_ROUTED ?= $(LANE)/13_eco
+LANE_FINAL = $(LANE)/final
+
+$(LANE_FINAL)/$(LANE_TOP).odb $(LANE_FINAL)/$(LANE_TOP).def &: $(LANE_ROUTED).odb
+	@echo "== lane final layout from $(LANE_ROUTED)"
+	@mkdir -p $(LANE_FINAL)
+	cp $(LANE_ROUTED).odb $(LANE_FINAL)/$(LANE_TOP).odb
+	cp $(LANE_ROUTED).def $(LANE_FINAL)/$(LANE_TOP).def
+
+# Lane GDS, streamed with the platform's layer map, cells kept as instances and the SRAMs as black boxes
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE_FINAL)/$(LANE_TOP).gds: $(LANE_FINAL)/$(LANE_TOP).def flow/common/stream_gds.py
+	@echo "== lane GDS"
+	@GDS_DEF=$< GDS_OUT=$@ TOP=$(LANE_TOP) CELL_GDS="$(CELL_GDS)" \
+	  klayout -zz -r flow/common/stream_gds.py 2>&1 | tee $(LANE)/logs/gds.log
+
+# Lane views, each corner's Liberty and SPEF in a session of its own
+# Their constraints leave out the driving cells, which would count into every arc.
+LANE_VIEWS = $(LANE)/views
+LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/$(LANE_TOP),.lef .v .sdc _slow.lib _fast.lib _typical.lib \
+  _slow.spef _fast.spef _typical.spef)
+TYPICAL_LIBS = $(call cell_libs,TT,RVT LVT SLVT)
+
+$(LANE_VIEW_FILES) &: $(LANE_FINAL)/$(LANE_TOP).odb flow/lane/views.tcl flow/lane/settings.tcl $(LANE_SDC)
+	@echo "== lane views"
+	@mkdir -p $(LANE_VIEWS)
+	@grep -v '^set_driving_cell' $(LANE_SDC) > $(LANE_VIEWS)/$(LANE_TOP)_views.sdc
+	@cp $(LANE_SDC) $(LANE_VIEWS)/$(LANE_TOP).sdc
+	@STAGE_IN=$< VIEW_SDC=$(LANE_VIEWS)/$(LANE_TOP)_views.sdc VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=slow \
+	  VIEW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" $(call run_router,flow/lane/views.tcl) 2>&1 | tee $(LANE)/logs/views_slow.log
+	@STAGE_IN=$< VIEW_SDC=$(LANE_VIEWS)/$(LANE_TOP)_views.sdc VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=fast \
+	  VIEW_LIBS="$(FAST_LIBS) $(MACRO_LIBS)" $(call run_router,flow/lane/views.tcl) 2>&1 | tee $(LANE)/logs/views_fast.log
+	@STAGE_IN=$< VIEW_SDC=$(LANE_VIEWS)/$(LANE_TOP)_views.sdc VIEW_DIR=$(LANE_VIEWS) VIEW_CORNER=typical \
+	  VIEW_LIBS="$(TYPICAL_LIBS) $(MACRO_LIBS)" $(call run_router,flow/lane/views.tcl) 2>&1 | tee $(LANE)/logs/views_typical.log
+
+# Lane clock tree check at each corner, on the views' parasitics
+# check_tree: corner, cell Liberty
+define check_tree
+	@STAGE_IN=$(LANE_FINAL)/$(LANE_TOP).odb CHECK_CORNER=$(1) CHECK_LIBS="$(2) $(MACRO_LIBS)" \
+	  CHECK_SDC=$(LANE_VIEWS)/$(LANE_TOP)_views.sdc CHECK_SPEF=$(LANE_VIEWS)/$(LANE_TOP)_$(1).spef \
+	  $(call run_router,flow/lane/check_tree.tcl) 2>&1 | tee $(LANE)/logs/tree_$(1).log
+endef
+
+.PHONY: lane-tree
+lane-tree: $(LANE_VIEW_FILES) flow/lane/check_tree.tcl
+	@echo "== lane clock tree check"
+	$(call check_tree,slow,$(SLOW_LIBS))
+	$(call check_tree,fast,$(FAST_LIBS))
+	$(call check_tree,typical,$(TYPICAL_LIBS))
+
+.PHONY: lane-route lane-final lane-gds lane-views
+lane-route: $(LANE_ROUTED).odb
+lane-final: $(LANE_FINAL)/$(LANE_TOP).def
+lane-gds: $(LANE_FINAL)/$(LANE_TOP).gds
+lane-views: $(LANE_VIEW_FILES)
 
 # Lane checks for CI
 # The placed lane is held to its constraints in both modes, its supplies, macros and
@@ -155,6 +225,14 @@ lane-picture: $(LANE_LAST).odb
 	@echo "== lane picture"
 	@mkdir -p doc/images
 	@PICTURE_DEF=$(LANE_LAST).def PICTURE_PNG=doc/images/lane_placed.png PICTURE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
+
+# Routed lane picture
+.PHONY: lane-routed-picture
+lane-routed-picture: $(LANE_FINAL)/$(LANE_TOP).def
+	@echo "== routed lane picture"
+	@mkdir -p doc/images
+	@PICTURE_DEF=$< PICTURE_PNG=doc/images/lane_routed.png PICTURE_RESOLUTION=0.2 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl
 
 # Continuous integration

@@ -144,6 +144,15 @@ the share is left to the vias and straps and to the SRAMs, whose current
 enters at their M4 stripes. Sign-off measures the drop after routing,
 with the SRAMs at 3 and 5 mW.
 
+The routed lane keeps this grid. Its supply pins are the ten VDD and ten
+VSS straps on M6, each 193.5 um long across the core, and sign-off feeds
+each net over all ten of them, as the top does from M7. Every row is
+filled with filler cells after routing, and the taps stay in place. On
+the sparse matrix-vector run of the tile bench the lane draws 37.2 mW at
+the typical corner, 25.8 mW of it in the SRAMs, and the static drop is
+0.57% on VDD (4.0 mV) and 0.53% on VSS, both worst at the x-store banks,
+against the lane's share of 1.0% (``runs/lane_signoff.rst``).
+
 Tap cells
 ---------
 
@@ -179,22 +188,64 @@ placement. In the flow, ``scan_en`` is left free and given eight cycles,
 so that shift paths get their hold repair; each sign-off mode holds it by
 case analysis.
 
-Clock plan
+Clock tree
 ----------
 
 The ``clk`` pin stands at the middle of the north edge, above the x-store
 pair. Its sinks are the 7,404 flops, 65 ``ICGx1`` clock gates and the four
-SRAM clock pins. Until the clock tree is built, placement and repair time
-the clock as ideal, with 35 ps of setup and 8 ps of hold uncertainty.
+SRAM clock pins. Until the tree is built, placement and repair time the
+clock as ideal, with 35 ps of setup and 8 ps of hold uncertainty.
 
-The tree is the next stage of the flow. It grows from the pin toward the
-two halves of the lane. The SRAMs' clock pins are taken off the clock net
-while the tree is built and hung on the register tree after, so that no
-separate macro tree clocks them early. The skew is bounded so that the
-registers on port paths stay within 30 ps of their mean arrival. The port
-budget counts from that mean arrival, so the top balances its own
-registers to the lane's insertion delay, which the lane's timing view
-gives.
+The tree is built in stage ``10_clock_tree`` from LVT buffers, a
+``BUFx16f`` at the root and ``BUFx4``, ``BUFx8`` and ``BUFx12f`` below it.
+Its wires are estimated as M5 wires, on which the tree's upper levels are
+routed, because the platform's own clock estimate of 51 ohm/um is more
+than twice the resistance of M5. The clock is routed on M4 to M6. The skew
+bound of 30 ps keeps the registers on port paths well within 30 ps of
+their mean arrival, and the slew aim of 50 ps keeps the clock pins under
+the 60 ps that sign-off allows at the typical corner.
+
+=============================  =========================================
+Item                           Built
+=============================  =========================================
+clock buffers                  601 from the tree, 4 for the SRAMs
+levels                         6, the last one 509 leaf buffers
+sinks a leaf buffer            64 at most
+clock wire                     18.8 mm before routing
+=============================  =========================================
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+so that the tree builder gives them no macro tree of their own, which
+would clock them well ahead of the registers. After the tree is built,
+each SRAM gets a ``BUFx8`` of its own beside its pin edge, fed from the
+same net as the leaf buffer of its nearest register. A fakeram clock pin
+loads 25 fF, as much as half a leaf, so hanging it on a leaf net instead
+raised that leaf's far clock pins to 65 ps of slew at the typical corner
+(``runs/lane_clock_slew.rst``).
+
+Once the tree stands, the flow reads the constraints again with
+``clock_tree_built`` set, so that the port budgets count from the mean
+arrival of the flops, then repairs setup and hold at both corners. The
+table gives the routed lane's tree, measured by ``make lane-tree`` on the
+extracted wires of each corner. The arrival is the mean of early and late
+at each flop's clock pin.
+
+=========  ============  ============  ==============  ==================
+Corner     Mean          Spread of     Worst clock     Farthest port flop
+           arrival (ps)  flops (ps)    pin slew (ps)   from the mean (ps)
+=========  ============  ============  ==============  ==================
+slow       185.4         17.7          51.1            11.3
+typical    136.3         13.9          38.5            8.0
+fast       109.0         13.8          33.0            6.7
+=========  ============  ============  ==============  ==================
+
+The 423 port flops are those that an input other than ``clk`` and
+``scan_en`` reaches, or that reach an output. ``make lane-tree`` fails if
+one of them lies more than 30 ps from the mean, or if any clock pin, the
+SRAMs' included, has more than 60 ps of slew, at any corner. The port
+budget counts from the mean arrival, so the top balances its own
+registers to the lane's insertion delay, which the lane's timing views
+give (``build/lane/views``).
 
 Threshold voltages
 ------------------
@@ -414,10 +465,10 @@ the result buffer, so it uses the most of its share.
 Flow
 ----
 
-You build the lane with ``make lane-place``. Each stage is one run of the
-router on the previous stage's database, and writes a database and a DEF
-under ``build/lane``. The tools that run each step are listed in
-``tools/README.rst``.
+You place the lane with ``make lane-place`` and route it with ``make
+lane-route``. Each stage is one run of the router on the previous stage's
+database, and writes a database and a DEF under ``build/lane``. The tools
+that run each step are listed in ``tools/README.rst``.
 
 ==========================  ================================================================
 Stage                       Work
@@ -432,7 +483,51 @@ Stage                       Work
 ``7_global_place``          timing-driven global placement
 ``8_scan_stitch``           four chains by location
 ``9_detail_place``          port buffers, repair, legalization and reports
+``10_clock_tree``           clock tree, SRAM clock buffers, setup and hold repair
+``11_global_route``         global routing, repair on its parasitics, incremental routing
+``12_detail_route``         detailed routing, router markers, fill
+``13_eco``                  hold and setup repair on sign-off's parasitics, routing of the changes
 ==========================  ================================================================
+
+The global routing stage stops if any route overflows. Judge a layout there
+first: go on to detailed routing only with no overflow and setup and hold
+nearly met on the global routes. The detailed routing stage stops if the
+router leaves a marker. Every row is then filled with ``FILLER`` and
+``FILLERxp5`` cells of the neighbouring threshold voltage, and the taps
+stay where they stand.
+
+The ECO stage reads sign-off's parasitics of the routed layout from
+``build/signoff/lane_timing/parasitics`` where they are newer than that
+layout, and extracts its own otherwise, so a new netlist never meets the
+parasitics of an old one. It repairs hold to 5 ps and setup to 10 ps, takes
+the wires off every net whose pins changed or moved, routes those nets and
+fills the rows again. Its database is the final layout.
+
+The hand-off files are made from the final layout:
+
+==========================================  ============================================================
+File                                        Contents
+==========================================  ============================================================
+``build/lane/final/trsv_lane.odb``          final database, and its DEF ``trsv_lane.def``
+``build/lane/final/trsv_lane.gds``          GDS, cells as instances, SRAMs as black boxes
+``build/lane/views/trsv_lane.lef``          abstract, every used layer blocked over the die
+``build/lane/views/trsv_lane_slow.lib``     timing view at SS, also ``_fast`` (FF) and ``_typical`` (TT)
+``build/lane/views/trsv_lane_slow.spef``    extracted parasitics, also ``_fast`` and ``_typical``
+``build/lane/views/trsv_lane.v``            netlist without taps and fillers
+``build/lane/views/trsv_lane.sdc``          the functional constraints
+==========================================  ============================================================
+
+``make lane-gds`` streams the GDS with KLayout and the platform's layer
+map. It stops if the routed signal vias of the DEF do not all reach the
+GDS, which is what happens when the reader misses the technology LEF.
+``make lane-views`` writes each timing view in a session with that corner
+alone, from a copy of the constraints without ``set_driving_cell``, which
+would count the driving cell into every arc, and with ``scan_en`` free, so
+that the scan ports keep their arcs. ``make lane-routed-picture`` draws
+the routed lane.
+
+.. image:: images/lane_routed.png
+   :width: 100%
 
 A stage is redone when the SHA-256 of its inputs changes: its script, the
 common scripts, the settings, the functional constraints, the hooks, the
@@ -466,3 +561,9 @@ The checks hold the placed lane to its targets:
 
 ``make lane-ci`` runs all of these, in about five minutes from a clean
 checkout.
+
+For the routed lane, ``make lane-tree`` checks the clock tree at each
+corner, as described under Clock tree. Sign-off's timing checks run
+between layouts with ``signoff run signoff/trsv_lane.toml --only
+slack,electrical,clocks --out build/signoff/lane_timing``, and the whole
+run once a layout passes them.

@@ -45,6 +45,34 @@ The equivalence job was given a copy of the placed netlist in which one
 ``AND2x2`` had become an ``OR2x2``. It found the two unequal and exited
 with 1, which fails the target.
 
+The checks of the routed lane were tried the same way. The clock tree
+check failed on the first routed layout, whose SRAM clock pins hung on
+leaf nets (``runs/lane_clock_slew.rst``)::
+
+   tree typical: worst clock pin slew 65.7 ps at u_accum.multiplier_a[31]$_DFFE_PP_/CLK, limit 60.0 ps
+   FAIL: clock pin slew over the limit
+
+The GDS stream was given the placed DEF, which has no routed signal vias,
+and a copy of the final DEF in which every ``VIA34`` of the signal nets
+was renamed ``VIA34X``, a via that no LEF defines. The reader drops such a
+via with a warning only, and the stream stopped on both::
+
+   RuntimeError: stream: the DEF has no routed signal vias
+   stream: VIA34X 38662 in the DEF's nets, 0 in the GDS
+   RuntimeError: stream: VIA34X is missing from the GDS
+
+The ECO stage was given the sign-off parasitics of the final layout in
+place of those of the routed one::
+
+   Error: 13_eco.tcl, 28 eco: the parasitics in build/signoff/lane_timing/parasitics are not those of build/lane_try/12_detail_route.def
+
+The router hook that ends detailed routing was run on a copy of the
+routed lane with an M3 obstruction of 4 x 4 um laid over routed logic.
+The finishing pass could not clear it and the hook stopped::
+
+   finish route: 428 markers left
+   Error: finish_bad.tcl, 9 finish route: 428 markers left after routing
+
 =====================  ==================================  =======  =======
 Check                  Wrong input                         Wrong    Right
 =====================  ==================================  =======  =======
@@ -54,6 +82,10 @@ Check                  Wrong input                         Wrong    Right
 ``lane-check``         open supply pin, overlapping macro  fail     pass
 ``vt-share``           1% cap                              fail     pass
 ``lane-lec``           one gate changed                    fail     pass
+``lane-tree``          SRAM clock pin on a leaf net        fail     pass
+``lane-gds``           no signal vias, an undefined via    fail     pass
+``13_eco``             parasitics of another layout        fail     pass
+router hook            M3 obstruction over wires           fail     pass
 =====================  ==================================  =======  =======
 
 The ``scan_en`` tree part of the floorplan check was seen to fail only

@@ -22,3 +22,4 @@ lane_route_sram_on_leaf,lane,12_detail_route,0.116,0.000,0.006,0,0,5122,lane_clo
 lane_route_sram_buffer,lane,12_detail_route,0.085,0.000,-0.0004,0,0,5069,lane_route
 lane_route_eco_signoff_parasitics,lane,13_eco,0.086,0.000,0.012,0,0,5125,lane_route
 lane_route_eco_extracted,lane,13_eco,0.086,0.000,0.011,0,0,5120,lane_route
+lane_signoff_whole,lane,13_eco,0.086,0.000,0.011,0,0,5120,lane_signoff

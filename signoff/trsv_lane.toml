@@ -27,3 +27,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# Power and drop
+# The lane is fed over its M6 block pins, the default feed, and powered by one lane's share of the
+# tile bench's sparse matrix-vector run.
+[power]
+mode = "func"
+workload = "+test=spmv"

@@ -41,6 +41,33 @@ set scan_enable_fanout 64
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Clock tree
+# Skew is bounded so that the port registers stay within 30 ps of their mean arrival.
+set sram_clock_pin clk
+set scan_flop_pattern SDFH*
+set clock_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+set clock_pin_slew_limit 60
+set clock_port_spread 30
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 20
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set clock_min_routing_layer M4
+set route_adjustment 0.25
+
+# Fill
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Timing ECO on the routed layout
+set eco_setup_margin 10
+set eco_hold_margin 5

@@ -1,0 +1,40 @@
+# Lane global routing
+
+set clock_tree_built 1
+source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_DIR)/common/open.tcl
+
+# Route on the lane's layers, the clock from M4 up
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt -verbose
+
+# Report timing on the routes before repair
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair slew, load, setup and hold on global-route parasitics, then route the changes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion.rpt
+check_placement -verbose
+
+# Report
+estimate_parasitics -global_routing
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+run_hook report
+
+source $::env(FLOW_DIR)/common/save.tcl
