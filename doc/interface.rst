@@ -41,7 +41,7 @@ is first sampled low, and stays so while that reset is held.
 Core reset alone (``rst_n`` low)
    The tile registers ``rst_n`` at its west end, stretches it, and sends
    it to the top's core logic and to every lane with the same depth. The
-   stream ports take no beat and send no result from the 4th edge after
+   stream ports take no beat and send no result from the 5th edge after
    the edge that first samples ``rst_n`` low until at least the 8th edge
    after the edge that first samples it high again, so that every lane
    and every top unit is in reset together for at least 8 cycles, however
@@ -288,7 +288,17 @@ behind a barrier takes effect before its release. A solve uses one barrier
 after each level, and SpMV one after its ``LOAD_X`` beats. If the lanes
 disagree on the last bit of a barrier, the barrier is taken as the last
 one and ``ERROR.LAST_MISMATCH`` is set. Beats behind it then wait for
-the next start in every lane.
+the next start in every lane whose barrier carried last = 1. A lane whose
+barrier carried last = 0 cannot know that it ends the operation before
+the release, and it takes the beats behind the barrier on as the next
+level's until then, since the release allows only 8 cycles from the last
+x write to the next gather (*Norham-TRSV specification*, Cycle budgets).
+Those beats run in the ending operation, with its mode, and the next
+operation starts behind them. Their error bits and counts belong to the
+ending operation. How many beats a lane takes so depends on timing, so
+``ERROR`` bits 6:0 and the counters of the ending operation and of the
+next one are not defined; ``LAST_MISMATCH`` is, and so is every result,
+in the mode of the operation that ran its beats.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
