@@ -26,10 +26,27 @@ set_load 10 [all_outputs]
 
 # Port budgets
 # Delays count from the mean clock arrival at the lane's registers. Only the scan ports carry data
-# while shifting; the other ports keep the same bound, so that no path is left untimed.
+# while shifting; the other ports keep the same bound, so that no path is left untimed. scan_en
+# crosses the spine unregistered to every lane and is given 5.715 ns, and the outputs with a
+# negative minimum keep the functional one.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Inputs
+set shift_inputs [get_ports {rst_n nz_valid nz_data* rs_ready gq_credit gs_valid* gs_addr* gr_valid gr_tag* gr_data*
+  lv_release lv_finish cfg_start cfg_mode scan_in*}]
+set_input_delay {*}$outside -max 4000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+set_input_delay {*}$outside -max 5715 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Outputs
+set shift_outputs [get_ports {nz_ready gq_valid gq_lane* gq_bank gq_addr* gq_tag* gs_data* gs_write_wait* lv_done lv_last}]
+set_output_delay {*}$outside -max 4000 $shift_outputs
+set_output_delay {*}$outside -min 0 $shift_outputs
+set_output_delay {*}$outside -max 4000 [get_ports {rs_valid rs_data*}]
+set_output_delay {*}$outside -min -25 [get_ports {rs_valid rs_data*}]
+set_output_delay {*}$outside -max 4000 [get_ports st_error*]
+set_output_delay {*}$outside -min -15 [get_ports st_error*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min -55 [get_ports scan_out*]

@@ -462,6 +462,112 @@ any lane port crosses; the flat timing of the tile replaces them. Note that
 ``rs_ready`` is read through five gates before its register, by design of
 the result buffer, so it uses the most of its share.
 
+Revised budget
+~~~~~~~~~~~~~~
+
+The budget above was revised once, from the flat timing of the first routed
+tile (run ``flat_first``, ``runs/flat_timing.rst``). For each lane port the flat
+script gives the outside delay that the lane would have seen alone for the same
+arrival or required time at its boundary cell, worst over the eight lanes, both
+corners and every bit. The new budget is that figure with 20 ps to spare on the
+maximum, rounded up to 5 ps, and 5 ps on a negative minimum. A negative minimum
+is a top register that captures after the lane's mean arrival, so the lane
+must hold its output that much longer.
+
+In shift mode the budget stays at 4.0 ns, but ``scan_en`` reaches every lane
+unregistered over the spine and takes 5.715 ns (flat 5.695 ns), and the outputs
+with a negative minimum keep it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Flat max (ns)
+     - Flat min (ns)
+     - Budget, func (ns)
+   * - ``rst_n``
+     - in
+     - 0.294
+     - 0.050
+     - 0 to 0.315
+   * - ``nz_valid``, ``nz_data``
+     - in
+     - 0.667
+     - 0.058
+     - 0 to 0.690
+   * - ``nz_ready``
+     - out
+     - 0.682
+     - 0.005
+     - 0 to 0.705
+   * - ``rs_ready``
+     - in
+     - 0.528
+     - 0.068
+     - 0 to 0.550
+   * - ``rs_valid``, ``rs_data``
+     - out
+     - 0.717
+     - -0.019
+     - -0.025 to 0.740
+   * - ``gq_credit``
+     - in
+     - 0.658
+     - 0.036
+     - 0 to 0.680
+   * - ``gq_valid``, ``gq_lane``, ``gq_bank``, ``gq_addr``, ``gq_tag``
+     - out
+     - 0.741
+     - 0.052
+     - 0 to 0.765
+   * - ``gs_valid``, ``gs_addr``
+     - in
+     - 0.722
+     - 0.018
+     - 0 to 0.745
+   * - ``gs_data``, ``gs_write_wait``
+     - out
+     - 0.724
+     - 0.003
+     - 0 to 0.745
+   * - ``gr_valid``, ``gr_tag``, ``gr_data``
+     - in
+     - 0.739
+     - 0.039
+     - 0 to 0.760
+   * - ``lv_release``, ``lv_finish``
+     - in
+     - 0.338
+     - 0.045
+     - 0 to 0.360
+   * - ``lv_done``, ``lv_last``
+     - out
+     - 0.612
+     - 0.009
+     - 0 to 0.635
+   * - ``cfg_start``, ``cfg_mode``
+     - in
+     - 0.411
+     - 0.043
+     - 0 to 0.435
+   * - ``st_error``
+     - out
+     - 0.625
+     - -0.008
+     - -0.015 to 0.645
+   * - ``scan_in``
+     - in
+     - 0.604
+     - 0.064
+     - 0 to 0.625
+   * - ``scan_out``
+     - out
+     - 0.708
+     - -0.050
+     - -0.055 to 0.730
+
+
 Flow
 ----
 

@@ -54,28 +54,43 @@ proc tree_built {nets} {
   return 1
 }
 
-# Mean clock arrival at a block's flops, midway between early and late, 0 for ideal clocks
+# Clock arrival at every rising-edge flop of a clock, midway between early and late
+# A flop counts if its name starts with inside and with none of the prefixes in outside.
+proc register_arrivals {clock {inside ""} {outside {}}} {
+  set found {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {$inside ne "" && [string first $inside $name] != 0} continue
+    set skipped 0
+    foreach prefix $outside {
+      if {[string first $prefix $name] == 0} {
+        set skipped 1
+        break
+      }
+    }
+    if {$skipped} continue
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    with_output_to_variable text [list report_arrival $pin]
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+      dict set found $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $found
+}
+
+proc mean_of {arrivals what} {
+  if {![dict size $arrivals]} {
+    fail "no clocked flop in $what"
+  }
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
+# Mean clock arrival at a block's flops, 0 for ideal clocks
 proc mean_arrival {prefix propagated} {
   if {!$propagated} {
     return 0.0
   }
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {$prefix ne "" && [string first $prefix $name] != 0} continue
-    if {$prefix eq "" && [regexp {/.*/} $name]} continue
-    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    with_output_to_variable text [list report_arrival $pin]
-    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      set sum [expr {$sum + ($early + $late) / 2.0}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    fail "no clocked flop under '$prefix'"
-  }
-  return [expr {$sum / $count}]
+  return [mean_of [register_arrivals clk $prefix] "'$prefix'"]
 }
 
 # Arrival, required time and slack at a port's boundary cells, relative to the mean clock arrival
@@ -133,6 +148,43 @@ proc boundary {net_name direction mean} {
   return $figures
 }
 
+# List the clocks that an SDC's port budgets count from
+proc budget_clocks {text sdc} {
+  set calls [lsort -unique [regexp -all -inline -- {\[at_mean_arrival \w+\]} $text]]
+  if {![llength $calls]} {
+    fail "$sdc counts no port budget from at_mean_arrival"
+  }
+  return [lmap call $calls {list $call [lindex [regexp -inline {(\w+)\]$} $call] 1]}]
+}
+
+# Write a copy of an SDC whose port budgets count from registers chosen here
+# at_mean_arrival picks its register while the SDC is read, before the parasitics, and linked flat
+# it counts the lanes' registers into the tile's mean. The copy names the register nearest the
+# mean over the block's own registers on the extracted tree, as sign-off finds it. The design must
+# be timed with the SDC and the parasitics already read.
+proc referenced_copy {sdc copy outside} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set references {}
+  set found {}
+  foreach pair [budget_clocks $text $sdc] {
+    lassign $pair call clock
+    set own [register_arrivals $clock "" $outside]
+    set own_mean [mean_of $own "$sdc on $clock"]
+    set all_mean [mean_of [register_arrivals $clock] "$sdc on $clock"]
+    set nearest [lindex [lsort -real -index 1 [lmap {pin time} $own {list $pin [expr {abs($time - $own_mean)}]}]] 0 0]
+    dict set references $call "\[list -clock $clock -reference_pin \[get_pins {[string map {[ \\[ ] \\]} $nearest]}\]\]"
+    lappend found [list $clock $own_mean $all_mean [dict size $own] $nearest]
+    puts [format "flat timing: %s, %s mean %.1f over %d own registers, %.1f over all, reference %s" \
+      [file tail $sdc] $clock $own_mean [dict size $own] $all_mean $nearest]
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel [string map $references $text]
+  close $channel
+  return $found
+}
+
 # Lane alone, with its own constraints, as the reference for its budget
 read_verilog $::env(FLAT_LANE_NETLIST)
 link_design trsv_lane
@@ -141,7 +193,16 @@ set lane_tree [tree_built $lane_clock]
 set ::clock_tree_built $lane_tree
 read_sdc $::env(FLAT_LANE_SDC)
 read_spef $::env(FLAT_LANE_SPEF)
+
+# Link the lane again under the copy of its SDC
 if {$lane_tree} {
+  set_propagated_clock [all_clocks]
+  set lane_sdc [file rootname $::env(FLAT_REPORT)]_lane.sdc
+  referenced_copy $::env(FLAT_LANE_SDC) $lane_sdc {}
+  read_verilog $::env(FLAT_LANE_NETLIST)
+  link_design trsv_lane
+  read_sdc $lane_sdc
+  read_spef $::env(FLAT_LANE_SPEF)
   set_propagated_clock [all_clocks]
 }
 
@@ -160,10 +221,21 @@ foreach {port direction} $ports {
 puts $report "end lane_reference"
 
 # Tile with every lane linked flat
-# Linking consumes the netlists read before it, so both are read again.
-read_verilog $::env(FLAT_LANE_NETLIST)
-read_verilog $::env(FLAT_TILE_NETLIST)
-link_design trsv_tile
+# Linking consumes the netlists read before it, so both are read again each time.
+proc link_tile {} {
+  read_verilog $::env(FLAT_LANE_NETLIST)
+  read_verilog $::env(FLAT_TILE_NETLIST)
+  link_design trsv_tile
+}
+
+proc read_tile_parasitics {lanes} {
+  read_spef $::env(FLAT_TILE_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  }
+}
+
+link_tile
 set lanes {}
 foreach cell [get_cells *] {
   if {[get_property $cell ref_name] eq "trsv_lane"} {
@@ -174,6 +246,7 @@ if {![llength $lanes]} {
   fail "trsv_tile holds no trsv_lane"
 }
 puts "flat timing: [llength $lanes] lanes, [llength [get_cells -hierarchical *]] cells"
+set lane_prefixes [lmap lane $lanes {string cat $lane /}]
 
 set clock_nets [get_nets -quiet {clk clk_axi}]
 foreach lane $lanes {
@@ -185,16 +258,36 @@ puts $report "clocks [expr {$tile_tree ? "propagated" : "ideal"}]"
 if {!$tile_tree} {
   puts "flat timing: clocks ideal until the clock trees are built"
 }
-read_sdc $::env(FLAT_TILE_SDC)
+
+# Link the tile again under a copy of its SDC that counts from the top's own registers
+# Sign-off times the tile with each lane as a macro, so the lanes' registers stay out of its mean.
+set tile_sdc $::env(FLAT_TILE_SDC)
+puts $report "section tile_clock_mean"
+if {$tile_tree} {
+  read_sdc $tile_sdc
+  read_tile_parasitics $lanes
+  set_propagated_clock [all_clocks]
+  set tile_sdc [file rootname $::env(FLAT_REPORT)]_tile.sdc
+  foreach line [referenced_copy $::env(FLAT_TILE_SDC) $tile_sdc $lane_prefixes] {
+    puts $report [join $line { }]
+  }
+  link_tile
+} else {
+  set channel [open $tile_sdc]
+  foreach pair [budget_clocks [read $channel] $tile_sdc] {
+    puts $report "[lindex $pair 1] - - 0 -"
+  }
+  close $channel
+}
+puts $report "end tile_clock_mean"
+
+read_sdc $tile_sdc
 
 # The SRAMs have a typical view only, so their arcs and checks take 10% in place of 5%, as in the lane.
 set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
-read_spef $::env(FLAT_TILE_SPEF)
-foreach lane $lanes {
-  read_spef -path $lane $::env(FLAT_LANE_SPEF)
-}
+read_tile_parasitics $lanes
 if {$tile_tree} {
   set_propagated_clock [all_clocks]
 }

@@ -9,7 +9,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-SECTIONS = ("lane_reference", "worst", "clock_mean", "lane_ports")
+SECTIONS = ("lane_reference", "tile_clock_mean", "worst", "clock_mean", "lane_ports")
 WORST_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 HEADER_KEYS = ("unit_ns", "mode", "corner", "parasitics", "clocks")
 TOLERANCE_NS = 0.0005
@@ -65,11 +65,18 @@ def read_report(path):
     def figures(where, words):
         return [None if value is None else value * scale for value in (number(word, where) for word in words)]
 
-    report = {"header": header, "reference": {}, "worst": {}, "means": {}, "ports": {}}
+    report = {"header": header, "reference": {}, "tile_means": {}, "worst": {}, "means": {}, "ports": {}}
     for where, words in sections["lane_reference"]:
         if len(words) != 8 or words[1] not in ("input", "output"):
             raise ReportError(f"{where}: a reference line needs a port, a direction and six figures")
         report["reference"][words[0]] = (words[1], figures(where, words[2:]))
+    for where, words in sections["tile_clock_mean"]:
+        if len(words) != 5:
+            raise ReportError(f"{where}: a tile clock line needs a clock, two means, a count and a register")
+        top_mean, all_mean = figures(where, words[1:3])
+        if header.get("clocks") == "propagated" and (top_mean is None or all_mean is None):
+            raise ReportError(f"{where}: {words[0]} has no mean on a propagated clock")
+        report["tile_means"][words[0]] = (top_mean, all_mean, words[3], words[4])
     for where, words in sections["worst"]:
         if len(words) != 2 or words[0] not in WORST_KEYS:
             raise ReportError(f"{where}: unknown worst-path line")
@@ -202,6 +209,10 @@ def main():
         worst = report["worst"]
         lines.append(f"{mode} mode, {corner} corner, parasitics {header['parasitics'].replace('_', ' ')}, "
                      f"clocks {header['clocks']}")
+        for clock, (top_mean, all_mean, count, pin) in sorted(report["tile_means"].items()):
+            if top_mean is not None:
+                lines.append(f"  tile budgets on {clock} count from {top_mean:.3f} ns, the mean over {count} top registers "
+                             f"({all_mean:.3f} ns with the lanes'), at {pin}")
         lines.append(f"  setup WNS {worst['setup_wns']:.3f} ns, TNS {worst['setup_tns']:.3f} ns; "
                      f"hold WNS {worst['hold_wns']:.3f} ns, TNS {worst['hold_tns']:.3f} ns")
         for kind in ("setup", "hold"):
