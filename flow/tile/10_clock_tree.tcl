@@ -1,6 +1,7 @@
 # Tile clock tree
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 source $::env(FLOW_DIR)/common/open.tcl
 
 set block [ord::get_db_block]
@@ -29,18 +30,9 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: lane columns at x [join [lmap column [lsort -integer [dict keys $columns]] {format %.1f [dict get $columns $column]}] {, }] um"
 
-# Find the registers and clock gates on the tile's port paths
-# A register whose D or enable is reached from a clk port, or that drives a clk output, is a port
-# register. scan_en is left out, since it reaches every flop.
-set port_inputs [get_ports {rst_n nz_valid[*] nz_data[*] res_ready scan_in[*]}]
-set port_outputs [get_ports {nz_ready[*] res_valid res_data[*] scan_out[*]}]
-set port_cells {}
-foreach pin [concat [get_fanout -from $port_inputs -endpoints_only] [get_fanin -to $port_outputs -startpoints_only]] {
-  if {[get_property $pin is_port]} continue
-  dict set port_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
-}
-
-# Sort the sinks on clk into the early branch and the lane columns
+# Sort the sinks on clk into the lane columns
+# A port register goes to the tap of port_column, wherever it stands. That tap lies nearest the
+# mean arrival of the top's registers, from which the port budgets count.
 proc nearest_column {x} {
   set best ""
   dict for {column center} $::columns {
@@ -50,20 +42,22 @@ proc nearest_column {x} {
   }
   return $best
 }
+set port_cells [port_register_cells]
 set clock_net [$block findNet clk]
-set early {}
 set taps {}
+set port_sinks 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
+  if {[dict exists $port_cells [string map {\\ {}} [$inst getName]]]} {
+    dict lappend taps $port_column $iterm
+    incr port_sinks
+    continue
+  }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  if {[dict exists $port_cells [string map {\\ {}} [$inst getName]]]} {
-    lappend early $iterm
-  } else {
-    dict lappend taps [nearest_column $x] $iterm
-  }
+  dict lappend taps [nearest_column $x] $iterm
 }
-puts "clock tree: [llength $early] sinks on the early branch"
+puts "clock tree: $port_sinks port register sinks go to column $port_column"
 foreach column [lsort -integer [dict keys $taps]] {
   puts "clock tree: [llength [dict get $taps $column]] sinks at column $column"
 }
@@ -91,28 +85,12 @@ set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set root [clock_buffer clk_root $clock_root_master $clock_root_x $pin_y $clock_net]
 
-# Start the early branch at the middle of its sinks
-# The port registers spread up to 280 um east of the pins, and a tree grown from the root
-# would reach the farthest through twice as many levels.
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $early {
-  set box [[$iterm getInst] getBBox]
-  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-set early_x [expr {$sum_x / [llength $early]}]
-set early_y [expr {$sum_y / [llength $early]}]
-set early_net [clock_buffer clk_early $clock_root_master $early_x $early_y $root]
-move_sinks $early $early_net
-puts [format "clock tree: early branch from (%.1f, %.1f) um" $early_x $early_y]
-
 # Build the trunk with a tap at each lane column
 # The trunk buffers stand in the middle of the spine on the x of the lanes' clk pins, so every
 # tap lies beside the pins of its two lanes.
 set trunk_input $root
 set trunk_nets {}
-set clock_nets [list $early_net]
+set clock_nets {}
 foreach column [lsort -integer [dict keys $columns]] {
   set x [dict get $columns $column]
   set trunk [clock_buffer clk_trunk_$column $clock_trunk_master $x $spine_middle $trunk_input]
@@ -132,9 +110,8 @@ foreach net $trunk_nets {
 run_hook tile_clock_trunk
 
 # Build the trees behind the clock gates first
-# Built in the same call as the branches above them, the gated registers came about 100 ps
-# after the others on the early branch. Built first, their delay is known when the branches
-# above are balanced.
+# Built in the same call as the taps above them, the gated registers came about 100 ps after the
+# others. Built first, their delay is known when the taps are balanced.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -144,7 +121,7 @@ clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list $
   -root_buf $clock_root_master -sink_clustering_size $clock_cluster_size \
   -distance_between_buffers $clock_buffer_distance
 
-# Build the early branch, the taps and clk_axi
+# Build the taps and clk_axi
 lappend clock_nets [$block findNet clk_axi]
 clock_tree_synthesis -clk_nets [lmap net $clock_nets {$net getName}] -buf_list $clock_buffers \
   -root_buf $clock_root_master -sink_clustering_size $clock_cluster_size \

@@ -1,49 +1,40 @@
 # Tile clock checks
 
-# List the register clock pins below a clock net, through buffers and clock gates
-proc clock_pins_below {pin} {
-  set found {}
-  foreach end [get_fanout -from $pin -endpoints_only] {
-    set cell [get_cells -of_objects $end]
-    if {[string match ICG* [get_property $cell ref_name]]} {
-      lappend found {*}[clock_pins_below [get_pins -of_objects $cell -filter "direction == output"]]
-    } elseif {[get_property $end is_clock]} {
-      lappend found [get_full_name $end]
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] port_registers.tcl]
 
 # Measure every register's clock arrival at each corner, as the port budgets do
+# Port registers must lie within the bar of the mean of all the top's registers, as sign-off holds
+# them, and the mean is what the integration notes take as the tile's insertion delay.
 set arrivals [::clock_arrival::sinks clk]
-set early_pins [clock_pins_below [get_pins clk_early/Y]]
+set port_pins [port_clock_pins]
 set clock_failed 0
 set period [get_property [get_clocks clk] period]
 set skew_limit [expr {max($port_skew_share * $period, $port_skew_least)}]
 dict for {corner pins} $arrivals {
   set all {}
-  set early {}
-  set early_names [lsort $early_pins]
+  set port {}
   dict for {pin latency} $pins {
     lappend all $latency
-    if {[lsearch -sorted -exact $early_names [get_full_name $pin]] >= 0} {
-      lappend early $latency
+    if {[lsearch -sorted -exact $port_pins [get_full_name $pin]] >= 0} {
+      lappend port $latency
     }
   }
+  if {![llength $port]} {
+    puts "clock check: FAIL no port register found at $corner"
+    incr clock_failed
+    continue
+  }
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
-  set early_max [tcl::mathfunc::max {*}$early]
-  set early_skew [expr {max($early_max - $early_mean, $early_mean - [tcl::mathfunc::min {*}$early])}]
+  set port_mean [expr {[tcl::mathop::+ {*}$port] / [llength $port]}]
+  set port_min [tcl::mathfunc::min {*}$port]
+  set port_max [tcl::mathfunc::max {*}$port]
+  set port_skew [expr {max($port_max - $mean, $mean - $port_min)}]
   puts [format "clock check: %s, %d registers, mean %.1f ps, %.1f to %.1f ps" $corner [llength $all] $mean \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
-  puts [format "clock check: %s, %d port registers, mean %.1f ps, latest %.1f ps, %.1f ps from their mean, %.1f ps before the mean of all" \
-    $corner [llength $early] $early_mean $early_max $early_skew [expr {$mean - $early_mean}]]
-  if {$early_skew > $skew_limit} {
-    puts [format "clock check: FAIL port registers spread %.1f ps, over %.1f ps" $early_skew $skew_limit]
-    incr clock_failed
-  }
-  if {[string match *slow* $corner] && $early_max > $early_latency_limit} {
-    puts [format "clock check: FAIL port registers reached at %.1f ps, over %.1f ps" $early_max $early_latency_limit]
+  puts [format "clock check: %s, %d port registers, mean %.1f ps, %.1f to %.1f ps, %.1f ps from the mean of all" \
+    $corner [llength $port] $port_mean $port_min $port_max $port_skew]
+  if {$port_skew > $skew_limit} {
+    puts [format "clock check: FAIL port registers %.1f ps from the mean, over %.1f ps" $port_skew $skew_limit]
     incr clock_failed
   }
 }

@@ -60,7 +60,9 @@ set max_routing_layer M7
 
 # Clock tree
 # The trunk runs along the middle of the spine on M6, and the trees below it
-# are estimated on M5. Clock cells are LVT for a short insertion delay.
+# are estimated on M5. Clock cells are LVT for a short insertion delay. The
+# port registers hang on the tap of column 1, whose latency lies nearest the
+# mean of the top's registers, since most of them sit at columns 1 and 2.
 set clock_root_x 3.0
 set clock_root_master BUFx16f_ASAP7_75t_L
 set clock_trunk_master BUFx16f_ASAP7_75t_L
@@ -69,13 +71,13 @@ set clock_leaf_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_buffer_distance 100
+set port_column 1
 
 # Clock checks
-# Port registers stay within 5% of the period or 30 ps of their mean, and
-# within the 250 ps of the early branch at the slow corner.
+# Port registers stay within 5% of the period or 30 ps of the mean arrival of
+# all the top's registers at every corner.
 set port_skew_share 0.05
 set port_skew_least 30.0
-set early_latency_limit 250.0
 set clock_slew_limit 60.0
 
 # Repair after the clock tree
@@ -94,3 +96,9 @@ set route_adjustment 0.25
 set filler_masters {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx1_ASAP7_75t_R
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Timing ECO on the routed layout
+# Hold is repaired to 20 ps, because sign-off read a scan path between two
+# taps 12 ps worse than the flow's own extraction did.
+set eco_setup_margin 10
+set eco_hold_margin 20

@@ -58,7 +58,8 @@ $(TILE)/synth/$(TILE_TOP).v: $(TILE)/synth.sha256
 
 # Tile layout stages
 # The lane stands in every stage by its abstract and its slow and fast views.
-TILE_FLOW_FILES = $(wildcard flow/common/*.tcl) flow/tile/settings.tcl flow/tile/clock_check.tcl $(TILE_SDC) \
+TILE_FLOW_FILES = $(wildcard flow/common/*.tcl) flow/tile/settings.tcl flow/tile/clock_check.tcl \
+  flow/tile/port_registers.tcl $(TILE_SDC) \
   $(wildcard tools/hooks/*.tcl) $(TILE_LANE_VIEW_FILES)
 TILE_FLOW_TEXT = $(TOOL_VERSIONS) $(TILE_TOP) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(PLATFORM_DIR)
 TILE_ENV = TOP=$(TILE_TOP) SDC_FILE=$(TILE_SDC) MACRO_LEFS="$(TILE_LANE_LEF)" MACRO_LIBS= \
@@ -93,15 +94,22 @@ $(eval $(call tile_stage,10_clock_tree,$(TILE)/9_detail_place.odb))
 $(eval $(call tile_stage,11_global_route,$(TILE)/10_clock_tree.odb))
 $(eval $(call tile_stage,12_detail_route,$(TILE)/11_global_route.odb))
 
+# The ECO stage repairs the routed layout on its own extraction, so that a fresh build gives the
+# same layout. TILE_ECO_SPEF=DIR has it read sign-off's parasitics of that layout instead.
+TILE_ECO_SPEF ?=
+$(eval $(call tile_stage,13_eco,$(TILE)/12_detail_route.odb))
+$(TILE)/13_eco.sha256: $(if $(TILE_ECO_SPEF),$(TILE_ECO_SPEF)/SS.spef $(TILE_ECO_SPEF)/FF.spef)
+$(TILE)/13_eco.odb: export ECO_SPEF_DIR = $(TILE_ECO_SPEF)
+
 # Final layout, netlist and constraints
 TILE_FINAL = $(TILE)/final
 
 $(TILE_FINAL)/$(TILE_TOP).odb $(TILE_FINAL)/$(TILE_TOP).def $(TILE_FINAL)/$(TILE_TOP).v $(TILE_FINAL)/$(TILE_TOP).sdc &: \
-    $(TILE)/12_detail_route.odb flow/tile/final.tcl
+    $(TILE)/13_eco.odb flow/tile/final.tcl
 	@echo "== tile final layout"
 	mkdir -p $(TILE_FINAL)
-	cp $(TILE)/12_detail_route.odb $(TILE_FINAL)/$(TILE_TOP).odb
-	cp $(TILE)/12_detail_route.def $(TILE_FINAL)/$(TILE_TOP).def
+	cp $(TILE)/13_eco.odb $(TILE_FINAL)/$(TILE_TOP).odb
+	cp $(TILE)/13_eco.def $(TILE_FINAL)/$(TILE_TOP).def
 	STAGE_IN=$(TILE_FINAL)/$(TILE_TOP).odb FINAL_DIR=$(TILE_FINAL) $(TILE_ENV) \
 	  $(call run_router,flow/tile/final.tcl) 2>&1 | tee $(TILE)/logs/final.log
 
@@ -164,7 +172,7 @@ tile-views: $(TILE_LANE_VIEW_FILES)
 tile-place: $(TILE)/9_detail_place.odb
 tile-ir: $(TILE)/ir/drop.txt
 tile-picture: doc/images/tile_placed.png
-tile-route: $(TILE)/12_detail_route.odb
+tile-route: $(TILE)/13_eco.odb
 tile-final: $(TILE_FINAL)/$(TILE_TOP).def
 tile-gds: $(TILE_FINAL)/$(TILE_TOP).gds
 tile-routed-picture: doc/images/tile_routed.png
