@@ -240,5 +240,10 @@ lane-routed-picture: $(LANE_FINAL)/$(LANE_TOP).def
 ci:
 	bash scripts/ci.sh
 
+# Every level from a clean checkout to GDS, then sign-off and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # Other parts of the build
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard flow/*/*.mk scripts/*.mk tb/*.mk)

@@ -127,3 +127,21 @@ flat-timing: $(FLAT_REPORTS) scripts/port_budget.py signoff/trsv_lane.budget.tom
 	@echo "== flat timing and lane port budgets"
 	@python3 scripts/port_budget.py $(FLAT_REPORTS) --budget signoff/trsv_lane.budget.toml \
 	  --csv $(FLAT)/port_budget.csv --table $(FLAT)/port_budget.txt
+
+# Targets beyond sign-off's measures
+# The rule reads the built layouts as they stand, with no layout prerequisite, so that it never
+# starts a layout run. A missing input fails the script. The tile's clock check is taken from the
+# log of the stage that gave the final layout.
+TARGETS_LANE_DEF ?= $(LANE_FINAL)/$(LANE_TOP).def
+TARGETS_TILE_DEF ?= $(TILE)/final/$(TILE_TOP).def
+TARGETS_TILE_LOG ?= $(TILE)/logs/13_eco.log
+
+.PHONY: targets
+targets: scripts/targets.py scripts/vt_share.py
+	@echo "== targets"
+	@mkdir -p $(CHECKS)
+	@python3 scripts/targets.py --lane-def $(TARGETS_LANE_DEF) --lane-floorplan-def $(LANE)/1_floorplan.def \
+	  --lane-lef $(LANE_VIEWS)/$(LANE_TOP).lef --lane-logs $(LANE)/logs --tile-def $(TARGETS_TILE_DEF) \
+	  --tile-log $(TARGETS_TILE_LOG) --spec doc/spec.rst \
+	  --limits signoff/trsv_lane.limits.toml signoff/trsv_tile.limits.toml \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) 2>&1 | tee $(CHECKS)/targets.log
