@@ -68,7 +68,7 @@ proc clock_buffer {name master x y input} {
   $inst setLocation [expr {int($x * $::dbu)}] [expr {int($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
