@@ -86,6 +86,7 @@ class Outcome:
     errors: int = 0
     nonzeros: int = 0
     levels: int = 0
+    counts_undefined: bool = False
 
     @property
     def result_count(self):
@@ -105,6 +106,7 @@ class TileModel:
         self.coefficients = {}
         self.streams = [[] for _ in range(LANES)]
         self.position = [0] * LANES
+        self.mismatch_mode = None
 
     def feed(self, lane, beats):
         self.streams[lane].extend(beats)
@@ -114,6 +116,14 @@ class TileModel:
         outcome = Outcome(mode=mode)
         lanes = [LaneState(lane) for lane in range(LANES)]
         start = list(self.position)
+
+        # Follow an operation that ended on a last mismatch. Its lanes that saw last = 0 take
+        # beats of this one early, in the old mode, and how many depends on timing.
+        if self.mismatch_mode is not None:
+            if mode != self.mismatch_mode:
+                raise Hazard("operation after a last mismatch runs in another mode")
+            outcome.counts_undefined = True
+            self.mismatch_mode = None
 
         while True:
             reads = {}
@@ -138,6 +148,8 @@ class TileModel:
             if any(last_bits):
                 if not all(last_bits):
                     outcome.errors |= 1 << LAST_MISMATCH
+                    outcome.counts_undefined = True
+                    self.mismatch_mode = mode
                 break
 
         outcome.beats = [self.position[lane] - start[lane] for lane in range(LANES)]
@@ -189,11 +201,9 @@ class TileModel:
                 state.pending_b = (beat.row, beat.value)
                 continue
 
+            # Write x in stream order, also over a write of the same level
             if beat.kind == LOAD_X:
-                row = global_row(lane, beat.row)
-                if row in writes:
-                    raise Hazard(f"lane {lane} beat {position} writes x[{row}] twice in one level")
-                writes[row] = beat.value
+                writes[global_row(lane, beat.row)] = beat.value
                 continue
 
             if beat.kind == LEVEL_END:
@@ -210,10 +220,8 @@ class TileModel:
                 self._finish(outcome, lane, row, total, writes, position)
                 continue
 
-            # Check the column
+            # Check the column, also on a nonzero with a bad kind
             if beat.column >= UNKNOWNS:
-                if malformed:
-                    raise Hazard(f"lane {lane} beat {position} has both a bad kind and a bad column")
                 outcome.errors |= 1 << BAD_COLUMN
                 malformed = True
 

@@ -29,6 +29,8 @@ BACK_TO_BACK = 2
 HOLD_BARRIER = 4
 WRITE_BURST = 8
 LEVEL_GAP = 16
+COUNTS_UNDEFINED = 32
+HEAD_OF_LINE = 64
 
 # Rows whose x every directed case may gather, loaded ahead of it
 PRELOADED = 1024
@@ -63,7 +65,7 @@ class Case:
             self.streams[lane].extend(lanes[lane])
             self.model.feed(lane, lanes[lane])
         outcome = self.model.run(mode)
-        outcome.flags = flags
+        outcome.flags = flags | (COUNTS_UNDEFINED if outcome.counts_undefined else 0)
         outcome.offset = offset
         outcome.trigger = trigger
         self.outcomes.append(outcome)
@@ -78,6 +80,7 @@ class Case:
             f"  {self.name} op {len(self.outcomes) - 1} {kind} {tag}: "
             f"{sum(len(lane) for lane in lanes)} beats, {outcome.result_count} results, "
             f"{outcome.levels} levels, errors 0x{outcome.errors:03x}"
+            + (", error bits 6:0 and counters not defined" if outcome.counts_undefined else "")
         )
         return outcome
 
@@ -469,6 +472,50 @@ def scenario_reload_behind_row(rng):
     return op.streams()
 
 
+def scenario_load_x_behind_row(rng):
+    """Every lane closes two rows, one empty and one gathering, each followed at once by LOAD_X of its x."""
+    op = Directed(rng, SOLVE)
+    for lane in range(LANES):
+        empty_row = global_row(lane, 66)
+        gathering_row = global_row(lane, 67)
+        op.rows += [empty_row, gathering_row]
+        op.beats(lane, [make_beat(ROW_EMPTY, row=66), make_beat(LOAD_X, random_double(rng, -3, 3), row=66)])
+        op.beats(lane, sequential([(gathering_row, [term(rng, preloaded_column(rng, {lane}))])]))
+        op.beats(lane, [make_beat(LOAD_X, random_double(rng, -3, 3), row=67)])
+    op.next_level()
+    op.rows_in([(global_row(lane, 68), [term(rng, global_row((lane + 1) % LANES, 66)),
+                                        term(rng, global_row((lane + 2) % LANES, 67))])
+                for lane in range(LANES)])
+    return op.streams()
+
+
+def scenario_head_of_line(rng, victim):
+    """Every lane but the victim reads one bank without pause, and every twelfth term of the victim reads it too.
+
+    The busy bank serves the victim about once in eight cycles. A victim that passes only its oldest
+    request waits for that turn at every twelfth term, and one that also passes the request behind
+    it keeps reading the other banks meanwhile.
+    """
+    owner_lane = (victim + 4) % LANES
+    busy = bank_rows(owner_lane, 0, 40, 16)
+    free_banks = [((victim + shift) % LANES, bank) for shift in range(LANES) for bank in (0, 1)
+                  if ((victim + shift) % LANES, bank) != (owner_lane, 0)]
+    rows = []
+    for lane in range(LANES):
+        for k in range(GROUP):
+            row = global_row(lane, 200 + k)
+            terms = []
+            for step in range(8 if lane != victim else 36):
+                position = GROUP * step + k
+                if lane != victim or position % 12 == 0:
+                    terms.append(term(rng, rng.choice(busy)))
+                else:
+                    target, bank = free_banks[position % len(free_banks)]
+                    terms.append(term(rng, rng.choice(bank_rows(target, bank, 40, 16))))
+            rows.append((row, terms))
+    return spmv_streams({}, rows)
+
+
 def scenario_write_into_saturated_bank(rng):
     op = Directed(rng, SOLVE)
     hot = bank_rows(3, 0, 20, 16)
@@ -732,6 +779,19 @@ def case_malformed():
     lanes[3][-1] = barrier(0)
     case.add(SPMV, lanes, "last mismatch")
 
+    # Every bit that applies to one beat, each in an operation of its own
+    extra = random.Random(515)
+    lanes = spmv_streams({}, small_spmv(extra, x_rows, range(1664, 1728)))
+    lanes[0].insert(1, make_beat(NZ, random_double(extra, -3, 3), 0x1005, owner(1664)[1], reserved=1))
+    lanes[3].insert(1, make_beat(NZ_LAST, random_double(extra, -3, 3), 0x2000, 330, last=1))
+    case.add(SPMV, lanes, "bad kind and bad column on one beat")
+    lanes = spmv_streams({}, small_spmv(extra, x_rows, range(1728, 1792), 2))
+    lanes[1].insert(1 + GROUP, make_beat(NZ, random_double(extra, -3, 3), 17, 402, reserved=2))
+    case.add(SPMV, lanes, "ninth row with a bad kind")
+    lanes = spmv_streams({}, small_spmv(extra, x_rows, range(1792, 1856), 2))
+    lanes[6].insert(1 + GROUP, make_beat(NZ_LAST, random_double(extra, -3, 3), 0x1000, 403))
+    case.add(SPMV, lanes, "ninth row with a bad column")
+
     # Clean operation after all of them
     case.add(SPMV, spmv_streams({}, small_spmv(rng, x_rows, range(1408, 1536), 5)), "clean")
     return case
@@ -822,6 +882,14 @@ def case_fp_special():
         rows += [(2048 + 16 + lane, terms) for lane in range(LANES)]
         case.add(SPMV, spmv_streams({}, rows), tag)
 
+        # Leave every adder idle on inf - inf, its sum read back from the row's register
+        if tag == "inf - inf":
+            spread = random.Random(708)
+            rows = [(2048 + LANES * number + lane, [(9, random_double(spread, -2, 2)), (9, random_double(spread, -2, 2))])
+                    for number in range(GROUP - 1) for lane in range(LANES)]
+            rows += [(2048 + LANES * (GROUP - 1) + lane, terms) for lane in range(LANES)]
+            case.add(SPMV, spmv_streams({}, rows), "inf - inf eight beats apart, last in every lane")
+
     # Solve with specials in b, 1/d and the gathered x
     specials_b = [0, MINUS_ZERO, 0x0000000000000003, 0x8000000000000003, PLUS_INF, QNAN, to_bits(1.0),
                   to_bits(-1.0), to_bits(0.75), to_bits(2.0 ** -1000)]
@@ -895,6 +963,14 @@ def case_budgets():
             lanes, burst = scenario_burst_into_busy_bank(rng, lane, bank)
             case.add(SOLVE, lanes, f"burst into lane {lane} bank {bank}", flags=WRITE_BURST, offset=len(burst),
                      trigger=burst[0])
+
+    # Each lane in turn behind a bank that the other lanes keep busy, after a first run that
+    # leaves the arbiters as every later run finds them
+    blocking = random.Random(910)
+    case.add(SPMV, scenario_head_of_line(blocking, 0), "lane 0 behind a busy bank, unmeasured")
+    for victim in range(LANES):
+        case.add(SPMV, scenario_head_of_line(blocking, victim), f"lane {victim} behind a busy bank", flags=HEAD_OF_LINE,
+                 offset=victim)
     return case
 
 
@@ -953,6 +1029,9 @@ def case_ordering():
 
     # Loads right behind the beat that closes their row take effect after it
     case.add(SOLVE, scenario_reload_behind_row(rng), "reloads behind the closing beat")
+
+    # LOAD_X right behind the beat that closes the same row, whose finisher write it follows
+    case.add(SOLVE, scenario_load_x_behind_row(random.Random(809)), "LOAD_X behind the closing beat")
 
     # X store trace 2, the level's last x write to bank 1 under remote reads
     case.add(SPMV, scenario_odd_write_behind_reads(rng), "odd-row LOAD_X under remote reads")

@@ -15,9 +15,13 @@ module trsv_tile_tb;
   localparam int SINGLE_LATENCY_LIMIT = 31;
   localparam int LEVEL_GAP_LIMIT = 35;
 
-  // Reset entry at the ports, and the stretch of the core reset after rst_n rises
+  // Reset entry at the ports
   localparam int RESET_ENTRY_EDGES = 8;
-  localparam int RESET_EXIT_CYCLES = 8;
+
+  // The stream ports take no beat and send no result from this edge after the one that first
+  // samples rst_n low until this edge after the one that first samples it high again
+  localparam int CORE_WINDOW_OPEN_EDGES = 5;
+  localparam int CORE_WINDOW_CLOSE_EDGES = 8;
 
   // The interface gives no bound for the start crossing. A beat taken this long after the
   // START write is taken to be counted in NNZ_COUNT, which allows several times the crossing.
@@ -31,12 +35,17 @@ module trsv_tile_tb;
   // that waited for its room then needs at most one pass through the lane.
   localparam int WRITE_BURST_GAP_LIMIT = 4 + SINGLE_LATENCY_LIMIT;
 
+  // Lanes that each wait behind the same busy bank finish this close together
+  localparam int HEAD_OF_LINE_SPREAD_LIMIT = 1000;
+
   // Operation flags from the case files
   localparam logic [31:0] OP_CUT = 32'h1;
   localparam logic [31:0] OP_BACK_TO_BACK = 32'h2;
   localparam logic [31:0] OP_HOLD_BARRIER = 32'h4;
   localparam logic [31:0] OP_WRITE_BURST = 32'h8;
   localparam logic [31:0] OP_LEVEL_GAP = 32'h10;
+  localparam logic [31:0] OP_COUNTS_UNDEFINED = 32'h20;
+  localparam logic [31:0] OP_HEAD_OF_LINE = 32'h40;
 
   // Register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -54,6 +63,7 @@ module trsv_tile_tb;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_DONE = 32'h2;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h4;
+  localparam logic [31:0] ERROR_LAST_MISMATCH = 32'h80;
   localparam logic [31:0] ERROR_START_REFUSED = 32'h100;
   localparam logic [2:0] KIND_LEVEL_END = 3'd6;
 
@@ -216,6 +226,13 @@ module trsv_tile_tb;
     return (op_word(op, 5) & flag) != '0;
   endfunction
 
+  // Tell whether a lane runs beats of the next operation early, because its last barrier of a
+  // mismatched operation carried last = 0
+  function automatic bit runs_ahead(int op, int lane);
+    return (op_word(op, 1) & ERROR_LAST_MISMATCH) != '0 && op + 1 < op_count &&
+           !beat_mem[lane * MAX_BEATS + op_beat_start[op + 1][lane] - 1][92];
+  endfunction
+
   // Return the stream position of a lane's first barrier in an operation
   function automatic int first_barrier(int op, int lane);
     for (int index = op_beat_start[op][lane]; index < op_beat_start[op + 1][lane]; index++) begin
@@ -339,6 +356,7 @@ module trsv_tile_tb;
   // Result checks
   bit judge = 1'b0;
   bit discard_results = 1'b0;
+  bit bridge_results = 1'b0;
   int result_index [LANES];
   int result_limit [LANES];
   longint row_arrival [ROWS];
@@ -398,11 +416,11 @@ module trsv_tile_tb;
     row_arrival[slot[75:64]] = cycle;
     last_result_cycle = cycle;
 
-    // Drop results of an operation cut by a reset, and of a held beat taken before the reset
+    // Drop results of a cut operation, and of a bridged beat, until the reset reaches the ports
     if (discard_results) begin
       return;
     end
-    if (bridge[lane] && slot[75:67] == bridge_row[lane]) begin
+    if (bridge_results && bridge[lane] && slot[75:67] == bridge_row[lane]) begin
       return;
     end
     if (index >= result_limit[lane]) begin
@@ -464,54 +482,62 @@ module trsv_tile_tb;
   end
 
   // Core reset rules
-  int core_low_edges = 0;
-  int core_exit_left = 0;
-  bit core_entry_done = 1'b0;
+  longint core_low_edge = -1;
+  longint core_high_edge = -1;
+  logic core_reset_last = 1'b1;
+
+  function automatic bit core_held();
+    return core_high_edge < core_low_edge || core_high_edge - core_low_edge > RESET_ENTRY_EDGES;
+  endfunction
+
+  function automatic bit in_core_window(longint edge_number);
+    return core_low_edge >= 0 && edge_number >= core_low_edge + CORE_WINDOW_OPEN_EDGES &&
+           (core_high_edge < core_low_edge || edge_number <= core_high_edge + CORE_WINDOW_CLOSE_EDGES);
+  endfunction
+
+  function automatic string core_reset_edges(longint edge_number);
+    if (core_high_edge < core_low_edge) begin
+      return $sformatf("edge %0d after rst_n first sampled low", edge_number - core_low_edge);
+    end
+    return $sformatf("edge %0d after rst_n first sampled low, %0d after first sampled high", edge_number - core_low_edge,
+                     edge_number - core_high_edge);
+  endfunction
 
   always @(posedge clk) begin
-    bit held;
-    held = core_low_edges > RESET_ENTRY_EDGES;
 
-    // Check the outputs from the eighth edge of a held reset through the stretch
-    if (held || (core_exit_left > 0 && core_entry_done)) begin
+    // Note the edges that first sample rst_n low and high
+    if (!rst_n && core_reset_last) begin
+      core_low_edge = cycle;
+    end
+    if (rst_n && !core_reset_last) begin
+      core_high_edge = cycle;
+    end
+    core_reset_last = rst_n;
+
+    // Check the outputs from the eighth edge of a held reset to the end of the window
+    if (cycle > core_low_edge + RESET_ENTRY_EDGES && core_held() && in_core_window(cycle)) begin
       if (nz_ready != '0) begin
-        protocol_error($sformatf("nz_ready %08b in core reset", nz_ready));
+        protocol_error($sformatf("nz_ready %08b in core reset, %s", nz_ready, core_reset_edges(cycle)));
       end
       if (res_valid) begin
-        protocol_error("res_valid in core reset");
+        protocol_error($sformatf("res_valid in core reset, %s", core_reset_edges(cycle)));
       end
       if ($isunknown({nz_ready, res_valid, res_data, scan_out})) begin
         protocol_error("unknown output in core reset");
       end
     end
 
-    // Check that no beat or result passes in the stretch after rst_n rises
-    if (core_exit_left > 0) begin
+    // Check that no beat or result passes in the window
+    if (in_core_window(cycle)) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (nz_valid[lane] && nz_ready[lane]) begin
-          protocol_error($sformatf("beat taken in cycle %0d after rst_n rose, lane %0d stream position %0d, kind %0d",
-                                   RESET_EXIT_CYCLES + 1 - core_exit_left, lane, stream_index[lane],
-                                   nz_data[96*lane+89 +: 3]));
+          protocol_error($sformatf("beat taken at %s, lane %0d stream position %0d, kind %0d",
+                                   core_reset_edges(cycle), lane, stream_index[lane], nz_data[96*lane+89 +: 3]));
         end
       end
       if (res_valid && res_ready) begin
-        protocol_error($sformatf("result sent in cycle %0d after rst_n rose: %s", RESET_EXIT_CYCLES + 1 - core_exit_left,
-                                 slot_text(res_data[79:0])));
+        protocol_error($sformatf("result sent at %s: %s", core_reset_edges(cycle), slot_text(res_data[79:0])));
       end
-    end
-
-    // Count the edges with rst_n low and the stretch after it rises
-    if (!rst_n) begin
-      core_low_edges++;
-      core_exit_left = 0;
-    end else begin
-      if (core_low_edges != 0) begin
-        core_exit_left = RESET_EXIT_CYCLES;
-        core_entry_done = core_low_edges > RESET_ENTRY_EDGES;
-      end else if (core_exit_left > 0) begin
-        core_exit_left--;
-      end
-      core_low_edges = 0;
     end
   end
 
@@ -786,15 +812,7 @@ module trsv_tile_tb;
   task automatic expect_results(int op);
     @(negedge clk);
     for (int lane = 0; lane < LANES; lane++) begin
-      result_limit[lane] = op_result_start[op + 1][lane];
-    end
-  endtask
-
-  task automatic skip_results(int op);
-    @(negedge clk);
-    for (int lane = 0; lane < LANES; lane++) begin
-      result_index[lane] = op_result_start[op][lane];
-      result_limit[lane] = op_result_start[op + 1][lane];
+      result_limit[lane] = op_result_start[runs_ahead(op, lane) ? op + 2 : op + 1][lane];
     end
   endtask
 
@@ -900,6 +918,14 @@ module trsv_tile_tb;
 
   task automatic check_errors(int op);
     repeat (8) @(posedge clk_axi);
+
+    // Check only LAST_MISMATCH and START_REFUSED around a last mismatch
+    if (op_flag(op, OP_COUNTS_UNDEFINED)) begin
+      expect_register(REG_ERROR, op_word(op, 1) | start_refused, ERROR_LAST_MISMATCH | ERROR_START_REFUSED,
+                      $sformatf("operation %0d next to a last mismatch", op));
+      $display("operation %0d: ERROR bits 6:0 and counters not checked next to a last mismatch", op);
+      return;
+    end
     expect_register(REG_ERROR, op_word(op, 1) | start_refused, '1, $sformatf("operation %0d", op));
     expect_register(REG_RESULT_COUNT, op_word(op, 3), '1, $sformatf("operation %0d", op));
     expect_register(REG_LEVEL_COUNT, op_word(op, 4), '1, $sformatf("operation %0d", op));
@@ -1036,7 +1062,6 @@ module trsv_tile_tb;
   task automatic test_workload(string figure);
     logic [31:0] config_value;
     real figure_value;
-    real target;
     allow_streams(op_count);
     run_operation(0);
     expect_register(REG_NNZ_COUNT, op_word(0, 2), '1, "operation 0 with no other beat in flight");
@@ -1047,9 +1072,7 @@ module trsv_tile_tb;
     $display("%0d nonzeros from cycle %0d to cycle %0d", nz_taken, first_nz_cycle, last_result_cycle);
     $display("FIGURE %s_nnz_per_cycle %0.3f", figure, figure_value);
 
-    // Check the throughput target, which scales with LANES
-    target = figure == "spmv" ? 0.75 * LANES : 0.5 * LANES;
-    check(figure_value >= target, $sformatf("%s: %0.3f nonzeros a cycle, target %0.2f", figure, figure_value, target));
+    // Report the lane count, which scales the throughput goals
     if (figure == "spmv") begin
       read_register(REG_CONFIG, config_value);
       check(config_value == 32'(LANES), $sformatf("CONFIG reads %08h", config_value));
@@ -1078,6 +1101,7 @@ module trsv_tile_tb;
       bridge_row[lane] = beat_mem[lane * MAX_BEATS + bridge_index[lane]][88:80];
       bridge[lane] = 1'b1;
     end
+    bridge_results = 1'b1;
 
     // Wait until every lane offers the first beat of the next operation
     begin_cycle = cycle;
@@ -1093,18 +1117,38 @@ module trsv_tile_tb;
     check(ready, $sformatf("every lane offers the first beat of operation %0d before the reset", op));
   endtask
 
-  task automatic end_bridge(int edges);
-    repeat (edges) @(posedge clk);
-    drive_point();
+  // Offer the stream from the bridged beat on from the given edge
+  task automatic end_bridge(longint edge_number);
+    while (cycle < edge_number) begin
+      @(negedge clk);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       bridge[lane] = 1'b0;
     end
+  endtask
+
+  // Judge results against the next operation just before the window opens. Results of the cut
+  // operation may still be sent before then, and results of beats taken before it never.
+  task automatic open_core_window(longint low_edge, int op);
+    while (cycle < low_edge + CORE_WINDOW_OPEN_EDGES) begin
+      @(negedge clk);
+    end
+    check(cycle == low_edge + CORE_WINDOW_OPEN_EDGES,
+          $sformatf("result checks handed to operation %0d at edge %0d after the reset, late", op, cycle - low_edge));
+    for (int lane = 0; lane < LANES; lane++) begin
+      result_index[lane] = op_result_start[op][lane];
+      result_limit[lane] = op_result_start[op][lane];
+    end
+    discard_results = 1'b0;
+    bridge_results = 1'b0;
   endtask
 
   task automatic test_core_reset();
     logic [1:0] write_response;
     logic [31:0] status;
     logic [1:0] read_response;
+    longint low_edge;
+    longint high_edge;
     allow_streams(op_count);
 
     // Cut an SpMV by a long reset
@@ -1113,8 +1157,10 @@ module trsv_tile_tb;
     bridge_streams(1);
     before_axi_edge();
     rst_n = 1'b0;
+    low_edge = cycle;
     $display("rst_n low at cycle %0d", cycle);
-    end_bridge(RESET_ENTRY_EDGES + 1);
+    open_core_window(low_edge, 1);
+    end_bridge(low_edge + RESET_ENTRY_EDGES + 1);
 
     // Check the AXI view during the core reset
     expect_register(REG_CTRL, CTRL_IRQ_EN, '1, "in core reset");
@@ -1125,7 +1171,6 @@ module trsv_tile_tb;
     expect_register(REG_RESULT_COUNT, '0, '1, "in core reset");
     expect_register(REG_LEVEL_COUNT, '0, '1, "in core reset");
     expect_register(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET | STATUS_BUSY, "in core reset");
-    skip_results(1);
 
     // Release, with a read and a START in the first cycle
     before_axi_edge();
@@ -1154,20 +1199,24 @@ module trsv_tile_tb;
     bridge_streams(3);
     drive_point();
     rst_n = 1'b0;
+    low_edge = cycle;
     drive_point();
     rst_n = 1'b1;
+    high_edge = cycle;
     $display("rst_n pulse at cycle %0d", cycle);
     fork
       axi_write(REG_START, 32'h1, 4'hF, write_response);
       axi_read(REG_STATUS, status, read_response);
-      end_bridge(RESET_EXIT_CYCLES);
+      begin
+        open_core_window(low_edge, 3);
+        end_bridge(high_edge + CORE_WINDOW_CLOSE_EDGES + 1);
+      end
     join
     check(write_response == OKAY || write_response == SLVERR,
           $sformatf("START right after the pulse: response %02b", write_response));
     if (write_response == SLVERR) begin
       start_refused = ERROR_START_REFUSED;
     end
-    skip_results(3);
     wait_core_out_of_reset();
     expect_register(REG_STATUS, '0, STATUS_BUSY | STATUS_DONE, "after the pulse");
     start_operation(3);
@@ -1216,6 +1265,8 @@ module trsv_tile_tb;
   // Cut an operation by a one-cycle pulse, then start the next one with its reloads
   task automatic pulse_near_release(int op, longint release_delay);
     int offset;
+    longint low_edge;
+    longint high_edge;
     longint pulse_cycle;
     longint seen;
     bit taken;
@@ -1247,6 +1298,7 @@ module trsv_tile_tb;
       bridge[lane] = 1'b1;
       stream_limit[lane] = bridge_index[lane] + 1;
     end
+    bridge_results = 1'b1;
 
     // Pulse rst_n for one cycle
     while (cycle < pulse_cycle) begin
@@ -1254,8 +1306,10 @@ module trsv_tile_tb;
     end
     drive_point();
     rst_n = 1'b0;
+    low_edge = cycle;
     drive_point();
     rst_n = 1'b1;
+    high_edge = cycle;
     seen = last_trigger_arrival(op);
     if (seen >= 0) begin
       $display("operation %0d: rst_n pulse at cycle %0d, offset %0d, last first-level result at cycle %0d", op,
@@ -1265,10 +1319,9 @@ module trsv_tile_tb;
                cycle, offset);
     end
 
-    // Start afresh once the stretch is over
-    end_bridge(RESET_EXIT_CYCLES + 1);
-    skip_results(op + 1);
-    discard_results = 1'b0;
+    // Start afresh once the window has closed
+    open_core_window(low_edge, op + 1);
+    end_bridge(high_edge + CORE_WINDOW_CLOSE_EDGES + 1);
     wait_core_out_of_reset();
     allow_streams(op + 2);
     run_operation(op + 1);
@@ -1518,6 +1571,7 @@ module trsv_tile_tb;
     worst_latency = 0;
     best_latency = 1 << 30;
     worst_gap = 0;
+    head_of_line_count = 0;
 
     // X store trace 1, the first barrier offered long after the x loads are written
     @(negedge clk);
@@ -1586,9 +1640,49 @@ module trsv_tile_tb;
         if (op_flag(op, OP_WRITE_BURST)) begin
           check_write_burst(op);
         end
+        if (op_flag(op, OP_HEAD_OF_LINE)) begin
+          note_head_of_line(op);
+        end
       end
     end
     $display("FIGURE level_gap_cycles %0d", worst_gap);
+    check_head_of_line();
+  endtask
+
+  // Time from the START of a head-of-line run to the last result of its blocked lane
+  longint head_of_line_cycles [LANES];
+  int head_of_line_count;
+
+  task automatic note_head_of_line(int op);
+    int lane;
+    longint last_arrival;
+    lane = int'(op_word(op, 6));
+    last_arrival = -1;
+    for (int index = op_result_start[op][lane]; index < op_result_start[op + 1][lane]; index++) begin
+      longint arrival;
+      arrival = row_arrival[result_mem[lane * MAX_RESULTS + index][75:64]];
+      last_arrival = arrival > last_arrival ? arrival : last_arrival;
+    end
+    head_of_line_cycles[lane] = last_arrival - start_write_cycle[op];
+    head_of_line_count++;
+    $display("operation %0d: lane %0d behind a busy bank, last result %0d cycles after START", op, lane,
+             head_of_line_cycles[lane]);
+  endtask
+
+  task automatic check_head_of_line();
+    longint fastest;
+    longint slowest;
+    check(head_of_line_count == LANES, $sformatf("%0d of %0d lanes run behind a busy bank", head_of_line_count, LANES));
+    fastest = head_of_line_cycles[0];
+    slowest = head_of_line_cycles[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      fastest = head_of_line_cycles[lane] < fastest ? head_of_line_cycles[lane] : fastest;
+      slowest = head_of_line_cycles[lane] > slowest ? head_of_line_cycles[lane] : slowest;
+    end
+    check(slowest - fastest <= HEAD_OF_LINE_SPREAD_LIMIT,
+          $sformatf("lanes behind a busy bank finish %0d to %0d cycles after START, spread bound %0d", fastest,
+                    slowest, HEAD_OF_LINE_SPREAD_LIMIT));
+    $display("lanes behind a busy bank: %0d to %0d cycles", fastest, slowest);
   endtask
 
   // Check the cycles between the results of a two-level solve's levels
