@@ -25,8 +25,8 @@ step() {
   fi
 }
 
-# Check the RTL, bench and mutants at both levels
-step tile_function signoff run signoff/trsv_tile.toml --only lock,design,bench,mutants --out build/ci/tile_function
+# Check the RTL, bench, coverage and mutants at both levels
+step tile_function signoff run signoff/trsv_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 step lane_function signoff run signoff/trsv_lane.toml --only lock,design,bench --out build/ci/lane_function
 
 # Run the unit bench of the FP units
