@@ -167,14 +167,28 @@ Not yet built or measured
 
 The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built by
 the flow from the repository and are not kept in it. Measured figures,
-and any target still missed, are in the README and in the table of runs
-in ``runs/``. The following rest on the plan until those runs replace
-them.
+and any target still missed, are in the README, in ``signoff/pending`` and
+in the table of runs in ``runs/``. The IR drop rests on the assumed bump
+sites and SRAM power above, until the chip's own are known.
 
-* ``LANES``, the cell counts and the die size are estimates until the
-  first synthesis.
-* The clock tree, including the early branch of the port registers, has
-  not been built, so the port timing after it is not known.
-* The IR drop rests on the assumed bump sites and SRAM power above.
-* The lane port budgets are revised once after the flat timing of the
-  tile with extracted parasitics.
+Clock insertion delay
+---------------------
+
+The tile's port budgets count from the mean clock arrival at the top's own
+registers, so the chip's clock tree must balance the tile's ``clk`` pin
+against that mean. The figures below are the routed tile's, on the flow's
+own extraction (run ``tile_eco_hold``), as the mean of early and late
+arrival.
+
+===============================================  ============  ============
+Figure                                           slow (SS)     fast (FF)
+===============================================  ============  ============
+``clk`` pin to the mean of the top's registers   464 ps        292 ps
+``clk`` pin to the mean of the port registers    439 ps        276 ps
+lane ``clk`` pin to the mean of its flops        175 ps        104 ps
+``clk_axi`` pin to the mean of its registers     87 ps         53 ps
+===============================================  ============  ============
+
+The ``clk_axi`` figures are those of flat timing on the first routed tile
+(run ``flat_first``). ``clk_axi`` is divided from ``clk`` outside the tile
+and must reach the tile with the same phase relation at both pins.

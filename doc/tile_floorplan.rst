@@ -166,37 +166,33 @@ input slew), so that a path across the lane boundary sees about the same
 latency at both ends. The taps are not balanced against each other, so the
 latency grows from west to east with the trunk.
 
-The early branch starts from a buffer at the middle of the port registers
-(x = 194 um), which the root reaches over about 190 um of M6. A port
-register is one that a ``clk`` input port reaches or that drives a ``clk``
-output port, found from the netlist after placement, together with its
-clock gate. The trees behind the 49 clock gates are built first, so that
-the early branch and the taps are balanced against the gated registers
-(``runs/tile_clock_tree.rst``). ``clk_axi`` gets a local tree at the west
-end.
+Every port register hangs on the tap of column 1. A port register is one
+that a ``clk`` input port reaches or that drives a ``clk`` output port,
+found by query after placement, together with every register behind a
+clock gate whose enable such a port reaches. That tap lies nearest the
+mean arrival of the top's registers, because most of them sit at columns 1
+and 2, and the port budgets and sign-off's skew bar both count from that
+mean. The trees behind the 49 clock gates are built first, so that the
+taps are balanced against the gated registers (``runs/tile_clock_tree.rst``).
+``clk_axi`` gets a local tree at the west end.
 
 =====================================  ==================  ==================
-Figure, routed and extracted           slow (SS)           fast (FF)
+Figure, routed, flow's extraction      slow (SS)           fast (FF)
 =====================================  ==================  ==================
-mean latency, all 7,589 registers      409.9 ps            256.3 ps
-earliest and latest register           294.9 to 570.5 ps   182.0 to 378.8 ps
-mean latency, 3,014 port registers     311.4 ps            190.7 ps
-latest port register                   322.7 ps            197.8 ps
-port registers about their mean        16.4 ps             8.8 ps
-port registers before the mean of all  98.5 ps             65.6 ps
-worst clock pin slew                   35.1 ps
-worst hold slack into the lanes                            15.6 ps
+mean latency, all 7,589 registers      464.3 ps            292.3 ps
+earliest and latest register           376.9 to 545.4 ps   223.8 to 367.4 ps
+mean latency, 3,014 port registers     439.3 ps            276.3 ps
+port registers from the mean of all    51.6 ps             26.2 ps
+worst clock pin slew                   35.2 ps
 =====================================  ==================  ==================
 
 The latencies are the mean of the early and late arrival at each register,
-as the port budgets count them. The early branch reaches the port registers
-at 323 ps at the slow corner, against the 250 ps that the specification
-asks. It serves 3,014 of the 7,589 registers on ``clk``,
-because ``res_ready`` reaches the result stations next to the merge, with
-their clock gates, through the merge's combinational ready. The branch
-also lies 99 ps before the mean of all registers, from which the port
-budgets count and against which sign-off holds the port registers.
-Both are open (``runs/tile_clock_tree.rst``).
+as the port budgets count them. Sign-off holds the port registers within
+58.8 ps of the mean. An early branch from the root was built first and put
+them 72 ps ahead of it, so it was taken out (``runs/tile_clock_balance.rst``).
+The 3,014 port registers include the result stations next to the merge,
+with their clock gates, because ``res_ready`` reaches them through the
+merge's combinational ready.
 
 The stage checks the tree after repair (``flow/tile/clock_check.tcl``).
 It holds the port registers to 5% of the period or 30 ps about their mean
@@ -265,9 +261,10 @@ Stage                     What it does
 ``7_global_place``        places the spine's cells, timing-driven
 ``8_scan_stitch``         stitches chains 32 to 35 by location
 ``9_detail_place``        buffers the ports, repairs, legalizes and reports
-``10_clock_tree``         builds the trunk, the early branch and the trees, repairs
+``10_clock_tree``         builds the trunk, the taps and the trees, repairs
 ``11_global_route``       routes globally, repairs on the routes and reports
 ``12_detail_route``       fills the rows, routes in detail, extracts and reports
+``13_eco``                repairs hold to 20 ps and setup on the routed layout, routes the changes
 ========================  ==============================================================
 
 Results at placement
@@ -333,53 +330,24 @@ fill. Detailed routing of the whole tile takes about half a minute.
 Flat timing
 -----------
 
-``make flat-timing`` times the tile with every lane linked flat, from the
-tile's routed netlist and extraction and the lane's routed views. Setup is
-met flat at the slow corner by 35 ps, and hold misses at the fast corner by
-30 ps, at the output ports on the early branch (``scan_out[6]``,
-``nz_ready[0]``, ``res_data[78]``). Flat timing takes the mean clock
-arrival over the lanes' registers as well, which is about 45 ps later at
-the fast corner than the mean of the top's own registers that sign-off and
-the flow use, so these misses are not seen in the flow.
+``make flat-timing`` times the tile with every lane linked flat, from
+sign-off's routed netlists and extracted parasitics of both levels (each
+lane instance's SPEF read by its path), at the slow and fast corners in
+both modes. It counts the tile's port budgets from the mean clock arrival
+at the top's own registers, as sign-off does, and gives for each lane port
+the outside delay that the lane would have seen alone, worst over the
+eight lanes. ``scripts/port_budget.py`` sets that against the lane's
+budget.
 
-The lane ports below exceed their budget in ``build/flat/port_budget.csv``,
-worst over the eight lanes and both corners. A figure over the budget
-means the top needs the lane to meet a larger outside delay than the lane
-was built for. The budgets themselves are left as they are.
+On the first routed tile (run ``flat_first``) setup and hold were met flat
+(setup +91 ps, hold +4 ps), and 156 port bits at 11 lane ports exceeded the
+first budget of 0.700 ns, by up to 41 ps (``gq_addr``). The budget was
+revised once from those figures, as *Norham-TRSV lane floorplan*, Revised
+budget, gives, and both levels were closed again against it.
 
-===============  =========  ========  ========  =========  =============
-Port             Direction  Budget    Flat      Over by    Worst lane
-===============  =========  ========  ========  =========  =============
-``nz_ready``     output     0.700 ns  0.777 ns  77 ps      7
-``gq_addr``      output     0.700 ns  0.770 ns  70 ps      7
-``gr_data``      input      0.700 ns  0.755 ns  55 ps      0
-``rs_data``      output     0.700 ns  0.748 ns  48 ps      7
-``gs_data``      output     0.700 ns  0.737 ns  37 ps      7
-``gq_tag``       output     0.700 ns  0.735 ns  35 ps      7
-``scan_out``     output     0.700 ns  0.732 ns  32 ps      7
-``gq_lane``      output     0.700 ns  0.728 ns  28 ps      7
-``gs_addr``      input      0.700 ns  0.717 ns  17 ps      0
-``nz_data``      input      0.700 ns  0.715 ns  15 ps      3
-``gq_valid``     output     0.700 ns  0.709 ns  9 ps       7
-``rs_valid``     output     0.700 ns  0.702 ns  2 ps       7
-``rs_ready``     input      0 ns min  -0.007    7 ps       3
-``st_error``     output     0 ns min  -0.006    6 ps       7
-===============  =========  ========  ========  =========  =============
+Open items
+----------
 
-The gather ports of lanes 0 and 7 are the ends of the longest crossbar
-legs, and the stream ports of lane 7 sit behind the latest tap. In shift
-mode ``scan_en`` reaches lanes 5 and 6 1.47 ns after its 4 ns budget,
-since the flow gives it eight cycles.
-
-Not yet done
-------------
-
-Sign-off's slack and electrical checks pass on the routed tile (setup
-+89 ps, hold +8.8 ps). Its clocks check fails on one item, the port
-registers at the slow corner, the earliest of which lies 72 ps before the
-mean of 328 ps against a bar of 58.8 ps, with 572 of 1,830 port registers
-over it. The fast and typical corners pass. Sign-off's extraction makes
-the trunk faster than the flow's estimate does, so the gap is smaller
-there than the flow reports. The early branch still misses its 250 ps.
-The whole sign-off of the tile waits for the lane's whole run, and the
-lane's power is still assumed in the drop estimate.
+Flat timing has not yet been run on the levels closed against the revised
+budget, so the per-port table against it is still to come. The open
+sign-off items stand in ``signoff/pending``.

@@ -8,7 +8,7 @@ read_def $::env(PICTURE_DEF)
 
 # Show lanes, cells and pins, without the supply mesh that covers them
 # A routed picture shows the clock nets alone, so that the trunk and the
-# early branch stand out from the spine's signal wires.
+# taps stand out from the spine's signal wires.
 set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false}]
 if {[info exists ::env(PICTURE_ROUTED)]} {
