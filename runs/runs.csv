@@ -26,3 +26,5 @@ lane_signoff_whole,lane,13_eco,0.086,0.000,0.011,0,0,5120,lane_signoff
 lane_budget_revised,lane,13_eco,0.091,0.000,0.012,0,0,5051,flat_timing
 tile_clock_port_column,tile,12_detail_route,0.126,0.000,0.009,0,0,,tile_clock_balance
 tile_eco_hold,tile,13_eco,0.126,0.000,0.021,0,0,,tile_clock_balance
+tile_signoff_eco,tile,13_eco,0.099,0.000,-0.003,0,,,tile_signoff
+tile_signoff_renamed,tile,13_eco,,,,0,,,tile_signoff
