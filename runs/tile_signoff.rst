@@ -44,6 +44,7 @@ ir                     error (netlist)         fail, 3.24% and 3.32%
 goals                  solve6 0.489 of 0.5     solve6 0.489 of 0.5
 =====================  ======================  ======================
 
-The routing and drc checks of the second run had not finished when this
-record was written, and their verdicts are not given here. The levels
+Routing (6 of 6) and mutants (2 of 2) passed as well. The drc check of
+the second run had not finished when this record was written, and its
+verdict is not given here. The levels
 and record checks fail until the lane's next whole run with ``--record``.
