@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at 53% starting utilization, 197.856 x 88.56 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17523

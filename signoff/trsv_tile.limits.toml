@@ -87,3 +87,9 @@ min = 0.75
 figure = "solve_nnz_per_lane_cycle"
 value = "bench_solve_nnz_per_cycle / bench_lanes"
 min = 0.5
+
+# outline from the lane outline, 10.368 um channels and the 95.04 um spine,
+# 822.528 x 272.16 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 223860
