@@ -8,11 +8,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Count scan_en's eight cycles in clk
-unset_path_exceptions -from [get_ports scan_en]
-set_multicycle_path -setup -start 8 -from [get_ports scan_en]
-set_multicycle_path -hold -start 7 -from [get_ports scan_en]
-
 # Estimate clock wires on the layers they will take
 set_wire_rc -clock -layer $clock_leaf_layer
 
@@ -132,9 +127,6 @@ detailed_placement
 # Read the constraints again, so that the port budgets count from the mean arrival
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/common/constraints.tcl
-unset_path_exceptions -from [get_ports scan_en]
-set_multicycle_path -setup -start 8 -from [get_ports scan_en]
-set_multicycle_path -hold -start 7 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_leaf_layer
 estimate_parasitics -placement

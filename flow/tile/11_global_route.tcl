@@ -4,10 +4,6 @@ set clock_tree_built 1
 source [file join [file dirname [info script]] settings.tcl]
 source $::env(FLOW_DIR)/common/open.tcl
 
-# Count scan_en's eight cycles in clk
-unset_path_exceptions -from [get_ports scan_en]
-set_multicycle_path -setup -start 8 -from [get_ports scan_en]
-set_multicycle_path -hold -start 7 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Route the spine's signals on M2 to M7 and its clock from M4 up

@@ -5,10 +5,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source $::env(FLOW_DIR)/common/open.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
-# Count scan_en's eight cycles in clk
-unset_path_exceptions -from [get_ports scan_en]
-set_multicycle_path -setup -start 8 -from [get_ports scan_en]
-set_multicycle_path -hold -start 7 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Fill every gap in the spine rows before routing, leaving the taps where they stand

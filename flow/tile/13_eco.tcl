@@ -6,10 +6,6 @@ source $::env(FLOW_DIR)/common/open.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# Count scan_en's eight cycles in clk
-unset_path_exceptions -from [get_ports scan_en]
-set_multicycle_path -setup -start 8 -from [get_ports scan_en]
-set_multicycle_path -hold -start 7 -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # Time the routed layout on its own extraction, or on sign-off's parasitics where they are given

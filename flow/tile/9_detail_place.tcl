@@ -4,14 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 source $::env(FLOW_DIR)/common/open.tcl
 run_hook detail_place
 
-# Count scan_en's eight cycles in clk
-# The common constraints count them in the capture clock, which for the
-# clk_axi registers puts the hold check seven cycles of clk late. scan_en
-# is launched on clk, so the tile counts them there.
-unset_path_exceptions -from [get_ports scan_en]
-set_multicycle_path -setup -start 8 -from [get_ports scan_en]
-set_multicycle_path -hold -start 7 -from [get_ports scan_en]
-
 # Buffer the ports and repair slew, load and fanout, the scan enable's tree among them
 estimate_parasitics -placement
 buffer_ports
