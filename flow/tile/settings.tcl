@@ -39,19 +39,23 @@ set pin_track_step 2
 set core_chains {32 33 34}
 set axi_chains {35}
 
+# The registers at the ends of the lanes' chains stay plain flops, so that
+# they shift the lanes' data in both modes and join no chain of the top.
+set chain_end_registers {lane_scan_in* scan_out_q*}
+
 # Placement
 set place_density 0.6
 set cell_padding 1
 
 # Static drop
 # Bumps on a 50 um array with VDD and VSS interleaved, as the integration
-# notes assume, and each lane drawing its assumed power until its own run
-# measures it. M8 and M9 take the resistance that sign-off gives them.
+# notes assume. Sign-off solves the drop at the typical corner's 0.7 V with
+# each lane drawing its own run's power, which includes 16 mW of SRAMs. Until
+# that run exists, a lane is charged 40 mW.
 set bump_pitch 50.0
 set bump_size 16.0
-set lane_power_w 0.030
-set mesh_resistance 0.01
-set slow_supply 0.63
+set lane_power_w 0.040
+set drop_supply 0.7
 set drop_limit_pct 1.5
 
 # Routing
