@@ -84,18 +84,20 @@ scan-tile: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v $(CHECKS)/t
 	  | tee $(CHECKS)/scan_tile/shift.log
 
 # Flat timing inputs
-# Sign-off's routed netlists and extracted parasitics serve once both levels have them; until then
-# the placed databases are exported with parasitics estimated from the placement.
+# Sign-off's routed netlists and extracted parasitics serve once both levels have them. Without
+# them the rule stops, unless FLAT_PLACED=1 asks for the placed databases with parasitics
+# estimated from the placement, which the reports then name.
 SIGNOFF_LANE = build/signoff/trsv_lane
 SIGNOFF_TILE = build/signoff/trsv_tile
-FLAT_ROUTED = $(and $(wildcard $(SIGNOFF_LANE)/layout/final.v),$(wildcard $(SIGNOFF_TILE)/layout/final.v),\
-  $(wildcard $(SIGNOFF_LANE)/parasitics/slow.spef),$(wildcard $(SIGNOFF_LANE)/parasitics/fast.spef),\
-  $(wildcard $(SIGNOFF_TILE)/parasitics/slow.spef),$(wildcard $(SIGNOFF_TILE)/parasitics/fast.spef))
-ifneq ($(FLAT_ROUTED),)
+signoff_spef = build/signoff/trsv_$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+FLAT_ROUTED_FILES = $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_TILE)/layout/final.v \
+  $(foreach level,lane tile,$(foreach corner,slow fast,$(call signoff_spef,$(level),$(corner))))
+FLAT_PLACED ?=
+ifeq ($(FLAT_PLACED),)
 FLAT_PARASITICS = extracted after routing
 FLAT_LANE_NETLIST = $(SIGNOFF_LANE)/layout/final.v
 FLAT_TILE_NETLIST = $(SIGNOFF_TILE)/layout/final.v
-flat_spef = build/signoff/trsv_$(1)/parasitics/$(2).spef
+flat_spef = $(call signoff_spef,$(1),$(2))
 else
 FLAT_PARASITICS = estimated from placement
 FLAT_LANE_NETLIST = $(CHECKS)/lane/trsv_lane.v
@@ -107,7 +109,7 @@ flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 # flat_run: mode, corner
 define flat_run
 $(FLAT)/timing_$(1)_$(2).txt: $(FLAT_LANE_NETLIST) $(FLAT_TILE_NETLIST) constraints/trsv_lane_$(1).sdc \
-    constraints/trsv_tile_$(1).sdc scripts/flat_timing.tcl
+    constraints/trsv_tile_$(1).sdc scripts/flat_timing.tcl $(call flat_spef,lane,$(2)) $(call flat_spef,tile,$(2))
 	@echo "== flat timing, $(1) mode, $(2) corner"
 	@rm -f $$@
 	@mkdir -p $(FLAT)
