@@ -28,6 +28,39 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Cut each M6 supply pin into pieces of about the tile's M7 pitch
+# A drop analysis charges a block's current at the middle of each of its pin
+# shapes. With one shape a strap, the tile would take each strap's current
+# through the one M7 strap above the lane's middle; pieces spread it along the
+# strap, as the lane draws it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid_step [[ord::get_db_tech] getManufacturingGrid]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  set count 0
+  foreach shape $shapes {
+    lassign $shape layer x_min y_min x_max y_max
+    set pieces [expr {max(1, int(round(($x_max - $x_min) / ($supply_pin_piece * $dbu))))}]
+    set pin [odb::dbBPin_create $bterm]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set left [expr {$x_min + ($x_max - $x_min) * $piece / $pieces / $grid_step * $grid_step}]
+      set right [expr {$piece == $pieces - 1 ? $x_max : $x_min + ($x_max - $x_min) * ($piece + 1) / $pieces / $grid_step * $grid_step}]
+      odb::dbBox_create $pin $layer $left $y_min $right $y_max
+      incr count
+    }
+    $pin setPlacementStatus FIRM
+  }
+  puts "grid: $net_name pins in $count pieces on [llength $shapes] straps"
+}
+
 # Stop on a supply that is not joined
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning

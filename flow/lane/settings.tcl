@@ -32,6 +32,7 @@ set m5_strap_pitch 6.48
 set m6_strap_width 0.288
 set m6_strap_pitch 8.64
 set supply_pin_layer M6
+set supply_pin_piece 5.4
 
 # Scan
 set scan_chains 4

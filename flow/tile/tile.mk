@@ -132,12 +132,19 @@ tile-gds-check: $(TILE_FINAL)/$(TILE_TOP).gds
 	  python3 flow/tile/gds_lanes.py 2>&1 | tee $(TILE)/logs/gds_lanes.log
 
 # Static drop estimate
-$(TILE)/ir/drop.txt: $(TILE)/9_detail_place.odb flow/tile/ir_estimate.tcl flow/tile/settings.tcl
+# It runs in OpenROAD on the placed DEF, as sign-off's does, with each lane at the power of the
+# lane's own sign-off run where that run has one.
+LANE_SIGNOFF_REPORT = build/signoff/trsv_lane/report.json
+LANE_POWER_MW = $(shell test -f $(LANE_SIGNOFF_REPORT) && python3 -c \
+  'import json, sys; print(json.load(open(sys.argv[1]))["figures"].get("power_mw", ""))' $(LANE_SIGNOFF_REPORT))
+
+$(TILE)/ir/drop.txt: $(TILE)/9_detail_place.odb flow/tile/ir_estimate.tcl flow/tile/settings.tcl $(TILE_LANE_LEF)
 	@echo "== tile drop estimate"
 	rm -f $@
 	mkdir -p $(TILE)/ir $(TILE)/logs
-	STAGE_IN=$< IR_DIR=$(TILE)/ir $(TILE_ENV) \
-	  $(call run_router,flow/tile/ir_estimate.tcl) 2>&1 | tee $(TILE)/logs/ir_estimate.log
+	IR_DEF=$(TILE)/9_detail_place.def IR_DIR=$(TILE)/ir SDC_FILE=$(TILE_SDC) MACRO_LEFS="$(TILE_LANE_LEF)" \
+	  TYPICAL_LIBS="$(call cell_libs,TT,RVT LVT SLVT)" LANE_POWER_MW=$(LANE_POWER_MW) \
+	  openroad -no_splash -exit flow/tile/ir_estimate.tcl 2>&1 | tee $(TILE)/logs/ir_estimate.log
 
 # Routed picture
 doc/images/tile_routed.png: $(TILE_FINAL)/$(TILE_TOP).def flow/tile/picture.tcl
