@@ -38,7 +38,7 @@ can see that every check is able to fire.
    * - ``xstore.m``
      - 2 banks, 2 words a bank, write queue of 2 a bank, 3 data versions
      - 397,710
-     - about 35 s
+     - about 50 s
 
 Run times were taken with four threads on the project's build machine.
 Most of the x store model's time goes into the proof that every barrier can
@@ -93,6 +93,8 @@ with the age of its oldest entry, ``gs_write_wait``, the crossbar's
 registered copy of it and its count of consecutive grants, and the barrier
 logic that forms ``lv_done``. In every cycle the crossbar may grant each
 bank, and the finisher or the intake may queue one x write to either bank.
+A write from the finisher may instead go straight into a bank whose queue
+is empty and whose port has no read at that edge.
 A level writes one word of each bank and reads the other, because a solve
 never gathers an x row in the level that writes it.
 
@@ -102,6 +104,8 @@ These checks run on every edge:
   the barrier.
 * The oldest write of a bank takes the SRAM within four cycles.
 * A write never enters a full queue.
+* A write from the finisher goes straight to the SRAM only at an edge at
+  which the port serves no read and no queued write.
 * ``lv_done`` rises exactly at the edge at which the last x write of the
   level enters the SRAM, or at the barrier's own edge when no write is
   waiting, and never at another edge.
@@ -133,6 +137,8 @@ on the RTL.
    lanes. SRAM contents are garbage after a reset.
 #. A bank's SRAM port serves the read in the ``gs_`` input register. The
    oldest queued write takes the port only in a cycle without such a read.
+   An x from the finisher bypasses the queue only when the queue is empty
+   and the port has no read in that cycle.
 #. Each bank has a write queue of two entries in arrival order. At most one
    x write enters the x store a cycle, and the intake's ``LOAD_X`` gives way
    to the finisher.
@@ -215,8 +221,8 @@ for the testbench.
    * - x store 2
      - ``lv_done`` when at most one write is left
      - ``lv_done`` before the writes are in the SRAM
-     - Bank 1 is granted, a write to bank 1 is queued and the barrier
-       follows while the read holds the bank.
+     - A write to bank 0 is queued at the barrier's own edge, and
+       ``lv_done`` rises while the write waits.
    * - x store 3
      - no stall on a full queue
      - write queue overflow
@@ -231,3 +237,8 @@ for the testbench.
      - the count of four starts when ``gs_write_wait`` rises
      - local write waited more than four cycles
      - As in x store 4, with the grants before the rise not counted.
+   * - x store 6
+     - an x from the finisher bypasses a queue that is not empty
+     - x written while the SRAM port was in use
+     - A write to bank 0 is queued, and at the next edge, while it takes
+       the port, a second write to bank 0 goes straight to the SRAM.

@@ -72,7 +72,9 @@ Gather unit
    for x of the column, to lane (column mod ``LANES``), with bit 0 of
    (column div ``LANES``) as the bank and bits 8:1 as the word. It has 16
    tags and a 16-entry reorder buffer, so products leave in stream order
-   whatever order the responses come back in. A beat that needs no
+   whatever order the responses come back in. A response for the oldest
+   entry is also passed straight on towards the multiplier, in the cycle
+   in which it is written into the buffer. A beat that needs no
    gather (``ROW_EMPTY`` or a malformed nonzero) takes a reorder entry
    and leaves in its place. The unit sends only with a credit in hand. It
    starts with eight and regains one with each ``gq_credit`` pulse. At a
@@ -86,7 +88,9 @@ X store
    row bit 0. Each bank serves one granted remote read a cycle at the
    fixed latency of the gather round trip. Local writes (x from the
    finisher and ``LOAD_X``) wait in a short queue and take their bank in
-   a cycle in which the ``gs_`` input register holds no read for it.
+   a cycle in which the ``gs_`` input register holds no read for it. An x
+   from the finisher that finds its bank's queue empty and no read in the
+   bank is written in the cycle in which it arrives.
 
 Multiplier and accumulator
    The FP64 multiplier (``trsv_fmul``) has four stages, and so does the
@@ -103,9 +107,13 @@ Multiplier and accumulator
 Finisher
    The finisher (``trsv_finisher``) holds b and 1/d in two 256x128 SRAMs,
    banked by local row bit 0. In a solve it multiplies a closed row's sum
-   by 1/d on the lane's multiplier, where it has priority over products.
-   It then writes x to the x store and sends it to the result port. In
-   SpMV the closed row's sum goes to the result port as y.
+   by 1/d on the lane's multiplier. A closing sum that meets a product
+   ready to issue is held in a one-entry register, and the product goes
+   first. The held sum takes the multiplier in the next cycle without a
+   product, or at once when the next closing sum leaves the adder, so
+   results keep their closing order. The finisher then writes x to the x
+   store and sends it to the result port. In SpMV the closed row's sum
+   goes to the result port as y.
 
 The SRAMs and clock gates are instantiated through their wrappers
 (``trsv_sram_256x64``, ``trsv_sram_256x128``, ``trsv_clock_gate``).

@@ -9,7 +9,7 @@ BUILD ?= $(CURDIR)/../build/formal
 
 MODELS := barrier xstore
 BARRIER_FAULTS := 1 2 3 4 5
-XSTORE_FAULTS := 1 2 3 4 5
+XSTORE_FAULTS := 1 2 3 4 5 6
 
 .PHONY: all faults clean FORCE
 

@@ -19,6 +19,7 @@ const
   NO_STALL: 3;
   WAIT_REGISTERED: 4;
   WINDOW_ONLY: 5;
+  DIRECT_PAST_QUEUE: 6;
 
 type
   Bank: 0..BANKS-1;
@@ -99,7 +100,8 @@ endstartstate;
 -- Every read in the gs_ register belongs to the current level, because the
 -- sequencer releases a barrier only after every gather of the level has
 -- returned.
-ruleset grant0: boolean; grant1: boolean; push: 0..BANKS; mark: boolean; release: boolean do
+ruleset grant0: boolean; grant1: boolean; push: 0..BANKS; direct: boolean; mark: boolean;
+        release: boolean do
   rule "clk edge"
     (phase = RUN | (push = 0 & !mark))
     & !(mark & release)
@@ -114,6 +116,8 @@ ruleset grant0: boolean; grant1: boolean; push: 0..BANKS; mark: boolean; release
     next_grant: array [Bank] of boolean;
     was_complete: boolean;
     was_empty: array [Bank] of boolean;
+    was_read: array [Bank] of boolean;
+    port_used: array [Bank] of boolean;
     was_drain: boolean;
     at_most_one: boolean;
     done: boolean;
@@ -128,10 +132,12 @@ ruleset grant0: boolean; grant1: boolean; push: 0..BANKS; mark: boolean; release
     at_most_one := forall b: Bank do count[b] <= 1 endforall;
     for b: Bank do
       was_empty[b] := count[b] = 0;
+      was_read[b] := gs_valid[b];
     endfor;
 
     -- Use each bank's SRAM port for a read or the oldest write
     for b: Bank do
+      port_used[b] := gs_valid[b] | count[b] > 0;
       if gs_valid[b] then
         if sram[b][1 - level] != pushed[b][1 - level] then
           error "read returned x older than the last write before the barrier";
@@ -178,20 +184,28 @@ ruleset grant0: boolean; grant1: boolean; push: 0..BANKS; mark: boolean; release
       endif;
     endfor;
 
-    -- Queue a local write
+    -- Queue a local write, or write an x from the finisher straight into
+    -- a bank whose queue was empty and whose port had no read at this edge
     if push > 0 then
       target := push - 1;
-      if count[target] = DEPTH then
-        error "write queue overflow";
-      endif;
       slot.address := level;
       slot.version := (pushed[target][level] + 1) % VERSIONS;
       pushed[target][level] := slot.version;
-      queue[target][count[target]] := slot;
-      if count[target] = 0 then
-        head_age[target] := 0;
+      if direct & (was_empty[target] | FAULT = DIRECT_PAST_QUEUE) & !was_read[target] then
+        if port_used[target] then
+          error "x written while the SRAM port was in use";
+        endif;
+        sram[target][slot.address] := slot.version;
+      else
+        if count[target] = DEPTH then
+          error "write queue overflow";
+        endif;
+        queue[target][count[target]] := slot;
+        if count[target] = 0 then
+          head_age[target] := 0;
+        endif;
+        count[target] := count[target] + 1;
       endif;
-      count[target] := count[target] + 1;
     endif;
 
     -- Register gs_write_wait and the crossbar's copy
@@ -212,7 +226,7 @@ ruleset grant0: boolean; grant1: boolean; push: 0..BANKS; mark: boolean; release
     if FAULT = LATE_DONE then
       done := was_drain & forall b: Bank do was_empty[b] endforall;
     elsif FAULT = EARLY_DONE then
-      done := phase = DRAIN & push = 0 & at_most_one;
+      done := phase = DRAIN & at_most_one;
     else
       done := phase = DRAIN & QueuesEmpty();
     endif;

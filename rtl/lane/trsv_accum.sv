@@ -85,12 +85,14 @@ module trsv_accum
   logic        sum_out_overflow;
   logic        sum_out_last;
 
-  // Finisher claims the multiplier
-  // A closing sum leaves the adder now, and the finisher takes the multiplier input at this edge
-  // without a wait. The adder then never holds a result, so no loop between the units can form.
-  logic finish_claim;
+  // Closing sum and its hold register
+  logic        closing_sum;
+  logic        hold_valid;
+  logic [63:0] hold_sum;
+  logic [63:0] hold_dinv;
+  logic [8:0]  hold_row;
 
-  assign finish_claim = solve_mode && history_term[8] && history_last[8];
+  assign closing_sum = solve_mode && history_term[8] && history_last[8];
 
   // Check spacing within a row
   // A later term of a row may enter the multiplier only four cycles after the one before it, so
@@ -125,8 +127,41 @@ module trsv_accum
   assign bank_ok = !(solve_mode && term_first && history_term[5] && history_last[5] &&
                      history_row[5][0] == term_row[0]);
 
+  // Share the multiplier with the finisher
+  // A closing sum that meets a ready term is held, and the term, which has further to go, issues
+  // first. The held sum takes the multiplier in the next cycle without a term, or at once when
+  // the next closing sum leaves the adder. One entry is then enough, results keep their closing
+  // order and the adder never waits.
+  logic term_ready;
+  logic hold_first;
+  logic hold_load;
+  logic finish_claim;
+  logic finish_held;
+
+  assign term_ready = term_valid && spacing_ok && reserve_ok && bank_ok;
+  assign hold_first = hold_valid && closing_sum;
+  assign finish_held = hold_valid && (closing_sum || !term_ready);
+  assign hold_load = closing_sum && (hold_valid || term_ready);
+  assign finish_claim = finish_held || (closing_sum && !hold_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_load || (hold_valid && !finish_held);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_sum <= sum_out;
+      hold_dinv <= dinv_value;
+      hold_row <= history_row[8];
+    end
+  end
+
   // Issue a term
-  assign term_take = term_valid && !finish_claim && spacing_ok && reserve_ok && bank_ok;
+  assign term_take = term_ready && !hold_first;
   assign reserve_result = term_take && term_last;
   assign reserve_write = term_take && term_last && solve_mode;
   assign reserve_write_bank = term_row[0];
@@ -146,7 +181,13 @@ module trsv_accum
     history_first <= {history_first[3:0], term_first};
     history_last <= {history_last[DEPTH-2:0], term_last && !finish_claim};
     history_slot[0] <= term_slot;
-    history_row[0] <= finish_claim ? history_row[8] : term_row;
+    if (finish_held) begin
+      history_row[0] <= hold_row;
+    end else if (finish_claim) begin
+      history_row[0] <= history_row[8];
+    end else begin
+      history_row[0] <= term_row;
+    end
     for (int k = 1; k < DEPTH; k++) begin
       history_slot[k] <= history_slot[k-1];
       history_row[k] <= history_row[k-1];
@@ -157,7 +198,10 @@ module trsv_accum
   // In a solve the value's sign is inverted, which gives -p exactly and keeps a NaN product
   // canonical. A zero term multiplies -0 by +0, so it adds -0 and raises no flag.
   always_ff @(posedge clk) begin
-    if (finish_claim) begin
+    if (finish_held) begin
+      multiplier_a <= hold_sum;
+      multiplier_b <= hold_dinv;
+    end else if (finish_claim) begin
       multiplier_a <= sum_out;
       multiplier_b <= dinv_value;
     end else if (term_take && term_zero) begin
@@ -262,8 +306,9 @@ module trsv_accum
   assign flag_overflow = (product_valid && product_overflow) || (sum_out_valid && sum_out_overflow);
 
   // Report activity
-  assign busy_next = term_take || finish_claim || |history_term[7:0] || |history_finish[3:0];
-  assign pipe_idle = !(|history_term) && !(|history_finish);
+  assign busy_next = term_take || finish_claim || hold_load || (hold_valid && !finish_held) ||
+                     |history_term[7:0] || |history_finish[3:0];
+  assign pipe_idle = !(|history_term) && !(|history_finish) && !hold_valid;
 
   // Checks
   a_product_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)

@@ -307,10 +307,16 @@ module trsv_gather
   end
 
   // Retire in stream order
+  // A response for the head entry also goes straight to the term register, at the edge that
+  // writes it into the reorder buffer. The level's last gather then reaches the multiplier a
+  // cycle sooner.
+  logic head_response;
   logic head_ready;
   logic retire;
 
-  assign head_ready = rob_valid[rob_read_pointer] && !rob_pending[rob_read_pointer];
+  assign head_response = response_valid && response_tag == rob_read_pointer;
+  assign head_ready = rob_valid[rob_read_pointer] &&
+                      (!rob_pending[rob_read_pointer] || head_response);
   assign retire = head_ready && (!term_valid || term_take);
 
   always_ff @(posedge clk) begin
@@ -350,7 +356,7 @@ module trsv_gather
     if (retire) begin
       {term_row, term_slot, term_first, term_last, term_zero} <= rob_meta[rob_read_pointer];
       term_value <= rob_value[rob_read_pointer];
-      term_x <= rob_x[rob_read_pointer];
+      term_x <= head_response ? response_data : rob_x[rob_read_pointer];
     end
   end
 

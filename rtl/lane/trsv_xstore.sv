@@ -73,9 +73,18 @@ module trsv_xstore
     logic [2:0]  outstanding;
     logic [2:0]  outstanding_next;
     logic        write_go;
+    logic        write_direct;
     logic [71:0] head_word;
+    logic [71:0] write_word;
 
-    assign push = (x_write_valid && x_write_row[0] == b) || (load_valid && load_row[0] == b);
+    // Write an x straight into an idle bank
+    // An x from the finisher that finds the queue empty and no read in the bank takes the SRAM in
+    // its own cycle and is never queued. The last x of a level then completes the barrier a cycle
+    // sooner.
+    assign write_direct = x_write_valid && x_write_row[0] == b && count == 3'd0 && !read_valid[b];
+
+    assign push = ((x_write_valid && x_write_row[0] == b) || (load_valid && load_row[0] == b)) &&
+                  !write_direct;
     assign push_word = x_write_valid ? {x_write_row[8:1], x_write_data} : {load_row[8:1], load_data};
 
     for (genvar i = 0; i < WRITE_DEPTH; i++) begin : g_entry
@@ -93,13 +102,15 @@ module trsv_xstore
     // bank free at least one cycle in four while gs_write_wait is set.
     assign head_word = entry[read_pointer];
     assign write_go = count != 3'd0 && !read_valid[b];
+    assign write_word = write_direct ? {x_write_row[8:1], x_write_data} : head_word;
 
     // Count queued and reserved writes
     // A finisher write is counted from its closing term's issue, so the queue always has room when
     // the x arrives from the multiplier, which cannot wait.
     assign count_next = count + {2'd0, push} - {2'd0, write_go};
     assign outstanding_next = outstanding + {2'd0, reserve_valid && reserve_bank == b} +
-                              {2'd0, load_valid && load_row[0] == b} - {2'd0, write_go};
+                              {2'd0, load_valid && load_row[0] == b} - {2'd0, write_go} -
+                              {2'd0, write_direct};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -126,10 +137,10 @@ module trsv_xstore
 
     trsv_sram_256x64 u_sram (
       .clk    (clk),
-      .enable (read_valid[b] || write_go),
-      .write  (write_go),
-      .addr   (read_valid[b] ? read_address[8*b +: 8] : head_word[71:64]),
-      .wdata  (head_word[63:0]),
+      .enable (read_valid[b] || write_go || write_direct),
+      .write  (write_go || write_direct),
+      .addr   (read_valid[b] ? read_address[8*b +: 8] : write_word[71:64]),
+      .wdata  (write_word[63:0]),
       .rdata  (read_data)
     );
 
