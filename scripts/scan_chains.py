@@ -8,6 +8,8 @@ import sys
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+# Plain flops shift what reaches D, as the registers at the ends of the lanes' chains do
+PLAIN_FLOP = re.compile(r"^DFFHQNx\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_\w+$")
 CHAIN_LINE = re.compile(r"chain (\d+)(?: on \w+)?[:,] (\d+) flops")
@@ -182,6 +184,9 @@ def trace_module(modules, name, cache):
         if SCAN_FLOP.match(cell):
             if "SI" in pins and "QN" in pins:
                 add_load(pins["SI"][0], ("flop", instance, pins["QN"][0], 1))
+        elif PLAIN_FLOP.match(cell):
+            if "D" in pins and "QN" in pins:
+                add_load(pins["D"][0], ("flop", instance, pins["QN"][0], 1))
         elif BUFFER.match(cell) or INVERTER.match(cell):
             if "A" in pins and "Y" in pins:
                 add_load(pins["A"][0], ("gate", instance, pins["Y"][0], 1 if INVERTER.match(cell) else 0))
@@ -265,8 +270,8 @@ def trace_module(modules, name, cache):
             raise NetlistError(f"{name}: chain {chain} holds no flop")
         chains[chain] = {"length": length, "inverting": inverting, "first": first, "last": last}
     flops = [instance for cell, instance, _ in module.instances if SCAN_FLOP.match(cell)]
-    if len(stitched) != len(flops):
-        missing = sorted(set(flops) - stitched)
+    missing = sorted(set(flops) - stitched)
+    if missing:
         raise NetlistError(f"{name}: {len(missing)} of {len(flops)} scan flops are on no chain, {missing[0]} first")
     cache[name] = chains
     return chains
