@@ -155,6 +155,14 @@ doc/images/tile_routed.png: $(TILE_FINAL)/$(TILE_TOP).def flow/tile/picture.tcl
 	  openroad -no_splash -exit flow/tile/picture.tcl 2>&1 | tee $(TILE)/logs/picture_routed.log
 	test -s $@
 
+# Picture of the spine's cells, its units by their registers, and the M7 and M8 grid
+doc/images/tile_units.png: $(TILE_FINAL)/$(TILE_TOP).def flow/tile/picture_units.py
+	@echo "== tile units picture"
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=900 MACRO_LEFS="$(TILE_LANE_LEF)" \
+	  klayout -zz -r flow/tile/picture_units.py 2>&1 | tee $(TILE)/logs/picture_units.log
+	test -s $@
+
 # Placed picture
 doc/images/tile_placed.png: $(TILE)/9_detail_place.odb flow/tile/picture.tcl
 	@echo "== tile picture"
@@ -173,7 +181,7 @@ tile-signoff-timing: $(TILE_FINAL)/$(TILE_TOP).def $(TILE_FINAL)/$(TILE_TOP).gds
 	signoff run signoff/trsv_tile.toml -j $(NUM_THREADS) --only slack,electrical,clocks --out build/signoff/tile_timing
 
 .PHONY: tile-synth tile-views tile-place tile-route tile-final tile-gds tile-ir tile-picture tile-routed-picture \
-  tile-early tile-signoff-timing
+  tile-early tile-signoff-timing tile-units-picture
 tile-synth: $(TILE)/synth/$(TILE_TOP).v
 tile-views: $(TILE_LANE_VIEW_FILES)
 tile-place: $(TILE)/9_detail_place.odb
@@ -183,3 +191,4 @@ tile-route: $(TILE)/13_eco.odb
 tile-final: $(TILE_FINAL)/$(TILE_TOP).def
 tile-gds: $(TILE_FINAL)/$(TILE_TOP).gds
 tile-routed-picture: doc/images/tile_routed.png
+tile-units-picture: doc/images/tile_units.png
