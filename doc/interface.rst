@@ -178,6 +178,12 @@ budget, and these registers are stages of that chain in shift mode. The
 top's own chains 32 to 35 are tied low in the RTL and stitched after
 placement.
 
+``scan_en`` is timed as a multicycle path of eight ``clk`` cycles for
+setup and seven for hold. Keep it stable for at least eight ``clk`` cycles
+between changes, and make the first shift or capture edge that relies on
+a new value the eighth rising edge of ``clk`` after the change or later.
+The scan testbench asserts this rule.
+
 Nonzero streams
 ---------------
 
