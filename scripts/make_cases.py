@@ -489,30 +489,32 @@ def scenario_load_x_behind_row(rng):
     return op.streams()
 
 
-def scenario_head_of_line(rng, victim):
-    """Every lane but the victim reads one bank without pause, and every twelfth term of the victim reads it too.
+def bank_of(target):
+    return target >> 1, target & 1
 
-    The busy bank serves the victim about once in eight cycles. A victim that passes only its oldest
-    request waits for that turn at every twelfth term, and one that also passes the request behind
-    it keeps reading the other banks meanwhile.
+
+def scenario_head_of_line(rng, victim, control, busy_target, victim_targets, control_targets):
+    """Six lanes read one bank without pause, and every twelfth term of the victim reads it too.
+
+    The victim and the control run as many terms, each on banks of its own. A victim that offers
+    its two oldest requests bids for the busy bank while that request is still second, and keeps
+    its other banks busy while it waits, so it keeps pace with the control. One that offers only
+    its oldest request waits for the busy bank's turn at each busy-bank term.
     """
-    owner_lane = (victim + 4) % LANES
-    busy = bank_rows(owner_lane, 0, 40, 16)
-    free_banks = [((victim + shift) % LANES, bank) for shift in range(LANES) for bank in (0, 1)
-                  if ((victim + shift) % LANES, bank) != (owner_lane, 0)]
+    busy = bank_rows(*bank_of(busy_target), 40, 16)
     rows = []
     for lane in range(LANES):
         for k in range(GROUP):
-            row = global_row(lane, 200 + k)
             terms = []
-            for step in range(8 if lane != victim else 36):
+            for step in range(8 if lane not in (victim, control) else 36):
                 position = GROUP * step + k
-                if lane != victim or position % 12 == 0:
+                if lane not in (victim, control) or (lane == victim and position % 12 == 0):
                     terms.append(term(rng, rng.choice(busy)))
                 else:
-                    target, bank = free_banks[position % len(free_banks)]
-                    terms.append(term(rng, rng.choice(bank_rows(target, bank, 40, 16))))
-            rows.append((row, terms))
+                    targets = victim_targets if lane == victim else control_targets
+                    target = targets[position % len(targets)]
+                    terms.append(term(rng, rng.choice(bank_rows(*bank_of(target), 40, 16))))
+            rows.append((global_row(lane, 200 + k), terms))
     return spmv_streams({}, rows)
 
 
@@ -871,6 +873,13 @@ def case_fp_special():
     rows = [(2048 + LANES * number + lane, terms) for number, terms in enumerate(products) for lane in range(LANES)]
     case.add(SPMV, spmv_streams(x_values, rows), "no flag")
 
+    # End every lane on a row of two back-to-back terms near the largest double
+    # The second term takes its sum straight from the adder's output, and the idle adder keeps
+    # adding its last product to that output, which overflows within a few cycles. The row's own
+    # sum is finite, so OVERFLOW must stay clear.
+    rows = [(2048 + lane, [(9, one), (13, to_bits(1.7e8))]) for lane in range(LANES)]
+    case.add(SPMV, spmv_streams({}, rows), "idle adders behind a sum near the largest double")
+
     # Invalid and overflow, one operation each
     for tag, terms in [
         ("0 x inf", [(4, 0)]),
@@ -964,13 +973,16 @@ def case_budgets():
             case.add(SOLVE, lanes, f"burst into lane {lane} bank {bank}", flags=WRITE_BURST, offset=len(burst),
                      trigger=burst[0])
 
-    # Each lane in turn behind a bank that the other lanes keep busy, after a first run that
-    # leaves the arbiters as every later run finds them
+    # Each lane behind a remote bank and behind its own bank 0, each kept busy by six lanes, beside
+    # a control lane with the same stations
     blocking = random.Random(910)
-    case.add(SPMV, scenario_head_of_line(blocking, 0), "lane 0 behind a busy bank, unmeasured")
     for victim in range(LANES):
-        case.add(SPMV, scenario_head_of_line(blocking, victim), f"lane {victim} behind a busy bank", flags=HEAD_OF_LINE,
-                 offset=victim)
+        control = victim ^ 1
+        for busy in (2 * ((victim + 4) % LANES), 2 * victim):
+            others = [target for target in range(2 * LANES) if target != busy]
+            case.add(SPMV, scenario_head_of_line(blocking, victim, control, busy, others[0::2], others[1::2]),
+                     f"lane {victim} behind bank {busy}, lane {control} beside it", flags=HEAD_OF_LINE,
+                     offset=victim | control << 4)
     return case
 
 

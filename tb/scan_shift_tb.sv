@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "scan_enable_check.sv"
+
 module trsv_scan_shift_tb;
 
   // Chain count, lengths and inversions of the netlist under test
@@ -9,6 +11,7 @@ module trsv_scan_shift_tb;
 
   localparam real SHIFT_PERIOD = 10.0;
   localparam int WALK_GAP = 7;
+  localparam int SETTLE_CYCLES = 8;
 
   function automatic int longest_chain();
     int longest = 0;
@@ -36,6 +39,14 @@ module trsv_scan_shift_tb;
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+  logic compare = 1'b0;
+
+  trsv_scan_enable_check #(.WIDTH(CHAINS), .SETTLE_CYCLES(SETTLE_CYCLES)) u_scan_enable_check (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .compare (compare)
+  );
 
   // Device under test, inputs other than scan held low
   if (TOP == "trsv_tile") begin : g_tile
@@ -113,19 +124,17 @@ module trsv_scan_shift_tb;
   int passed = 0;
   int failed = 0;
 
-  initial begin
-    $display("scan shift: %s, %0d chains, %0d shifts", TOP, CHAINS, STREAM + longest_chain());
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("scan shift: chain %0d, %0d flops, %s", chain, CHAIN_LENGTH[chain],
-               CHAIN_INVERTING[chain] ? "inverting" : "non-inverting");
-      mismatches[chain] = 0;
-      checked[chain] = 0;
-    end
+  // Wait until the next edge is the eighth since scan_en changed, scan_in held
+  task automatic settle();
+    repeat (SETTLE_CYCLES - 1) @(posedge clk);
+  endtask
 
-    // Shift the stream in, one bit a chain each cycle
-    // Each output is compared after the edge, once the chain's first bit can have reached it.
+  // Shift the stream in, one bit a chain each cycle
+  // Each output is compared after the edge, once the chain's first bit can have reached it.
+  task automatic shift_stream(string phase);
     for (int step = 0; step < STREAM + longest_chain(); step++) begin
       @(negedge clk);
+      compare = 1'b0;
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = step < STREAM ? pattern(chain, step) : 1'b0;
       end
@@ -135,29 +144,77 @@ module trsv_scan_shift_tb;
         automatic int source = step - CHAIN_LENGTH[chain] + 1;
         automatic logic expected;
         if (source < 0 || source >= STREAM) continue;
+        compare = 1'b1;
         expected = pattern(chain, source) ^ CHAIN_INVERTING[chain];
         checked[chain]++;
         if (scan_out[chain] !== expected) begin
           if (mismatches[chain] < 4) begin
-            $display("scan shift: chain %0d, shift %0d: scan_out %b, expected %b (bit %0d of the stream)",
-                     chain, step, scan_out[chain], expected, source);
+            $display("scan shift: %s, chain %0d, shift %0d: scan_out %b, expected %b (bit %0d of the stream)",
+                     phase, chain, step, scan_out[chain], expected, source);
           end
           mismatches[chain]++;
         end
       end
       if (step % 1000 == 999) begin
-        $display("scan shift: %0d shifts done", step + 1);
+        $display("scan shift: %s, %0d shifts done", phase, step + 1);
       end
     end
+    @(negedge clk);
+    compare = 1'b0;
+  endtask
+
+  // Capture once with scan_en low, then raise it again
+  // The eighth edge after the fall is the capture edge. The captured state is not compared,
+  // since the bench has no model of the logic behind the flops, and the chains are refilled.
+  task automatic capture(int low_cycles);
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    @(negedge clk);
+    scan_en = 1'b1;
+    $display("scan shift: scan_en low for %0d edges", low_cycles);
+  endtask
+
+  initial begin
+    bit early;
+    early = $test$plusargs("scan_en_early");
+    $display("scan shift: %s, %0d chains, %0d shifts", TOP, CHAINS, STREAM + longest_chain());
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan shift: chain %0d, %0d flops, %s", chain, CHAIN_LENGTH[chain],
+               CHAIN_INVERTING[chain] ? "inverting" : "non-inverting");
+      mismatches[chain] = 0;
+      checked[chain] = 0;
+    end
+
+    // Fill and check every chain
+    settle();
+    shift_stream("first fill");
+
+    // Capture, then check the chains again
+    // With +scan_en_early, scan_en rises two edges after it fell and the shift starts at once.
+    if (early) begin
+      $display("scan shift: scan_en toggled early on purpose");
+      capture(2);
+    end else begin
+      capture(SETTLE_CYCLES);
+      settle();
+    end
+    shift_stream("after capture");
 
     // Report every chain
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (mismatches[chain] == 0 && checked[chain] == STREAM) begin
+      if (mismatches[chain] == 0 && checked[chain] == 2 * STREAM) begin
         passed++;
       end else begin
         $display("FAIL: chain %0d, %0d of %0d bits wrong", chain, mismatches[chain], checked[chain]);
         failed++;
       end
+    end
+    if (u_scan_enable_check.violations == 0) begin
+      passed++;
+    end else begin
+      $display("FAIL: %0d scan_en timing violations", u_scan_enable_check.violations);
+      failed++;
     end
     if (failed == 0) begin
       $display("PASS: scan shift of %s", TOP);

@@ -2,12 +2,14 @@
 
 `timescale 1ns / 1ps
 
+`include "scan_enable_check.sv"
+
 module trsv_tile_tb;
 
   localparam int LANES = 8;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_RESULTS = 4096;
-  localparam int MAX_OPS = 32;
+  localparam int MAX_OPS = 64;
   localparam int OP_WORDS = 24;
   localparam int ROWS = 4096;
 
@@ -35,8 +37,11 @@ module trsv_tile_tb;
   // that waited for its room then needs at most one pass through the lane.
   localparam int WRITE_BURST_GAP_LIMIT = 4 + SINGLE_LATENCY_LIMIT;
 
-  // Lanes that each wait behind the same busy bank finish this close together
-  localparam int HEAD_OF_LINE_SPREAD_LIMIT = 1000;
+  // A lane offers its two oldest requests, so a busy-bank request already competes for its turn
+  // while it is second and is granted about as soon as it is oldest. The lane then ends within one
+  // round of the busy bank's arbiter of a control lane with as many terms on free banks. A lane
+  // that offered only its oldest request would start to compete only then and fall behind.
+  localparam int HEAD_OF_LINE_LAG_LIMIT = LANES;
 
   // Operation flags from the case files
   localparam logic [31:0] OP_CUT = 32'h1;
@@ -159,6 +164,14 @@ module trsv_tile_tb;
     .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
+  );
+
+  // Hold scan_en low for the whole run
+  trsv_scan_enable_check #(.WIDTH(36)) u_scan_enable_check (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .compare (1'b0)
   );
 
   // Check counts
@@ -1571,7 +1584,6 @@ module trsv_tile_tb;
     worst_latency = 0;
     best_latency = 1 << 30;
     worst_gap = 0;
-    head_of_line_count = 0;
 
     // X store trace 1, the first barrier offered long after the x loads are written
     @(negedge clk);
@@ -1641,48 +1653,58 @@ module trsv_tile_tb;
           check_write_burst(op);
         end
         if (op_flag(op, OP_HEAD_OF_LINE)) begin
-          note_head_of_line(op);
+          check_head_of_line(op);
         end
       end
     end
     $display("FIGURE level_gap_cycles %0d", worst_gap);
-    check_head_of_line();
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(head_of_line_runs[lane] > 0, $sformatf("lane %0d never runs behind a busy bank", lane));
+    end
+    $display("lanes behind a busy bank: at most %0d cycles behind their control lanes", worst_head_of_line_lag);
   endtask
 
-  // Time from the START of a head-of-line run to the last result of its blocked lane
-  longint head_of_line_cycles [LANES];
-  int head_of_line_count;
-
-  task automatic note_head_of_line(int op);
-    int lane;
+  // Time from a lane's first nonzero taken to its last result taken
+  function automatic longint lane_span(int op, int lane);
+    longint first_taken;
     longint last_arrival;
-    lane = int'(op_word(op, 6));
+    first_taken = -1;
+    for (int index = op_beat_start[op][lane]; index < op_beat_start[op + 1][lane]; index++) begin
+      if (beat_mem[lane * MAX_BEATS + index][91:89] <= 3'd1) begin
+        first_taken = beat_take_cycle[lane * MAX_BEATS + index];
+        break;
+      end
+    end
     last_arrival = -1;
     for (int index = op_result_start[op][lane]; index < op_result_start[op + 1][lane]; index++) begin
       longint arrival;
       arrival = row_arrival[result_mem[lane * MAX_RESULTS + index][75:64]];
       last_arrival = arrival > last_arrival ? arrival : last_arrival;
     end
-    head_of_line_cycles[lane] = last_arrival - start_write_cycle[op];
-    head_of_line_count++;
-    $display("operation %0d: lane %0d behind a busy bank, last result %0d cycles after START", op, lane,
-             head_of_line_cycles[lane]);
-  endtask
+    return first_taken < 0 || last_arrival < 0 ? -1 : last_arrival - first_taken;
+  endfunction
 
-  task automatic check_head_of_line();
-    longint fastest;
-    longint slowest;
-    check(head_of_line_count == LANES, $sformatf("%0d of %0d lanes run behind a busy bank", head_of_line_count, LANES));
-    fastest = head_of_line_cycles[0];
-    slowest = head_of_line_cycles[0];
-    for (int lane = 1; lane < LANES; lane++) begin
-      fastest = head_of_line_cycles[lane] < fastest ? head_of_line_cycles[lane] : fastest;
-      slowest = head_of_line_cycles[lane] > slowest ? head_of_line_cycles[lane] : slowest;
-    end
-    check(slowest - fastest <= HEAD_OF_LINE_SPREAD_LIMIT,
-          $sformatf("lanes behind a busy bank finish %0d to %0d cycles after START, spread bound %0d", fastest,
-                    slowest, HEAD_OF_LINE_SPREAD_LIMIT));
-    $display("lanes behind a busy bank: %0d to %0d cycles", fastest, slowest);
+  // Compare the lane behind the busy bank with its control lane
+  int head_of_line_runs [LANES];
+  longint worst_head_of_line_lag = 0;
+
+  task automatic check_head_of_line(int op);
+    int victim;
+    int control;
+    longint victim_span;
+    longint control_span;
+    victim = int'(op_word(op, 6) & 32'hF);
+    control = int'((op_word(op, 6) >> 4) & 32'hF);
+    victim_span = lane_span(op, victim);
+    control_span = lane_span(op, control);
+    head_of_line_runs[victim]++;
+    worst_head_of_line_lag = victim_span - control_span > worst_head_of_line_lag ? victim_span - control_span
+                                                                                 : worst_head_of_line_lag;
+    check(victim_span >= 0 && control_span >= 0 && victim_span - control_span <= HEAD_OF_LINE_LAG_LIMIT,
+          $sformatf("operation %0d: lane %0d behind a busy bank takes %0d cycles, lane %0d beside it %0d, bound %0d more",
+                    op, victim, victim_span, control, control_span, HEAD_OF_LINE_LAG_LIMIT));
+    $display("operation %0d: lane %0d behind a busy bank %0d cycles, lane %0d beside it %0d", op, victim,
+             victim_span, control, control_span);
   endtask
 
   // Check the cycles between the results of a two-level solve's levels
