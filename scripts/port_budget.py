@@ -107,11 +107,11 @@ def read_report(path):
     return report
 
 
-def budget_for(entries, port, mode):
+def budget_for(entries, port, direction, mode):
     base = re.sub(r"\[\d+\]$", "", port)
     low = high = None
     for entry in entries:
-        if mode not in entry.get("modes", [mode]):
+        if entry["_direction"] != direction or mode not in entry.get("modes", [mode]):
             continue
         if not (fnmatch.fnmatchcase(base, entry["name"]) or fnmatch.fnmatchcase(port, entry["name"])):
             continue
@@ -220,7 +220,7 @@ def main():
                 lines.append(f"  FAIL: flat {kind} misses by {-worst[f'{kind}_wns']:.3f} ns")
                 failures += 1
         for port, (direction, _) in sorted(report["reference"].items()):
-            budget = budget_for(entries, port, mode)
+            budget = budget_for(entries, port, direction, mode)
             if None in budget:
                 lines.append(f"  FAIL: {port} has no budget in {mode} mode")
                 failures += 1
