@@ -159,12 +159,16 @@ define check_tree
 	  $(call run_router,flow/lane/check_tree.tcl) 2>&1 | tee $(LANE)/logs/tree_$(1).log
 endef
 
-.PHONY: lane-tree
-lane-tree: $(LANE_VIEW_FILES) flow/lane/check_tree.tcl
+LANE_TREE_LOGS = $(foreach corner,slow fast typical,$(LANE)/logs/tree_$(corner).log)
+
+$(LANE_TREE_LOGS) &: $(LANE_VIEW_FILES) flow/lane/check_tree.tcl
 	@echo "== lane clock tree check"
 	$(call check_tree,slow,$(SLOW_LIBS))
 	$(call check_tree,fast,$(FAST_LIBS))
 	$(call check_tree,typical,$(TYPICAL_LIBS))
+
+.PHONY: lane-tree
+lane-tree: $(LANE_TREE_LOGS)
 
 .PHONY: lane-route lane-final lane-gds lane-views
 lane-route: $(LANE_ROUTED).odb

@@ -1,7 +1,7 @@
 # Project checks beyond sign-off
 
 CHECKS = build/checks
-FLAT = build/flat
+FLAT ?= build/flat
 CHECK_LANE_STAGE ?= $(LANE_LAST)
 CHECK_TILE_STAGE ?= $(TILE)/9_detail_place
 
@@ -87,9 +87,9 @@ scan-tile: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v $(CHECKS)/t
 # Sign-off's routed netlists and extracted parasitics serve once both levels have them. Without
 # them the rule stops, unless FLAT_PLACED=1 asks for the placed databases with parasitics
 # estimated from the placement, which the reports then name.
-SIGNOFF_LANE = build/signoff/trsv_lane
-SIGNOFF_TILE = build/signoff/trsv_tile
-signoff_spef = build/signoff/trsv_$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+SIGNOFF_LANE ?= build/signoff/trsv_lane
+SIGNOFF_TILE ?= build/signoff/trsv_tile
+signoff_spef = $(if $(filter lane,$(1)),$(SIGNOFF_LANE),$(SIGNOFF_TILE))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 FLAT_ROUTED_FILES = $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_TILE)/layout/final.v \
   $(foreach level,lane tile,$(foreach corner,slow fast,$(call signoff_spef,$(level),$(corner))))
 FLAT_PLACED ?=
@@ -147,3 +147,15 @@ targets: scripts/targets.py scripts/vt_share.py
 	  --tile-log $(TARGETS_TILE_LOG) --spec doc/spec.rst \
 	  --limits signoff/trsv_lane.limits.toml signoff/trsv_tile.limits.toml \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) 2>&1 | tee $(CHECKS)/targets.log
+
+# Power of the solve workload at both levels
+# Sign-off's power check alone, on the layouts of the last whole runs. At the tile each lane still
+# counts with its own whole run's SpMV figure, so the tile's solve power takes the top's figure from
+# here and the lane's from the lane's run.
+.PHONY: power-solve
+power-solve:
+	@echo "== power of the solve workload"
+	signoff run signoff/trsv_lane.toml -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
+	  --out build/signoff/trsv_lane.solve_power
+	signoff run signoff/trsv_tile.toml -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
+	  --out build/signoff/trsv_tile.solve_power

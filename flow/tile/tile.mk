@@ -60,10 +60,25 @@ $(TILE)/synth/$(TILE_TOP).v: $(TILE)/synth.sha256
 # The lane stands in every stage by its abstract and its slow and fast views.
 TILE_FLOW_FILES = $(wildcard flow/common/*.tcl) flow/tile/settings.tcl flow/tile/clock_check.tcl \
   flow/tile/port_registers.tcl $(TILE_SDC) \
-  $(wildcard tools/hooks/*.tcl) $(TILE_LANE_VIEW_FILES)
+  $(wildcard tools/hooks/*.tcl) $(TILE_LANE_VIEW_FILES) $(TILE_BUDGET_SLOW) $(TILE_BUDGET_FAST)
 TILE_FLOW_TEXT = $(TOOL_VERSIONS) $(TILE_TOP) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE) $(PLATFORM_DIR)
 TILE_ENV = TOP=$(TILE_TOP) SDC_FILE=$(TILE_SDC) MACRO_LEFS="$(TILE_LANE_LEF)" MACRO_LIBS= \
-  SLOW_LIBS="$(SLOW_LIBS) $(TILE_LANE_SLOW)" FAST_LIBS="$(FAST_LIBS) $(TILE_LANE_FAST)"
+  SLOW_LIBS="$(SLOW_LIBS) $(TILE_BUDGET_SLOW)" FAST_LIBS="$(FAST_LIBS) $(TILE_BUDGET_FAST)"
+
+# Lane budget views
+# The layout stages time each lane by its port budget rather than by its own paths, so that the
+# top keeps to its share of every path across the lane's edge. A lane that beat its budget would
+# otherwise leave the top free to spend the difference, which flat timing then finds over the
+# budget. Sign-off still times the top against the lane's own views.
+TILE_BUDGET_SLOW = $(TILE)/lane_budget/trsv_lane_slow.lib
+TILE_BUDGET_FAST = $(TILE)/lane_budget/trsv_lane_fast.lib
+
+$(TILE)/lane_budget/trsv_lane_%.lib: $(TILE_LANE_VIEWS)/trsv_lane_%.lib signoff/trsv_lane.budget.toml \
+    scripts/budget_view.py $(LANE)/logs/tree_%.log
+	@mkdir -p $(@D)
+	python3 scripts/budget_view.py --lib $< --out $@ --budget signoff/trsv_lane.budget.toml --mode func \
+	  --period $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\).*/\1/p' $(LANE_SDC)) \
+	  --tree-log $(LANE)/logs/tree_$*.log --corner $*
 
 # tile_stage: name, input
 define tile_stage
