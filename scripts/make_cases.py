@@ -31,6 +31,7 @@ WRITE_BURST = 8
 LEVEL_GAP = 16
 COUNTS_UNDEFINED = 32
 HEAD_OF_LINE = 64
+HELD_SUM = 128
 
 # Rows whose x every directed case may gather, loaded ahead of it
 PRELOADED = 1024
@@ -518,6 +519,49 @@ def scenario_head_of_line(rng, victim, control, busy_target, victim_targets, con
     return spmv_streams({}, rows)
 
 
+HELD_FIRST_LOCAL = 220
+HELD_ROUNDS = 6
+
+
+def scenario_held_sum(rng, victim, control):
+    """Two lanes run eight interleaved rows on banks of their own, and the victim closes its first row early.
+
+    The victim's early sum leaves the adder while a term is ready. A repeated term a little later
+    leaves the multiplier idle for a few cycles, in which the held sum can issue.
+    """
+    op = Directed(rng, SOLVE)
+    first = HELD_FIRST_LOCAL
+    op.rows += [global_row(lane, first + k) for lane in (victim, control) for k in range(GROUP + 1)]
+    others = [lane for lane in range(LANES) if lane not in (victim, control)]
+    targets = {victim: [(lane, bank) for lane in others[:3] for bank in (0, 1)],
+               control: [(lane, bank) for lane in others[3:] for bank in (0, 1)]}
+    for lane in (victim, control):
+        beats = []
+        for step in range(HELD_ROUNDS):
+            for k in range(GROUP):
+                local = first + k
+                kind = NZ_LAST if step == HELD_ROUNDS - 1 else NZ
+
+                # Close the victim's first row in the second round and open another in its place
+                if lane == victim and k == 0 and step == 1:
+                    kind = NZ_LAST
+                if lane == victim and k == 0 and step >= 2:
+                    local = first + GROUP
+
+                # Send the second row's third term twice in a row, which leaves a gap behind it
+                if step == 2 and k == 1:
+                    beats.append(held_term(rng, targets[lane], len(beats), NZ, local))
+                beats.append(held_term(rng, targets[lane], len(beats), kind, local))
+        op.beats(lane, beats)
+    return op.streams()
+
+
+def held_term(rng, targets, position, kind, local):
+    target_lane, bank = targets[position % len(targets)]
+    column = bank_rows(target_lane, bank, 40, 16)[position % 16]
+    return make_beat(kind, term(rng, column)[1], column, local)
+
+
 def scenario_write_into_saturated_bank(rng):
     op = Directed(rng, SOLVE)
     hot = bank_rows(3, 0, 20, 16)
@@ -794,6 +838,29 @@ def case_malformed():
     lanes[6].insert(1 + GROUP, make_beat(NZ_LAST, random_double(extra, -3, 3), 0x1000, 403))
     case.add(SPMV, lanes, "ninth row with a bad column")
 
+    # Pairs broken with no lone LOAD_DINV behind them, in one lane of each operation
+    # A lone LOAD_DINV sets BAD_PAIR by itself and ERROR is shared by the lanes, so either would hide
+    # a lane that fails to flag the break.
+    alone = random.Random(516)
+    pair_row = 330
+    breakers = [
+        ("LOAD_DINV of another row", [make_beat(LOAD_DINV, wrong_dinv, row=pair_row + 2)]),
+        ("a nonzero", [make_beat(NZ_LAST, random_double(alone, -3, 3), alone.choice(x_rows), 340)]),
+        ("a second LOAD_B", [make_beat(LOAD_B, wrong_b, row=pair_row + 4),
+                             make_beat(LOAD_DINV, wrong_dinv, row=pair_row + 4)]),
+        ("a ROW_EMPTY", [make_beat(ROW_EMPTY, row=341)]),
+        ("the last barrier", None),
+    ]
+    for lane in range(LANES):
+        tag, tail = breakers[lane % len(breakers)]
+        rows = range(1856 + 32 * lane, 1888 + 32 * lane)
+        lanes = spmv_streams({}, small_spmv(alone, x_rows, rows, 2))
+        if tail is None:
+            lanes[lane].insert(len(lanes[lane]) - 1, make_beat(LOAD_B, wrong_b, row=pair_row))
+        else:
+            lanes[lane][1:1] = [make_beat(LOAD_B, wrong_b, row=pair_row)] + tail
+        case.add(SPMV, lanes, f"lane {lane} pair broken by {tag}")
+
     # Clean operation after all of them
     case.add(SPMV, spmv_streams({}, small_spmv(rng, x_rows, range(1408, 1536), 5)), "clean")
     return case
@@ -944,7 +1011,7 @@ def case_budgets():
     case.add(SPMV, lanes, "single requests", flags=HOLD_BARRIER)
 
     # Level release across lanes
-    for source, target in ((0, 7), (7, 0), (3, 5)):
+    for source, target in ((0, 7), (7, 0), (3, 5), (2, 1), (4, 2), (6, 3), (1, 4), (5, 6)):
         first = global_row(source, 20)
         second = global_row(target, 21)
         coefficients = {first: (to_bits(3.0), to_bits(0.5)), second: (to_bits(1.0), to_bits(0.25))}
@@ -983,6 +1050,14 @@ def case_budgets():
             case.add(SPMV, scenario_head_of_line(blocking, victim, control, busy, others[0::2], others[1::2]),
                      f"lane {victim} behind bank {busy}, lane {control} beside it", flags=HEAD_OF_LINE,
                      offset=victim | control << 4)
+
+    # A closing sum that meets a ready term, beside a lane whose row stays open
+    held = random.Random(911)
+    for victim in range(LANES):
+        control = victim ^ 1
+        case.add(SOLVE, scenario_held_sum(held, victim, control),
+                 f"lane {victim} closes a row among ready terms, lane {control} beside it", flags=HELD_SUM,
+                 offset=victim | control << 4, trigger=HELD_FIRST_LOCAL)
     return case
 
 

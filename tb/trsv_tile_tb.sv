@@ -17,6 +17,9 @@ module trsv_tile_tb;
   localparam int SINGLE_LATENCY_LIMIT = 31;
   localparam int LEVEL_GAP_LIMIT = 35;
 
+  // Lanes 2, 3, 6 and 7 have one more station on their nonzero and result streams
+  localparam logic [LANES-1:0] FAR_LANES = 8'b1100_1100;
+
   // Reset entry at the ports
   localparam int RESET_ENTRY_EDGES = 8;
 
@@ -51,6 +54,7 @@ module trsv_tile_tb;
   localparam logic [31:0] OP_LEVEL_GAP = 32'h10;
   localparam logic [31:0] OP_COUNTS_UNDEFINED = 32'h20;
   localparam logic [31:0] OP_HEAD_OF_LINE = 32'h40;
+  localparam logic [31:0] OP_HELD_SUM = 32'h80;
 
   // Register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -1580,10 +1584,12 @@ module trsv_tile_tb;
     int worst_latency;
     int best_latency;
     int worst_gap;
+    int first_internal_gap;
     int hold [LANES];
     worst_latency = 0;
     best_latency = 1 << 30;
     worst_gap = 0;
+    first_internal_gap = -1;
 
     // X store trace 1, the first barrier offered long after the x loads are written
     @(negedge clk);
@@ -1646,14 +1652,31 @@ module trsv_tile_tb;
         run_operation(op);
         if (op_flag(op, OP_LEVEL_GAP)) begin
           int gap;
-          gap = level_gap(op);
+          int first_lane;
+          int last_lane;
+          int internal;
+          gap = level_gap(op, first_lane, last_lane);
           worst_gap = gap > worst_gap ? gap : worst_gap;
+
+          // Compare the gap without the result stations with the first pair's
+          // The release reaches every lane with the same latency and a gather takes the same round
+          // trip between any two lanes, so the stations alone may make two pairs differ.
+          internal = gap - int'(FAR_LANES[last_lane]) + int'(FAR_LANES[first_lane]);
+          if (first_internal_gap < 0) begin
+            first_internal_gap = internal;
+          end
+          check(internal == first_internal_gap,
+                $sformatf("operation %0d: lane %0d to lane %0d takes %0d cycles less the stations, the first pair %0d",
+                          op, first_lane, last_lane, internal, first_internal_gap));
         end
         if (op_flag(op, OP_WRITE_BURST)) begin
           check_write_burst(op);
         end
         if (op_flag(op, OP_HEAD_OF_LINE)) begin
           check_head_of_line(op);
+        end
+        if (op_flag(op, OP_HELD_SUM)) begin
+          check_held_sum(op);
         end
       end
     end
@@ -1664,17 +1687,20 @@ module trsv_tile_tb;
     $display("lanes behind a busy bank: at most %0d cycles behind their control lanes", worst_head_of_line_lag);
   endtask
 
+  function automatic longint first_nonzero_taken(int op, int lane);
+    for (int index = op_beat_start[op][lane]; index < op_beat_start[op + 1][lane]; index++) begin
+      if (beat_mem[lane * MAX_BEATS + index][91:89] <= 3'd1) begin
+        return beat_take_cycle[lane * MAX_BEATS + index];
+      end
+    end
+    return -1;
+  endfunction
+
   // Time from a lane's first nonzero taken to its last result taken
   function automatic longint lane_span(int op, int lane);
     longint first_taken;
     longint last_arrival;
-    first_taken = -1;
-    for (int index = op_beat_start[op][lane]; index < op_beat_start[op + 1][lane]; index++) begin
-      if (beat_mem[lane * MAX_BEATS + index][91:89] <= 3'd1) begin
-        first_taken = beat_take_cycle[lane * MAX_BEATS + index];
-        break;
-      end
-    end
+    first_taken = first_nonzero_taken(op, lane);
     last_arrival = -1;
     for (int index = op_result_start[op][lane]; index < op_result_start[op + 1][lane]; index++) begin
       longint arrival;
@@ -1707,25 +1733,63 @@ module trsv_tile_tb;
              victim_span, control, control_span);
   endtask
 
+  // Compare the rows that a lane closes behind a held sum with the same rows of its control lane
+  // A ready term goes ahead of a closing sum, and the held sum here finds a cycle without one before
+  // the next closing sum, so the victim's later rows close in the same cycles as the control's.
+  task automatic check_held_sum(int op);
+    int victim;
+    int control;
+    int first_local;
+    longint victim_start;
+    longint control_start;
+    int worst;
+    victim = int'(op_word(op, 6) & 32'hF);
+    control = int'((op_word(op, 6) >> 4) & 32'hF);
+    first_local = int'(op_word(op, 7));
+    victim_start = first_nonzero_taken(op, victim);
+    control_start = first_nonzero_taken(op, control);
+    worst = 0;
+    for (int k = 1; k < 8; k++) begin
+      longint victim_time;
+      longint control_time;
+      victim_time = row_arrival[(first_local + k) * LANES + victim] - victim_start;
+      control_time = row_arrival[(first_local + k) * LANES + control] - control_start;
+      worst = int'(victim_time - control_time) > worst ? int'(victim_time - control_time) : worst;
+      check(victim_start >= 0 && control_start >= 0 && victim_time > 0 && victim_time == control_time,
+            $sformatf("operation %0d: local row %0d of lane %0d %0d cycles after its first nonzero, of lane %0d %0d",
+                      op, first_local + k, victim, victim_time, control, control_time));
+    end
+    $display("operation %0d: lane %0d behind a held sum, at most %0d cycles behind lane %0d", op, victim, worst,
+             control);
+  endtask
+
   // Check the cycles between the results of a two-level solve's levels
-  function automatic int level_gap(int op);
+  function automatic int level_gap(int op, output int first_lane, output int last_lane);
     longint first_arrival;
     longint last_arrival;
     int gap;
     first_arrival = -1;
     last_arrival = -1;
+    first_lane = 0;
+    last_lane = 0;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int index = op_result_start[op][lane]; index < op_result_start[op + 1][lane]; index++) begin
         longint arrival;
         arrival = row_arrival[result_mem[lane * MAX_RESULTS + index][75:64]];
-        first_arrival = (first_arrival < 0 || arrival < first_arrival) ? arrival : first_arrival;
-        last_arrival = arrival > last_arrival ? arrival : last_arrival;
+        if (first_arrival < 0 || arrival < first_arrival) begin
+          first_arrival = arrival;
+          first_lane = lane;
+        end
+        if (arrival > last_arrival) begin
+          last_arrival = arrival;
+          last_lane = lane;
+        end
       end
     end
     gap = int'(last_arrival - first_arrival);
     check(first_arrival >= 0 && gap > 0 && gap <= LEVEL_GAP_LIMIT,
           $sformatf("operation %0d: %0d cycles between the two levels' results, bound %0d", op, gap, LEVEL_GAP_LIMIT));
-    $display("operation %0d: level gap %0d cycles", op, gap);
+    $display("operation %0d: level gap %0d cycles, lane %0d to lane %0d", op, gap, first_lane, last_lane);
     return gap;
   endfunction
 
