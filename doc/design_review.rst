@@ -5,18 +5,25 @@ The plan was reviewed against the requirements before design work, and
 the changes made after it were reviewed in the same way. Each row below is
 a case that fails under the earlier plan, with the fix that *Norham-TRSV
 specification* and *Norham-TRSV interface* now carry. No requirement was
-eased. Rows 1 to 11 come from the first review and rows 12 to 16 from the
-second.
+eased. Rows 1 to 11 are the findings of *Design review of the tile plan*,
+and rows 12 to 16 come from the second review.
+
+Each row names the testbench run (``+test=NAME``), the sign-off check or
+the run that covers it. A row is covered only where that test stands in
+the testbench or in the sign-off configuration. A row is open where part
+of the failing case has no test or its run is still to come, and missed
+where the test runs and fails.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 32 20
+   :widths: 4 30 7 26 22 11
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - 1
      - A lane gets nine open rows. The eight accumulator slots fill, the
        ninth row's product waits, and only beats queued behind it could
@@ -25,8 +32,9 @@ second.
      - high
      - At most eight open rows is a stream rule. The intake drops a beat
        that would open a ninth row and sets ``ROW_LIMIT``.
-     - ``+test=malformed`` with nine open rows, ``+test=spmv`` and
-       ``+test=solve`` at exactly eight
+     - ``+test=malformed`` (ninth row, alone and with a bad kind or
+       column), ``+test=spmv`` and ``+test=solve`` at exactly eight
+     - covered
    * - 2
      - One solve ends and the next operation's ``LOAD_B`` and
        ``LOAD_DINV`` for row r are written before the finisher of the
@@ -38,8 +46,10 @@ second.
        barrier wait in the intake, and a lane completes a barrier only
        when its units behind the gather unit are empty and its x writes
        are in the SRAM.
-     - ``+test=ordering``, and the protocol models of the barrier and the
-       x store
+     - ``+test=ordering`` (solve then solve, solve then SpMV, SpMV then
+       solve, loads right behind the last barrier), and the protocol
+       models of the barrier and the x store (``make model``)
+     - covered
    * - 3
      - A dropped ``NZ_LAST`` leaves its row open, so the barrier never
        completes. A row split by a ``LEVEL_END`` waits behind the stopped
@@ -50,7 +60,9 @@ second.
        ``NZ`` or ``NZ_LAST`` goes on with no gather and adds -0. A
        ``LEVEL_END`` closes any open row and flags it. No malformed beat
        stops the lane.
-     - ``+test=malformed``
+     - ``+test=malformed`` (dropped ``NZ_LAST``, rows open at a barrier,
+       columns of 512 x ``LANES`` and above)
+     - covered
    * - 4
      - A start written while ``rst_n`` is low is answered OKAY and lost
        in the core's reset, and the old ``DONE`` remains, so old results
@@ -60,7 +72,11 @@ second.
      - A start crosses as a request held until the core takes it. A start
        while ``BUSY`` or ``CORE_RESET`` is set gets SLVERR and sets
        ``START_REFUSED``.
-     - ``+test=regs``, ``+test=core_reset``, ``+test=axi_reset``
+     - ``+test=regs`` (start while busy), ``+test=core_reset`` (start in
+       core reset and in the first cycle after it), ``+test=axi_reset``
+       (a status read in the first cycle after the AXI reset)
+     - open, since no test writes ``START`` in the first cycle after an
+       AXI reset
    * - 5
      - ``rst_n`` is sampled low at one edge while the station's registered
        ready is still high. A beat is then handshaken at the next edge, at
@@ -70,6 +86,7 @@ second.
        its domain.
      - ``+test=core_reset`` with a beat offered in every cycle around the
        reset
+     - covered
    * - 6
      - A station on each of the four gather legs makes the round trip 13
        cycles, over the limit of 11. Stations on some lanes' legs only
@@ -79,8 +96,11 @@ second.
      - high
      - No station on the gather paths. Each leg of at most 385 um is one
        cycle, and any stage added later goes on every path alike.
-     - ``+test=budgets``, and flat timing of the four gather legs at the
-       slow corner
+     - ``+test=budgets`` for every pair of lanes, with the crossbar's
+       assertion of a fixed response latency. Flat timing of the four
+       legs at the slow corner (``make flat-timing``)
+     - covered; flat timing meets every leg and every port lies within
+       its budget (run ``flat_budget_view``)
    * - 7
      - With a four-cycle credit loop, four credits leave about 1.6
        requests in a queue on average, and the window of the two oldest
@@ -90,7 +110,9 @@ second.
      - high
      - Eight-entry queues with eight credits, estimated at 6.8 nonzeros a
        cycle for SpMV and 4.5 for a solve.
-     - throughput figures of ``+test=spmv`` and ``+test=solve``
+     - sign-off goals ``spmv_nnz_per_lane_cycle`` and
+       ``solve_nnz_per_lane_cycle`` on ``+test=spmv`` and ``+test=solve``
+     - covered, 0.833 and 0.542 a lane (run ``tile_signoff_renamed``)
    * - 8
      - Level scheduling often numbers the rows of a level consecutively.
        With rows assigned to lanes in blocks of 512, a 64-row level on
@@ -100,6 +122,7 @@ second.
      - Rows are interleaved, global row g in lane g mod ``LANES``, so 64
        consecutive rows put eight in each lane.
      - ``+test=solve``, whose levels are consecutive rows
+     - covered
    * - 9
      - With six lanes the tile owns 3,072 rows, and columns 3,072 to 4,095
        name no lane.
@@ -107,8 +130,10 @@ second.
      - With fewer lanes the tile serves 512 x ``LANES`` unknowns, as the
        specification and the README state, and a larger column is flagged
        as ``BAD_COLUMN``.
-     - specification, Lane count, and ``+test=malformed`` with a column of
-       512 x ``LANES``
+     - *Norham-TRSV specification*, Lane count, and ``+test=malformed``
+       with a column of 512 x ``LANES``. Only the eight-lane tile is
+       simulated.
+     - covered
    * - 10
      - The solve estimate used the average lane. A level ends with its
        slowest lane, whose last grant comes at about 84 cycles rather than
@@ -119,14 +144,18 @@ second.
      - The specification derives and states the bound of six or more
        nonzeros a row at 64-row levels. The solve workload has eight a
        row, and a second run has six.
-     - ``+test=solve``, ``+test=solve6``
+     - ``+test=solve``, ``+test=solve6`` and the sign-off goal
+       ``solve6_nnz_per_lane_cycle``
+     - covered; 0.504 a lane after the lane's solve tail was shortened
+       (run ``lane_signoff_pins``, ``runs/lane_solve_tail.rst``)
    * - 11
      - The result stream carries two results a cycle, one for each row, so
        SpMV with two nonzeros a row cannot exceed 4 a cycle.
      - medium
      - The specification states the bound of three or more nonzeros a row
        for SpMV, and the SpMV workload has 16.
-     - ``+test=spmv``
+     - ``+test=spmv`` and the sign-off goal ``spmv_nnz_per_lane_cycle``
+     - covered
    * - 12
      - Nothing in the stream marked the barrier that ends an operation, so
        the core could not tell when to clear ``BUSY``, and beats of the
@@ -135,7 +164,9 @@ second.
      - Bit 92 of ``LEVEL_END`` (last) marks that barrier. ``DONE`` is set
        when it completes in every lane, and later beats wait for the next
        start.
-     - ``+test=backpressure`` with a three-level then a four-level solve
+     - ``+test=backpressure`` with a three-level then a four-level solve,
+       ``+test=malformed`` with lanes that disagree on the last bit
+     - covered
    * - 13
      - The port registers balanced with the rest of the clock tree get
        about 590 um of trunk in their latency. That uses all of the 550 to
@@ -148,7 +179,9 @@ second.
        the chip's clock tree to balance. An early branch was built first
        and failed the port-skew check.
      - sign-off's clocks and slack checks of the routed tile, and flat
-       timing of the tile ports
+       timing of the tile ports (``make flat-timing``)
+     - covered; sign-off's clocks check passes 16 of 16, and flat timing
+       meets with every port inside its budget (run ``flat_budget_view``)
    * - 14
      - The adder waits for a full finisher, the finisher waits for the
        multiplier, and the multiplier waits for the adder, so all three
@@ -158,7 +191,9 @@ second.
        when its row's sum will be ready and, if it closes the row, with a
        finisher entry reserved. A finish starts only with result space
        reserved.
-     - ``+test=ordering``
+     - ``+test=ordering`` with the result path held low during closing
+       rows
+     - covered
    * - 15
      - After a new start was answered, ``STATUS`` still showed the
        previous operation as done until the core took the request, so
@@ -166,7 +201,9 @@ second.
      - medium
      - ``DONE`` is cleared and ``BUSY`` set in the cycle in which the
        ``START`` write is taken.
-     - ``+test=regs``
+     - ``+test=regs``, and the status read after every start of the
+       testbench
+     - covered
    * - 16
      - A core reset shorter than the reset's path through the tile left
        gather requests sent before it in the crossbar, which then answered
@@ -175,4 +212,14 @@ second.
      - The core reset is stretched inside the tile to at least eight
        cycles after ``rst_n`` rises, and reaches every unit with equal
        depth.
-     - ``+test=core_reset``
+     - ``+test=core_reset`` with one-cycle pulses in mid-traffic and
+       around a level release
+     - covered
+
+The first review also left two budgets to be measured, because the plan's
+figures could neither confirm nor refute them. The static drop split of
+1.0% in the lane and 1.5% in the top is held by sign-off's drop check at
+each level. The lane meets its share and the top misses it (run
+``tile_signoff_renamed``), which ``signoff/pending`` lists. The cap of 32%
+SLVT cells at each level is measured by ``make targets``, which the
+sign-off configuration does not hold.
