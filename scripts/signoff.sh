@@ -34,7 +34,7 @@ step lane_tree make NUM_THREADS="$threads" lane-tree
 step lane_signoff signoff run signoff/trsv_lane.toml -j "$threads" --record --out build/signoff/trsv_lane
 
 # Build the tile to GDS with the lanes merged
-step tile_build make NUM_THREADS="$threads" tile-gds tile-gds-check tile-routed-picture
+step tile_build make NUM_THREADS="$threads" tile-gds tile-gds-check tile-routed-picture tile-units-picture
 
 # Sign off the tile
 step tile_signoff signoff run signoff/trsv_tile.toml -j "$threads" --record --out build/signoff/trsv_tile
@@ -45,6 +45,8 @@ step flat_timing make NUM_THREADS="$threads" flat-timing
 step scan_shift make "${routed[@]}" scan-shift
 step four_state make "${routed[@]}" four-state
 step targets make targets
+step power_solve make NUM_THREADS="$threads" power-solve
+step handoff make NUM_THREADS="$threads" handoff
 
 echo
 echo "Failed steps: ${failures[*]:-none}"
