@@ -16,9 +16,11 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 puts "scan stitch: $count flops into $scan_chains chains"
 
-# Cut the lane into one stripe a chain, west to east, each with the same number of flops
+# Cut the lane into one stripe a chain, west to east, each within one flop of the others
 set flops [lsort -integer -index 1 $flops]
-set per_chain [expr {int(ceil(double($count) / $scan_chains))}]
+proc chain_start {chain count chains} {
+  return [expr {$chain * ($count / $chains) + min($chain, $count % $chains)}]
+}
 
 # Order one stripe as a U: down its west half and up its east half, row band by row band
 # Both ends of a chain then lie near the north edge, where the scan ports are.
@@ -42,7 +44,8 @@ proc band_order {members band descending} {
 
 # Join each chain from its scan_in port through the flops to its scan_out port
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+  set stripe [lrange $flops [chain_start $chain $count $scan_chains] \
+    [expr {[chain_start [expr {$chain + 1}] $count $scan_chains] - 1}]]
   set half [expr {[llength $stripe] / 2}]
   set order [concat \
     [band_order [lrange $stripe 0 [expr {$half - 1}]] $band 1] \

@@ -53,11 +53,13 @@ proc u_order {members} {
 
 # Join each chain from its scan_in port through its band to its scan_out port
 # The flops of a clock are cut into one horizontal band a chain, south to
-# north, each with the same number of flops.
+# north, each within one flop of the others.
 foreach {clock chains} [list clk $core_chains clk_axi $axi_chains] {
   set flops [lsort -integer -index 2 [dict get $domains $clock]]
-  set per_chain [expr {int(ceil(double([llength $flops]) / [llength $chains]))}]
+  set short [expr {[llength $flops] / [llength $chains]}]
+  set long_chains [expr {[llength $flops] % [llength $chains]}]
   foreach chain $chains {
+    set per_chain [expr {$short + ([lsearch $chains $chain] < $long_chains)}]
     set band [lrange $flops 0 [expr {$per_chain - 1}]]
     set flops [lrange $flops $per_chain end]
     set previous [[$block findBTerm scan_in\[$chain\]] getNet]
