@@ -181,7 +181,7 @@ location:
   the next ``SI``, and the last ``QN`` drives ``scan_out[i]``. The tie cells
   that held ``scan_out`` low in the RTL are removed.
 
-The chains have 1,851 flops each. ``SDFH`` has only ``QN``, so every flop
+The chains have 1,884 or 1,886 flops. ``SDFH`` has only ``QN``, so every flop
 inverts: a bit shifted through k flops arrives inverted k times. The
 clock gates' test enable is ``scan_en``, which gets a buffer tree in
 placement. In the flow, ``scan_en`` is left free and given eight cycles,
@@ -192,7 +192,7 @@ Clock tree
 ----------
 
 The ``clk`` pin stands at the middle of the north edge, above the x-store
-pair. Its sinks are the 7,404 flops, 65 ``ICGx1`` clock gates and the four
+pair. Its sinks are the 7,542 flops, 65 ``ICGx1`` clock gates and the four
 SRAM clock pins. Until the tree is built, placement and repair time the
 clock as ideal, with 35 ps of setup and 8 ps of hold uncertainty.
 

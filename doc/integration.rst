@@ -2,21 +2,16 @@ Norham-TRSV integration notes
 =============================
 
 Norham-TRSV is a hard tile of 822.5 x 272.2 um, and the accelerator
-places 32 of them. All signal pins sit at the west end of the tile's
-central spine, on M4 and M6. The tile routes signals on M1 to M7 and
-carries power on M8 and M9, so no chip wiring may cross it on M1 to M9.
-Ports, stream formats and registers are given in *Norham-TRSV interface*,
-and the design in *Norham-TRSV specification*.
+places 32 of them. Eight copies of the lane (``trsv_lane``) stand in two
+rows of four on either side of a central spine, which holds the top
+(``trsv_tile``). All signal pins sit at the west end of the spine, on M4
+and M6. The tile routes signals on M1 to M7 and carries power on M8 and
+M9, so no chip wiring may cross it on M1 to M9. The ports, stream formats
+and registers are given in *Norham-TRSV interface*, and the design in
+*Norham-TRSV specification*.
 
 Clocks
 ------
-
-The chip's divider must deliver ``clk`` and ``clk_axi`` with aligned
-rising edges at the tile's pins. ``clk_axi`` is ``clk`` divided by 2, and
-the tile times every crossing between the two as a single-cycle path of
-``clk``. The tile assumes no offset between the two edges, so any offset
-left by the divider and the chip's clock wiring must be covered in the
-chip's own timing.
 
 .. list-table::
    :header-rows: 1
@@ -28,157 +23,23 @@ chip's own timing.
      - 1.176 ns (850 MHz)
      - 10 ns
    * - ``clk_axi``
-     - 2.352 ns, ``clk`` divided by 2
-     - 10 ns, from the scan clock
+     - 2.352 ns (425 MHz), ``clk`` divided by 2
+     - 10 ns
 
-Port timing
------------
+Both clocks have a 50% duty cycle. Every rising edge of ``clk_axi`` must
+reach the tile's pin together with a rising edge of ``clk``, because the
+tile times every transfer between the two as a single-cycle path of
+``clk`` with no offset between the edges. Any offset that the divider and
+the chip's clock wiring leave must therefore be covered in the chip's own
+timing. In scan shift both pins carry the same 10 ns clock.
 
-The tile is closed against the following budgets. Delays are relative to
-the ideal clock edge at the tile's pins, with a minimum of 0 on every
-input. Every input is driven as by ``BUFx2_ASAP7_75t_R``, and every
-output drives 5 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Input delay
-     - Output delay
-   * - ``nz_valid``, ``nz_data``, ``nz_ready``
-     - ``clk``
-     - 590 ps
-     - 590 ps
-   * - ``res_valid``, ``res_data``, ``res_ready``
-     - ``clk``
-     - 530 ps
-     - 530 ps
-   * - ``axi_*``
-     - ``clk_axi``
-     - 940 ps
-     - 940 ps
-   * - ``rst_n``, ``irq`` and the scan ports in functional mode
-     - ``clk``, or ``clk_axi`` for ``irq``
-     - 590 ps
-     - 590 ps
-   * - every port in scan shift
-     - scan clock
-     - 4 ns
-     - 4 ns
-
-Resets
-------
-
-Both resets are synchronous and active low, and the tile has no reset
-synchronizer. The chip must release ``rst_n`` synchronously to ``clk`` and
-``axi_rst_n`` synchronously to ``clk_axi``, and keep both clocks running
-while either reset is asserted. ``axi_rst_n`` is sampled on ``clk_axi``,
-so it must be low at a rising edge of ``clk_axi`` to take effect.
-
-At power-up, assert both resets and release them in either order. The
-core stays in reset for at least eight ``clk`` cycles after ``rst_n`` is
-sampled high. Wait until ``STATUS.CORE_RESET`` reads 0 before you write
-``START``, because an earlier start is refused with SLVERR and sets
-``ERROR.START_REFUSED``. ``nz_ready`` stays low until then.
-
-A core reset alone discards every beat and result in flight, so the
-producer must send the interrupted operation again from its loads. An AXI
-reset alone leaves a running operation to finish with its latched
-configuration, after which ``STATUS.DONE`` reads 0.
-
-Nonzero streams
----------------
-
-The producer feeding the eight nonzero streams must keep these rules.
-
-* Global row g goes to lane g mod ``LANES``, as local row g div
-  ``LANES``, and every column is below 512 x ``LANES``.
-* Each ``LOAD_B`` is followed at once, on the same stream, by the
-  ``LOAD_DINV`` of the same row.
-* A lane has at most eight rows open. Interleave exactly eight to reach
-  the throughput targets.
-* A solve has a ``LEVEL_END`` after each level, and SpMV one after its
-  ``LOAD_X`` beats.
-* Every operation ends with a ``LEVEL_END`` with last = 1, on every lane
-  at the same barrier.
-* The loads of the next operation come only after that barrier. You can
-  send them before the next ``START``, and the lanes hold them until it
-  is taken.
-* Reserved bits are 0.
-
-The throughput targets of the specification hold only for columns spread
-evenly over the lanes, with at least three nonzeros a row in SpMV and at
-least six a row in a solve whose levels have 8 x ``LANES`` rows or more.
-
-Results
--------
-
-Every row that the stream closes gives one result, x in a solve and y in
-SpMV, carrying its global row. The results of one lane leave in the order
-in which its rows were closed. Results of different lanes can leave in any
-order, and a result can take either slot of a beat, so the consumer must
-place each result by its global row. ``res_valid`` is high only when slot 0
-is valid, and an invalid slot 1 has all bits 0. When ``res_ready`` is held
-low, the tile backs up into the lanes until ``nz_ready`` falls, and no
-result is lost.
-
-Scan
-----
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Width
-     - Use
-   * - ``scan_en``
-     - 1
-     - shift enable, and the test enable of every clock gate
-   * - ``scan_in``, ``scan_out``
-     - 36
-     - chains 0 to 31 for the lanes (lane i has 4i to 4i+3), 32 to 34 for
-       the top on ``clk``, 35 for the top on ``clk_axi``
-
-Shift runs at 10 ns on both clock ports. The ASAP7 scan flops have only a
-QN output, so data is inverted once for each flop of a chain. Chain
-lengths and the order of flops come from the stitched netlist. The RTL
-ties ``scan_out`` low, and the chains exist only after placement.
-
-Power
------
-
-The tile has one supply (``VDD`` and ``VSS``). Its M8 and M9 mesh is fed
-at assumed bump sites, a regular array over the die at a pitch of 50 um,
-which gives about 13 x 5 = 65 sites on the die with ``VDD`` and ``VSS``
-interleaved. The exact sites belong to the chip's bump plan. If that plan
-feeds the tile more sparsely, the static IR drop must be analysed again
-with the real sites.
-
-The static IR drop inside the tile is held to 2.5% a rail, 1.0% in the
-lane and 1.5% in the top. Drop above the tile's M9 is the chip's. The
-analysis assumes 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM,
-16 SRAMs of each size and 128 mW in all. These are assumed figures, since
-the SRAM models carry no power data. A real SRAM that draws more needs the
-drop analysed again.
-
-Not yet built or measured
--------------------------
-
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built by
-the flow from the repository and are not kept in it. Measured figures,
-and any target still missed, are in the README, in ``signoff/pending`` and
-in the table of runs in ``runs/``. The IR drop rests on the assumed bump
-sites and SRAM power above, until the chip's own are known.
-
-Clock insertion delay
----------------------
-
-The tile's port budgets count from the mean clock arrival at the top's own
-registers, so the chip's clock tree must balance the tile's ``clk`` pin
-against that mean. The figures below are the routed tile's, on the flow's
-own extraction (run ``tile_eco_hold``), as the mean of early and late
-arrival.
+The port budgets count from the mean clock arrival at the top's own
+registers, not from the pins. Balance the chip's clock tree against the
+``clk`` figure below, and deliver ``clk_axi`` aligned with ``clk`` at the
+pins rather than balanced against its own registers. The ``clk_axi``
+registers then take their edge about 377 ps ahead of the ``clk`` registers
+at the slow corner (239 ps at the fast corner), and the AXI4-Lite budgets
+count from that earlier edge.
 
 ===============================================  ============  ============
 Figure                                           slow (SS)     fast (FF)
@@ -189,6 +50,257 @@ lane ``clk`` pin to the mean of its flops        175 ps        104 ps
 ``clk_axi`` pin to the mean of its registers     87 ps         53 ps
 ===============================================  ============  ============
 
-The ``clk_axi`` figures are those of flat timing on the first routed tile
-(run ``flat_first``). ``clk_axi`` is divided from ``clk`` outside the tile
-and must reach the tile with the same phase relation at both pins.
+The figures are those of the routed tile on the flow's own extraction (run
+``tile_eco_hold``), as the mean of early and late arrival. The ``clk_axi``
+row comes from flat timing of the first routed tile (run ``flat_first``).
+
+Resets
+------
+
+Both resets are synchronous and active low, and the tile has no reset
+synchronizer. Release each reset synchronously to its own clock, and keep
+both clocks running while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Sampled on
+     - Hold low at power-up
+     - Inside the tile
+   * - ``rst_n``
+     - ``clk``
+     - at least 8 rising edges of ``clk``
+     - registered at the west end and stretched, so that the core stays in
+       reset for at least 8 cycles after ``rst_n`` is sampled high, then
+       sent to every lane and to the top's core logic with equal depth
+   * - ``axi_rst_n``
+     - ``clk_axi``
+     - at least 8 rising edges of ``clk_axi``
+     - registered on ``clk_axi``, resets the register block alone
+
+Every output is known, and every valid and ready is low, from the eighth
+edge of its clock after its reset is first sampled low. At power-up,
+assert both resets, hold each for at least eight edges of its clock and
+release them in either order. Wait until ``STATUS.CORE_RESET`` reads 0
+before you write ``START``, because an earlier start is refused with
+SLVERR and sets ``ERROR.START_REFUSED``. ``nz_ready`` stays low until
+then.
+
+Outside power-up, ``rst_n`` sampled low at a single edge resets the whole
+core, since the tile stretches it. The stream ports then take no beat and
+send no result from the 5th edge after the edge that first samples
+``rst_n`` low until at least the 8th edge after the edge that first
+samples it high. A core reset alone discards every beat and result in
+flight, so the producer must send the interrupted operation again from
+its loads. An AXI reset alone leaves a running operation to finish with
+its latched configuration. ``STATUS.DONE`` then reads 0 until that
+operation ends and is set as usual.
+
+Port timing
+-----------
+
+The tile is closed against the budgets below, at both corners and in both
+modes. Each delay counts from the mean clock arrival at the top's
+registers of the port's clock, as the clock table gives it, and every
+minimum is 0. Every input is driven as by ``BUFx2_ASAP7_75t_R``, and every
+output drives 5 fF. The clocks carry 35 ps of setup and 8 ps of hold
+uncertainty and 5% of early and late derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``nz_valid``, ``nz_data`` in, ``nz_ready`` out
+     - ``clk``
+     - 590 ps
+     - 590 ps
+   * - ``res_ready`` in, ``res_valid``, ``res_data`` out
+     - ``clk``
+     - 530 ps
+     - 530 ps
+   * - ``axi_rst_n`` and the AXI4-Lite port
+     - ``clk_axi``
+     - 940 ps
+     - 940 ps
+   * - ``rst_n``
+     - ``clk``
+     - 590 ps
+     -
+   * - ``irq``
+     - ``clk_axi``
+     -
+     - 590 ps
+   * - ``scan_en``, chains 0 to 34 in functional mode
+     - ``clk``
+     - 590 ps
+     - 590 ps
+   * - chain 35 in functional mode
+     - ``clk_axi``
+     - 590 ps
+     - 590 ps
+   * - every port in scan shift
+     - the shift clock of its port
+     - 4 ns
+     - 4 ns
+
+Functional mode holds ``scan_en`` at 0. In shift mode ``scan_en`` is free,
+so that the enable tree and the capture paths are timed against the shift
+clock.
+
+The tile's own sign-off met setup with 99 ps to spare and hold at both
+corners (run ``tile_signoff_renamed``). Timed flat with every lane linked
+in, the first routed tile met setup with 91 ps and hold with 4 ps to spare
+(run ``flat_first``). The lane budget was revised from that run, and flat
+timing of the levels closed against the revised budget is still to come.
+
+Scan
+----
+
+Scan is full, with clock gating. ``scan_en`` is the shift enable and the
+test enable of every clock gate, and it drives a buffer tree at both
+levels. Shift runs at 10 ns on both clock ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops a chain
+   * - 0 to 31, lane i on 4i to 4i+3
+     - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - ``clk``
+     - 1,884 or 1,886 in the lane, and a register at the west end on the
+       way in and on the way out
+   * - 32 to 34
+     - ``scan_in[34:32]``, ``scan_out[34:32]``
+     - ``clk``
+     - 2,507 to 2,509
+   * - 35
+     - ``scan_in[35]``, ``scan_out[35]``
+     - ``clk_axi``
+     - 204
+
+The ASAP7 scan flops have only a QN output, so data is inverted once for
+each flop of a chain, and a chain of odd length returns its data inverted.
+The order of the flops comes from the stitched netlist. ``make
+scan-shift`` traces every chain from it, with its length and inversion, in
+``build/checks/scan_tile/chains.json``, and shifts through each one in
+simulation. The RTL ties ``scan_out`` low, and the chains exist only after
+placement.
+
+Power
+-----
+
+The tile has one supply (``VDD`` and ``VSS``), so both rails carry the
+same current. Its M8 and M9 mesh is fed at assumed bump sites, an array of
+16 x 5 sites at a pitch of 50 um centred on the die, with ``VDD`` and
+``VSS`` alternating in both directions. Each bump feeds the M9 straps of
+its rail that lie wholly under its 16 um pad, three at most. The exact
+sites belong to the chip's bump plan. If that plan feeds the tile more
+sparsely, the static drop must be analysed again with the real sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power on each rail
+     - Source
+   * - one lane, sparse matrix-vector run of the tile bench, typical
+       corner
+     - 37.2 mW, 25.8 mW of it in the SRAMs
+     - lane sign-off, run ``lane_signoff_whole``
+   * - the top
+     - 21 mW
+     - vectorless estimate on the placed tile
+   * - the tile
+     - not yet measured
+     - tile sign-off's power check
+
+The static drop is held to 2.5% of the supply on each rail, 1.0% in the
+lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
+
+=======  ==========  ====================  ====================  ==========================
+Level    Share       ``VDD``               ``VSS``               Run
+=======  ==========  ====================  ====================  ==========================
+lane     1.0%        0.57%                 0.53%                 ``lane_signoff_whole``
+top      1.5%        3.24%                 3.32%                 ``tile_signoff_renamed``
+=======  ==========  ====================  ====================  ==========================
+
+The top misses its share at the lanes of columns 0 and 1, where the lanes'
+current enters from the M7 and M8 straps above their M6 pins. The grid
+there needs more straps, and ``signoff/pending`` lists the miss.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers every file that the chip needs into
+``build/handoff``. It builds the lane's views and GDS, then the tile's
+final layout and its GDS with the eight lanes merged, checks that every
+lane in that GDS carries the lane's own layout, and runs flat timing with
+the port budget table. It then copies the files and writes
+``MANIFEST.txt``, which gives each file, the build file it came from and
+its SHA-256.
+
+Run the whole sign-off of both levels (``make signoff``) first, because
+flat timing reads the routed netlists and parasitics that only sign-off's
+whole runs write. ``make handoff`` stops before flat timing without them,
+and it stops if any file is missing, if flat timing ran on parasitics
+estimated from placement, or if sign-off's netlists are older than the
+final layouts. A failed hand-off leaves no ``build/handoff`` behind.
+
+=================================================  ==================================================
+File in ``build/handoff``                          Contents
+=================================================  ==================================================
+``trsv_lane/trsv_lane.lef``                        lane abstract, every used layer blocked over the die
+``trsv_lane/trsv_lane.gds``                        lane layout, cells as instances, SRAMs as black boxes
+``trsv_lane/trsv_lane_slow.lib``                   lane timing view at SS, also ``_fast`` (FF) and
+                                                   ``_typical`` (TT)
+``trsv_lane/trsv_lane.v``                          lane netlist without taps and fillers
+``trsv_lane/trsv_lane_slow.spef``                  lane parasitics, also ``_fast`` and ``_typical``
+``trsv_lane/trsv_lane_func.sdc``                   lane constraints, also ``_shift``
+``trsv_tile/trsv_tile.gds``                        tile layout with the eight lanes merged
+``trsv_tile/trsv_tile.v``                          tile netlist, the top with ``trsv_lane`` as a module
+``trsv_tile/trsv_tile.spef``                       parasitics of the top alone, one file for every corner
+``trsv_tile/trsv_tile_func.sdc``                   tile constraints, also ``_shift``
+``budget/trsv_lane.budget.toml``                   the lane port budget set
+``budget/port_budget.txt``, ``port_budget.csv``    each lane port's budget against its worst flat figure
+                                                   over the eight lanes, with the lane and the slack
+``timing/timing_func_slow.txt``, ``.log``          flat timing, worst setup and hold and the worst paths,
+                                                   also ``func_fast``, ``shift_slow`` and ``shift_fast``
+=================================================  ==================================================
+
+To time the tile flat, link ``trsv_tile.v`` with ``trsv_lane.v``, read
+the tile's SPEF, and read the lane's SPEF of the corner once for each lane
+instance by its path. Note that the mode constraints take the mean clock
+arrival from a procedure of the sign-off command (``at_mean_arrival``), so
+they read only where that command is installed.
+
+What rests on estimates
+-----------------------
+
+* The SRAMs' power is their Liberty figure on the workload's activity
+  plus the 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM that
+  *Norham-TRSV specification* assumes, which the sign-off limits add on
+  top. Each lane's four SRAMs so count 25.8 mW, 9.8 mW of it from Liberty.
+  A real SRAM that draws more needs the drop analysed again.
+* The SRAMs have a typical timing model only. Paths into and out of them
+  are timed on it at every corner, under a 10% derate in place of 5%.
+* The top is built and signed off against the lane's abstract and timing
+  views, so paths inside the lanes do not count in the top's own slack.
+  Flat timing across both levels checks the boundary, and its run on the
+  re-closed levels is still to come.
+* The top's 21 mW and the bump sites are estimates, as given under Power.
+
+Open items
+----------
+
+* ``make handoff`` gives no abstract and no timing view of the tile
+  itself.
+
+Measured figures, and every target still missed, are in the README, in
+``signoff/pending`` and in the table of runs in ``runs/``.

@@ -28,3 +28,15 @@ tile_clock_port_column,tile,12_detail_route,0.126,0.000,0.009,0,0,,tile_clock_ba
 tile_eco_hold,tile,13_eco,0.126,0.000,0.021,0,0,,tile_clock_balance
 tile_signoff_eco,tile,13_eco,0.099,0.000,-0.003,0,,,tile_signoff
 tile_signoff_renamed,tile,13_eco,,,,0,,,tile_signoff
+flat_first,tile,13_eco,0.091,0.000,0.004,,,,flat_timing
+solve6_trace_before,lane,rtl,,,,,,,lane_solve_tail
+solve6_trace_after,lane,rtl,,,,,,,lane_solve_tail
+tile_scan_swap_all,tile,8_scan_stitch,,,,,,,tile_scan_ends
+tile_scan_ends_kept,tile,8_scan_stitch,,,,,,,tile_scan_ends
+tile_ir_signoff_pins_whole,tile,13_eco,,,,,,,tile_grid_drop
+tile_ir_estimate_pins_whole,tile,9_detail_place,,,,,,,tile_grid_drop
+tile_ir_estimate_pins_cut,tile,9_detail_place,,,,,,,tile_grid_drop
+lane_signoff_pins,lane,13_eco,0.110,0.000,0.010,0,0,5119,lane_signoff
+flat_pins,tile,13_eco,0.104,0.000,0.010,,,,flat_timing
+tile_budget_view,tile,13_eco,0.075,0.000,0.022,,,,flat_timing
+flat_budget_view,tile,13_eco,0.087,0.000,0.010,,,,flat_timing
