@@ -3,6 +3,10 @@
 include = ["signoff/trsv_lane.limits.toml", "signoff/trsv_lane.budget.toml"]
 design = "designs/trsv_lane.json"
 
+# The SpMV run gives the signed-off power; -D power_workload=+test=solve gives the solve's
+[vars]
+power_workload = "+test=spmv"
+
 [files]
 synth = "build/lane/synth/trsv_lane.v"
 def = "build/lane/final/trsv_lane.def"
@@ -33,4 +37,4 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # tile bench's sparse matrix-vector run.
 [power]
 mode = "func"
-workload = "+test=spmv"
+workload = "$power_workload"

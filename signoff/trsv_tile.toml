@@ -9,6 +9,7 @@ related_clocks = [["clk", "clk_axi"]]
 [vars]
 lane_views = "build/lane/views"
 lane_final = "build/lane/final"
+power_workload = "+test=spmv"
 
 [files]
 synth = "build/tile/synth/trsv_tile.v"
@@ -45,6 +46,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # VDD and VSS alternating along both axes. Each bump feeds the M9 straps of
 # its rail that lie wholly under its 16 um pad, at the bump's height.
 [power]
+workload = "$power_workload"
 sources.VDD = [
   ["M9", 31.050, 36.080], ["M9", 36.450, 36.080], ["M9", 41.850, 36.080], ["M9", 31.050, 136.080],
   ["M9", 36.450, 136.080], ["M9", 41.850, 136.080], ["M9", 31.050, 236.080], ["M9", 36.450, 236.080],
