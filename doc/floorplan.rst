@@ -181,7 +181,7 @@ location:
   the next ``SI``, and the last ``QN`` drives ``scan_out[i]``. The tie cells
   that held ``scan_out`` low in the RTL are removed.
 
-The chains have 1,884 or 1,886 flops. ``SDFH`` has only ``QN``, so every flop
+The chains have 1,885 or 1,886 flops. ``SDFH`` has only ``QN``, so every flop
 inverts: a bit shifted through k flops arrives inverted k times. The
 clock gates' test enable is ``scan_en``, which gets a buffer tree in
 placement. In the flow, ``scan_en`` is left free and given eight cycles,

@@ -174,12 +174,12 @@ levels. Shift runs at 10 ns on both clock ports.
    * - 0 to 31, lane i on 4i to 4i+3
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk``
-     - 1,884 or 1,886 in the lane, and a register at the west end on the
+     - 1,885 or 1,886 in the lane, and a register at the west end on the
        way in and on the way out
    * - 32 to 34
      - ``scan_in[34:32]``, ``scan_out[34:32]``
      - ``clk``
-     - 2,507 to 2,509
+     - 2,508 or 2,509
    * - 35
      - ``scan_in[35]``, ``scan_out[35]``
      - ``clk_axi``

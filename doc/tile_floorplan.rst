@@ -129,23 +129,31 @@ spine's wires need its M6 tracks. The M6-M7 vias use a cut pitch of
 0.08 um and the M8-M9 vias 0.114 um, since the default arrays break the
 via spacing rules. The M5 and M6 straps end at the lanes' obstructions.
 
-The drop estimate assumes the bump array of *Norham-TRSV integration
-notes*, 16 x 5 sites at a pitch of 50 um, centred on the die, with VDD
-and VSS alternating in both directions. Sign-off takes the same sites
-from ``signoff/trsv_tile.toml``, where each bump feeds the M9 straps of
-its rail that lie wholly under its 16 um pad, three at most. Each lane is charged with an assumed 30 mW, of which
-16 mW is its SRAMs, until the lane's own run measures its power.
+The lane's M6 supply pins are cut into pieces of 5.4 um, 36 a strap.
+The drop solver charges a block's current at the middle of each of its pin
+shapes, so with one shape a strap each lane's current went up the one M7
+strap above its middle, and the top read 3.2% of drop. The pieces spread
+it along the strap, and pdngen drops a via array onto each piece under
+every M7 strap.
 
-=====  ===========  ==================  ==============
-Rail   Worst drop   Share of 0.63 V     Top's share
-=====  ===========  ==================  ==============
-VDD    5.78 mV      0.92%               1.5%
-VSS    6.59 mV      1.05%               1.5%
-=====  ===========  ==================  ==============
+The drop estimate (``make tile-ir``) runs the same solver as sign-off, in
+OpenROAD on the placed DEF, with the kit's resistances (M8 and M9 as M7),
+at the typical corner's 0.7 V. It feeds the bump array of *Norham-TRSV
+integration notes*, 16 x 5 sites at a pitch of 50 um centred on the die
+with VDD and VSS alternating, at the M9 straps of each rail that lie
+wholly under a 16 um pad, as ``signoff/trsv_tile.toml`` does. Each lane
+draws the power of the lane's own sign-off run, 37.5 mW of which 25.8 mW
+is its SRAMs.
 
-These are estimates at the slow corner on a placement, with vectorless
-activity for the top's 21 mW. Sign-off takes the typical corner and the
-workload's activity, which were not run here. ``runs/tile_grid_drop.rst``
+=====  ===========================  ================================  ===========
+Rail   Estimate, 9_detail_place     Sign-off, ``tile_signoff_pins``   Top's share
+=====  ===========================  ================================  ===========
+VDD    0.89%                        0.70% (4.9 mV)                    1.5%
+VSS    1.07%                        0.82% (5.8 mV)                    1.5%
+=====  ===========================  ================================  ===========
+
+The estimate charges the top's cells with their vectorless power, and
+sign-off with the SpMV workload's. ``runs/tile_grid_drop.rst``
 records how the grid got here.
 
 Clocks
@@ -205,13 +213,15 @@ Scan
 
 The flow swaps each of the top's flops for its scan twin after the
 floorplan and stitches the chains by location after global placement.
-The flops on ``clk`` are cut into three horizontal bands of equal count,
-one for each of chains 32 to 34, and those on ``clk_axi`` form chain 35.
+The 64 registers at the ends of the lanes' chains stay plain flops, so
+that they shift the lanes' data in both modes. The flops on ``clk`` are
+cut into three horizontal bands whose counts differ by one at most, one
+for each of chains 32 to 34, and those on ``clk_axi`` form chain 35.
 Each chain runs east along the lower half of its band and back west along
 the upper half, so both of its ends lie beside the scan ports. Chains 32
-to 34 hold 2,507 to 2,509 flops and chain 35 holds 204. The lanes'
-chains 0 to 31 pass straight between the lanes and the tile ports, as
-the RTL wires them.
+to 34 hold 2,508 or 2,509 flops and chain 35 holds 204. The lanes'
+chains 0 to 31 pass from the tile ports through their end registers to
+the lanes and back, as the RTL wires them.
 
 Running the flow
 ----------------
@@ -345,9 +355,18 @@ first budget of 0.700 ns, by up to 41 ps (``gq_addr``). The budget was
 revised once from those figures, as *Norham-TRSV lane floorplan*, Revised
 budget, gives, and both levels were closed again against it.
 
+The tile closed again on the lanes' own views still put 56 port bits over
+the revised budget, by up to 50 ps at ``gs_data`` (run ``flat_pins``),
+because a lane that beats its budget on a port leaves the top free to
+spend the difference. The budget is not revised again. Instead the tile's
+layout stages read a view of the lane whose arcs to ``clk`` are those that
+the budget allows (``scripts/budget_view.py``, in ``flow/tile/tile.mk``),
+so that the top keeps every leg within its share. Sign-off still times
+the top against the lane's own views. ``runs/flat_timing.rst`` gives the
+figures of each run.
+
 Open items
 ----------
 
-Flat timing has not yet been run on the levels closed against the revised
-budget, so the per-port table against it is still to come. The open
-sign-off items stand in ``signoff/pending``.
+The open sign-off items stand in ``signoff/pending``, and the README
+lists the known weaknesses.

@@ -85,20 +85,20 @@ arrived. The checks of every module now wait for eight cycles of reset
 gatesim has passed 22 of 22 in every whole run since, on the synthesized
 and on the final netlist.
 
-=====================================  ==========================  ===========
-Figure                                 Value                       Limit
-=====================================  ==========================  ===========
-setup slack, worst corner (SS)         110.2 ps                    0
-hold slack, worst corner (FF)          10.3 ps                     0
-output hold slack at FF                37.4 ps (``rs_data``)       0
-port registers from the mean arrival   9.8 ps (SS)                 58.8 ps
-clock slew at the typical corner       34.8 ps                     60 ps
-router violations, DRC markers         0, 0                        0
-static drop, VDD and VSS               0.57%, 0.53% (4.0 mV)       1.0%
+=====================================  =============================  ===========
+Figure                                 Value                          Limit
+=====================================  =============================  ===========
+setup slack, worst corner (SS)         110.2 ps                       0
+hold slack, worst corner (FF)          10.3 ps                        0
+output hold slack at FF                37.4 ps (``rs_data``)          0
+port registers from the mean arrival   9.8 ps (SS)                    58.8 ps
+clock slew at the typical corner       34.8 ps                        60 ps
+router violations, DRC markers         0, 0                           0
+static drop, VDD and VSS               0.57%, 0.53% (4.0 mV)          1.0%
 power on ``+test=spmv`` at TT          37.5 mW
 placed cells, without taps and fill    28,913 (22,474 synthesized)
 utilization, cells, taps and SRAMs     70.6%
-=====================================  ==========================  ===========
+=====================================  =============================  ===========
 
 The worst hold paths lie inside the lane. At every corner the least slack
 is on scan connections between neighbouring flops, QN to SI, such as

@@ -30,13 +30,14 @@ shifts what reaches it in both modes.
 ======================================  ====================  ====================
 Figure                                  All flops swapped     End registers kept
 ======================================  ====================  ====================
-top chains 32 to 34, flops              2,530, 2,530, 2,529   2,509, 2,509, 2,507
+top chains 32 to 34, flops              2,530, 2,530, 2,529   2,509, 2,508, 2,508
 chain 35 (``clk_axi``), flops           204                   204
 lane chains 0 to 31, flops              none traced           lane chain + 2
 tile scan shift, 36 chains              not run               PASS
 ======================================  ====================  ====================
 
-On the tile of run ``tile_signoff_pins`` each lane chain holds 1,886 or
-1,888 flops (the lane's 1,884 or 1,886 and the two end registers), and the
-scan shift bench fills and checks all 36 chains, with the capture step
-and the ``scan_en`` settling checker.
+The chains are cut within one flop of each other at both levels. On the
+tile of the release run each lane chain holds 1,887 or 1,888 flops (the
+lane's 1,885 or 1,886 and the two end registers), and the scan shift bench
+fills and checks all 36 chains, with the capture step and the ``scan_en``
+settling checker.

@@ -48,3 +48,47 @@ Routing (6 of 6) and mutants (2 of 2) passed as well. The drc check of
 the second run had not finished when this record was written, and its
 verdict is not given here. The levels
 and record checks fail until the lane's next whole run with ``--record``.
+
+Whole run on the changed lane: ``tile_signoff_pins``
+----------------------------------------------------
+
+The tile was built again on the lane of run ``lane_signoff_pins``, whose
+M6 supply pins are cut into 5.4 um pieces and whose RTL shortens the
+solve's level tail, with the lane chains' end registers kept out of the
+top's chains. The whole run with ``--record`` passed every check::
+
+   PASS  bench        15 of 15 items passed, 86 s
+   PASS  gatesim      22 of 22 items passed, 358 s
+   PASS  slack        36 of 36 items passed, 385 s
+   PASS  clocks       16 of 16 items passed, 1124 s
+   PASS  ir           2 of 2 items passed, 1188 s
+   PASS  routing      6 of 6 items passed, 1493 s
+   PASS  drc          3 of 3 items passed, 2675 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS trsv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=======================================  =============================  ===========
+Figure                                   ``tile_signoff_pins``          Limit
+=======================================  =============================  ===========
+setup slack, worst corner                124.6 ps                       0
+hold slack, worst corner                 21.7 ps                        0
+static drop, VDD                         0.70% (4.9 mV)                 1.5%
+static drop, VSS                         0.82% (5.8 mV)                 1.5%
+port registers from the mean, ``clk``    40.0 ps (SS)                   58.8 ps
+power on ``+test=spmv`` at TT            329.0 mW
+solve at six a row, a lane a cycle       0.504                          0.5
+placed cells of the top                  70,326 (27,088 synthesized)
+=======================================  =============================  ===========
+
+The worst drop now lies in the spine at the crossbar, on the clock
+buffers of the tap there, and no longer at the lanes. Of the 329 mW, the
+eight lanes count 300.2 mW at their own run's 37.5 mW each, and the top's
+cells 28.8 mW, 3.6 mW of it in its clock tree. The DRC deck ran on 465 of
+the die's 2,324 windows of 10 um.
+
+The run did not hold the top to the lanes' budget. Flat timing of this
+same tile put 56 port bits over it (run ``flat_pins``,
+``runs/flat_timing.rst``), and the tile was then built again with its
+layout stages timing the lanes by their budget. The release run of
+``make signoff`` judged that build.
