@@ -77,14 +77,20 @@ def main():
     parser.add_argument("--tree-log", required=True, help="the lane's clock tree check of this corner")
     parser.add_argument("--corner", required=True, choices=["slow", "fast"])
     parser.add_argument("--margin", type=float, default=10.0, help="ps taken off each maximum")
+    parser.add_argument("--multicycle", action="append", default=[], metavar="PIN:CYCLES:MAX_PS",
+                        help="an input that the flow times over CYCLES periods, with its own maximum")
     args = parser.parse_args()
 
     entries = read_budget(args.budget, args.mode)
+    multicycle = {}
+    for text in args.multicycle:
+        pin, cycles, most = text.split(":")
+        multicycle[pin] = (int(cycles), float(most))
     mean = tree_mean(args.tree_log, args.corner)
     text = Path(args.lib).read_text()
     pieces = []
     done = 0
-    changed = {"setup": 0, "hold": 0, "output": 0}
+    changed = {"setup": 0, "hold": 0, "output": 0, "multicycle": 0}
     for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
         if match.start() < done:
             continue
@@ -107,6 +113,10 @@ def main():
             kind = kind[1] if kind else ""
             if kind == "setup_rising":
                 changed["setup"] += 1
+                if pin in multicycle:
+                    cycles, most = multicycle[pin]
+                    changed["multicycle"] += 1
+                    return fill(group, ["rise_constraint", "fall_constraint"], cycles * args.period - mean - most + args.margin)
                 return fill(group, ["rise_constraint", "fall_constraint"], args.period - mean - high + args.margin)
             if kind == "hold_rising":
                 changed["hold"] += 1
@@ -125,7 +135,7 @@ def main():
         pieces.append(new_body)
         done = end
     pieces.append(text[done:])
-    if not all(changed.values()):
+    if not all(changed[kind] for kind in ("setup", "hold", "output")) or changed["multicycle"] != len(multicycle):
         sys.exit(f"budget view: some kind of arc was never found: {changed}")
     Path(args.out).write_text("".join(pieces))
     print(f"budget view: {args.corner}, lane mean {mean:.1f} ps, {changed['setup']} setup, {changed['hold']} hold "

@@ -70,6 +70,11 @@ TILE_ENV = TOP=$(TILE_TOP) SDC_FILE=$(TILE_SDC) MACRO_LEFS="$(TILE_LANE_LEF)" MA
 # top keeps to its share of every path across the lane's edge. A lane that beat its budget would
 # otherwise leave the top free to spend the difference, which flat timing then finds over the
 # budget. Sign-off still times the top against the lane's own views.
+# scan_en is timed over eight cycles in the flow and held constant in the functional mode, so its
+# lane budget is that of the shift mode: 5.715 ns after the lane's mean arrival, where the tile's
+# shift constraints bring it in at 4.0 ns. The flow brings it in at 0.59 ns, so it must reach the
+# lanes within 0.59 + 5.715 - 4.0 ns.
+TILE_SCAN_EN_PS = 2305
 TILE_BUDGET_SLOW = $(TILE)/lane_budget/trsv_lane_slow.lib
 TILE_BUDGET_FAST = $(TILE)/lane_budget/trsv_lane_fast.lib
 
@@ -78,7 +83,7 @@ $(TILE)/lane_budget/trsv_lane_%.lib: $(TILE_LANE_VIEWS)/trsv_lane_%.lib signoff/
 	@mkdir -p $(@D)
 	python3 scripts/budget_view.py --lib $< --out $@ --budget signoff/trsv_lane.budget.toml --mode func \
 	  --period $(shell sed -n 's/^create_clock -name clk -period \([0-9.]*\).*/\1/p' $(LANE_SDC)) \
-	  --tree-log $(LANE)/logs/tree_$*.log --corner $*
+	  --tree-log $(LANE)/logs/tree_$*.log --corner $* --multicycle scan_en:8:$(TILE_SCAN_EN_PS)
 
 # tile_stage: name, input
 define tile_stage
