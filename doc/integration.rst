@@ -37,22 +37,24 @@ The port budgets count from the mean clock arrival at the top's own
 registers, not from the pins. Balance the chip's clock tree against the
 ``clk`` figure below, and deliver ``clk_axi`` aligned with ``clk`` at the
 pins rather than balanced against its own registers. The ``clk_axi``
-registers then take their edge about 377 ps ahead of the ``clk`` registers
-at the slow corner (239 ps at the fast corner), and the AXI4-Lite budgets
+registers then take their edge about 283 ps ahead of the ``clk`` registers
+at the slow corner (183 ps at the fast corner), and the AXI4-Lite budgets
 count from that earlier edge.
 
 ===============================================  ============  ============
 Figure                                           slow (SS)     fast (FF)
 ===============================================  ============  ============
-``clk`` pin to the mean of the top's registers   464 ps        292 ps
-``clk`` pin to the mean of the port registers    439 ps        276 ps
-lane ``clk`` pin to the mean of its flops        175 ps        104 ps
-``clk_axi`` pin to the mean of its registers     87 ps         53 ps
+``clk`` pin to the mean of the top's registers   486.1 ps      308.4 ps
+``clk`` pin to the mean of the port registers    460.6 ps      286.2 ps
+lane ``clk`` pin to the mean of its flops        193.9 ps      115.1 ps
+``clk_axi`` pin to the mean of its registers     203.2 ps      125.5 ps
 ===============================================  ============  ============
 
-The figures are those of the routed tile on the flow's own extraction (run
-``tile_eco_hold``), as the mean of early and late arrival. The ``clk_axi``
-row comes from flat timing of the first routed tile (run ``flat_first``).
+The figures come from the release run ``release_1_0``: the top's
+registers and ``clk_axi`` from the tile's sign-off extraction, the port
+registers from the tile flow's clock check on its own extraction, and the
+lane from its clock tree check on its views' parasitics. The spread of
+the top's ``clk`` registers is 349 to 575 ps at the slow corner.
 
 Resets
 ------
@@ -151,11 +153,11 @@ Functional mode holds ``scan_en`` at 0. In shift mode ``scan_en`` is free,
 so that the enable tree and the capture paths are timed against the shift
 clock.
 
-The tile's own sign-off met setup with 99 ps to spare and hold at both
-corners (run ``tile_signoff_renamed``). Timed flat with every lane linked
-in, the first routed tile met setup with 91 ps and hold with 4 ps to spare
-(run ``flat_first``). The lane budget was revised from that run, and flat
-timing of the levels closed against the revised budget is still to come.
+In the release run the tile's own sign-off met setup with 52 ps and
+hold with 22 ps to spare. Timed flat with every lane linked in, the
+tile met setup with 52 ps and hold with 10 ps to spare, and every lane
+port lay within its budget (run ``flat_release_1_0``,
+``runs/flat_release_1_0.txt``).
 
 Scan
 ----
@@ -204,22 +206,24 @@ its rail that lie wholly under its 16 um pad, three at most. The exact
 sites belong to the chip's bump plan. If that plan feeds the tile more
 sparsely, the static drop must be analysed again with the real sites.
 
-.. list-table::
-   :header-rows: 1
+=====================================  ===============  ===============
+Part, typical corner                   SpMV (mW)        Solve (mW)
+=====================================  ===============  ===============
+one lane                               37.5             34.8
+of which the lane's four SRAMs         25.8             25.8
+of which the lane's clock tree         1.6              1.5
+top cells                              27.1             18.9
+of which the top's clock tree          3.7              3.6
+tile, eight lanes and the top          327.2            297.3
+=====================================  ===============  ===============
 
-   * - Part
-     - Power on each rail
-     - Source
-   * - one lane, sparse matrix-vector run of the tile bench, typical
-       corner
-     - 37.2 mW, 25.8 mW of it in the SRAMs
-     - lane sign-off, run ``lane_signoff_whole``
-   * - the top
-     - 21 mW
-     - vectorless estimate on the placed tile
-   * - the tile
-     - not yet measured
-     - tile sign-off's power check
+Both rails carry the tile's current, about 470 mA at 0.7 V on SpMV. The
+figures come from sign-off's power check on the release run, on the
+bench's SpMV and solve workloads. In the tile's own run each lane counts
+with the lane's SpMV figure, so the solve's tile total is the top's solve
+figure with eight times the lane's. Leakage is 0.5 mW a lane and
+0.2 mW in the top. The SRAM figures rest on the specification's
+assumption (see below), so every total here is an estimate.
 
 The static drop is held to 2.5% of the supply on each rail, 1.0% in the
 lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
@@ -227,13 +231,12 @@ lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
 =======  ==========  ====================  ====================  ==========================
 Level    Share       ``VDD``               ``VSS``               Run
 =======  ==========  ====================  ====================  ==========================
-lane     1.0%        0.57%                 0.53%                 ``lane_signoff_whole``
-top      1.5%        3.24%                 3.32%                 ``tile_signoff_renamed``
+lane     1.0%        0.57%                 0.53%                 ``lane_release_1_0``
+top      1.5%        0.75%                 0.87%                 ``tile_release_1_0``
 =======  ==========  ====================  ====================  ==========================
 
-The top misses its share at the lanes of columns 0 and 1, where the lanes'
-current enters from the M7 and M8 straps above their M6 pins. The grid
-there needs more straps, and ``signoff/pending`` lists the miss.
+The lane's worst drop lies at its x-store SRAMs and the top's in the
+spine at the crossbar. The two add to at most 1.44% on a rail.
 
 Hand-off views
 --------------

@@ -89,3 +89,30 @@ inside the lane that sets the lane's own hold slack. The extra hold
 buffers come from the budget's minimum of 0 on the ports, which the
 lanes' own views did not ask of the top. ``scan_en`` is held by case
 analysis in both modes and so is not timed across the lane's edge.
+
+Release: ``flat_release_attempt`` and ``flat_release_1_0``
+----------------------------------------------------------
+
+The first release run of ``make signoff`` (commit ``4fac48d``) passed every
+port but one: in shift mode ``scan_en`` reached lane 7 at 6.014 ns against
+the lane's 5.715 ns. The flow times ``scan_en`` over eight cycles and
+nothing bounded its tree, which then carried enough hold padding to
+arrive 0.8 ns later than on the earlier build. The budget view now sets
+``scan_en``'s setup from its shift budget over those eight cycles: 5.715
+ns after the lane's mean arrival where the shift constraints bring it in
+at 4.0 ns, so 2.305 ns in the flow's own terms, where it comes in at
+0.59 ns.
+
+On the release build (commit ``69b819a``) every port lies within its
+budget and every flat path meets. ``runs/flat_release_1_0.txt`` holds the
+per-port table of that run.
+
+==================================  =================  ===================
+Figure                              first attempt      ``flat_release_1_0``
+==================================  =================  ===================
+port bit figures over the budget    1 (``scan_en``)    0
+``scan_en`` in shift, maximum       6.014 ns           4.755 ns
+worst ``gs_data`` maximum           0.570 ns           0.598 ns
+``func`` setup, slow corner         +79 ps             +52 ps
+``func`` hold, fast corner          +10 ps             +10 ps
+==================================  =================  ===================

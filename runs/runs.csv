@@ -40,3 +40,11 @@ lane_signoff_pins,lane,13_eco,0.110,0.000,0.010,0,0,5119,lane_signoff
 flat_pins,tile,13_eco,0.104,0.000,0.010,,,,flat_timing
 tile_budget_view,tile,13_eco,0.075,0.000,0.022,,,,flat_timing
 flat_budget_view,tile,13_eco,0.087,0.000,0.010,,,,flat_timing
+flat_release_attempt,tile,13_eco,0.079,0.000,0.025,,,,flat_timing
+release_1_0,both,13_eco,,,,,,,release_1_0
+lane_release_1_0,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0
+tile_release_1_0,tile,13_eco,,,,0,,,release_1_0
+flat_release_1_0,tile,13_eco,0.052,0.000,0.010,,,,flat_timing
+lane_release_bars,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0
+tile_release_bars,tile,13_eco,0.052,0.000,0.022,0,0,,release_1_0
+tile_signoff_pins,tile,13_eco,0.125,0.000,0.022,0,0,,tile_signoff

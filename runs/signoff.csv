@@ -5,15 +5,15 @@ trsv_lane,bench_single_latency_cycles,30
 trsv_lane,bench_solve6_nnz_per_cycle,4.034
 trsv_lane,bench_solve_nnz_per_cycle,4.425
 trsv_lane,bench_spmv_nnz_per_cycle,6.696
-trsv_lane,cell_area_um2,5118.98
+trsv_lane,cell_area_um2,5106.16
 trsv_lane,core_area_um2,13301.2
 trsv_lane,die_area_um2,17522.1
 trsv_lane,excepted_endpoints,0
 trsv_lane,exceptions,2
-trsv_lane,hold_slack_ns,0.010311
+trsv_lane,hold_slack_ns,0.009524
 trsv_lane,period_ns,1.176
-trsv_lane,power_mw,37.5287
-trsv_lane,setup_slack_ns,0.110199
+trsv_lane,power_mw,37.5137
+trsv_lane,setup_slack_ns,0.115195
 trsv_lane,synth_cells,22474
 trsv_lane,timed_endpoints,31618
-trsv_lane,wire_length_um,218831
+trsv_lane,wire_length_um,221534

@@ -1,8 +1,9 @@
 Tile: cells that layout adds
 ============================
 
-Run ``tile_signoff_pins``, the tile built on the lane with cut supply
-pins and the shortened solve tail. The count comes from
+Runs ``tile_signoff_pins``, the tile built on the lane with cut supply
+pins and the shortened solve tail, and ``tile_release_1_0``, the release
+build, whose layout stages time the lanes by their budget view. The count comes from
 ``scripts/cell_count.py``, which takes the instance names that each step
 of the flow gives and fails on a name of no known kind. Fill, decap and
 tap cells and the lanes are left out.
@@ -54,5 +55,29 @@ left in, and no setting was found that keeps the margin on the nets into
 the lanes while dropping it on the others. The placement's timing repair
 adds another 11,484.
 
+The release build times the lanes by their port budget in its layout
+stages (``runs/flat_timing.rst``). Its top holds 68,903 cells against
+27,133 synthesized, and hold padding rises to 11,164 buffers, because the
+budget asks every port path of the top to arrive no earlier than the
+lane's mean clock arrival, which the lanes' own views did not ask:
+
+===============================  ==============  ==============  =============  ===============  ======  ===========
+Kind                             7_global_place  9_detail_place  10_clock_tree  11_global_route  13_eco  In the last
+===============================  ==============  ==============  =============  ===============  ======  ===========
+synthesized logic                                -158            -3,517         -21                      23,437
+timing rebuffering in placement  +12,766         -107            -945           -1,834                   9,880
+slew and load buffers                            +148            -28            +18,453                  18,573
+wire-length buffers                              +395            -216           -30                      149
+hold buffers                                                     +3,573         +2,452           +5,139  11,164
+port buffers                                     +488                           -15                      473
+remapped logic                                   +141            +4,505         -14                      4,632
+split and cloned logic                                                                                   0
+clock tree buffers                                               +592                                    592
+tie cells                                                                                                0
+register copies                                  +3                                                      3
+all cells                        39,899          40,809          44,773         63,764           68,903  68,903
+===============================  ==============  ==============  =============  ===============  ======  ===========
+
 The specification's planned size of 15,000 top cells counted synthesis
-alone. Its Lane count section now gives the size as placed.
+alone. Its Lane count section now gives the size as placed, from the
+release build.
