@@ -47,9 +47,18 @@ checkout.
              error run: runs/signoff.csv has no row for trsv_tile: run once with --record, and commit it
      SIGNOFF FAIL trsv_tile (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
-The tile's whole run with ``--record`` was started again alone from the
-same checkout. The tile is not signed off until a run of the tile gives
-``SIGNOFF PASS`` with its row committed; ``signoff/pending`` lists it.
+The tile's whole run with ``--record`` was then run alone from the same
+checkout (run ``tile_release_1_0_rerun``)::
+
+   PASS  drc          3 of 3 items passed, 2770 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS trsv_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its row is committed in ``runs/signoff.csv``, and ``signoff/pending`` is
+empty. The tile's ``--release`` run was not repeated after the row was
+written.
 
 =========================================  ==================  ==================
 Figure                                     lane                tile

@@ -48,3 +48,4 @@ flat_release_1_0,tile,13_eco,0.052,0.000,0.010,,,,flat_timing
 lane_release_bars,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0
 tile_release_bars,tile,13_eco,0.052,0.000,0.022,0,0,,release_1_0
 tile_signoff_pins,tile,13_eco,0.125,0.000,0.022,0,0,,tile_signoff
+tile_release_1_0_rerun,tile,13_eco,0.052,0.000,0.022,0,0,,release_1_0
