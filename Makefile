@@ -4,7 +4,9 @@ SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 .DEFAULT_GOAL = lane-place
 
-NUM_THREADS ?= 4
+# Every stage runs on eight threads, so that a rebuild repeats the release's layout. Only a
+# NUM_THREADS given on make's command line overrides it.
+NUM_THREADS := 8
 export NUM_THREADS
 export FLOW_DIR = $(CURDIR)/flow
 
@@ -245,9 +247,17 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout to GDS, then sign-off and the project's own checks
-.PHONY: signoff
+# The sign-off runs compare their figures with runs/signoff.csv. After a change that moves the
+# figures, make record runs the same steps and writes the new figures there instead.
+.PHONY: signoff record threads
 signoff:
 	bash scripts/signoff.sh
+
+record:
+	bash scripts/signoff.sh --record
+
+threads:
+	@echo $(NUM_THREADS)
 
 # Other parts of the build
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard flow/*/*.mk scripts/*.mk tb/*.mk)
