@@ -7,10 +7,16 @@ HANDOFF_LANE = $(addprefix $(LANE_VIEWS)/$(LANE_TOP),.lef .v _slow.lib _fast.lib
     _slow.spef _fast.spef _typical.spef) \
   $(LANE_FINAL)/$(LANE_TOP).gds constraints/trsv_lane_func.sdc constraints/trsv_lane_shift.sdc
 
-# Tile layout, top netlist and parasitics
+# Tile layout, top netlist and parasitics, abstract and timing views
 # The final stage writes the SPEF beside the netlist, one file for both corners.
 HANDOFF_TILE = $(addprefix $(TILE_FINAL)/$(TILE_TOP),.gds .v .spef) \
-  constraints/trsv_tile_func.sdc constraints/trsv_tile_shift.sdc
+  constraints/trsv_tile_func.sdc constraints/trsv_tile_shift.sdc \
+  $(TILE_ABSTRACT) $(TILE_LIBERTY) $(TILE_VIEW_SDC) $(TILE_LIBERTY_CHECK)
+
+# Constraints by mode and corner with every reference pin resolved, for timers without sign-off's
+# procedures
+HANDOFF_SDC_LANE = $(call handoff_sdc_files,lane)
+HANDOFF_SDC_TILE = $(call handoff_sdc_files,tile)
 
 # Lane port budget and flat timing
 HANDOFF_BUDGET = signoff/trsv_lane.budget.toml $(FLAT)/port_budget.txt $(FLAT)/port_budget.csv
@@ -32,17 +38,22 @@ handoff:
 	$(MAKE) lane-views lane-gds
 	@echo "== hand-off, tile"
 	$(MAKE) tile-final tile-gds tile-gds-check
-	@echo "== hand-off, flat timing"
 	@for file in $(HANDOFF_SIGNOFF_LANE) $(HANDOFF_SIGNOFF_TILE); do \
 	  test -s $$file || { echo "FAIL: handoff: no $$file, so flat timing would run on placement"; exit 1; }; \
 	done
+	@echo "== hand-off, tile abstract and timing views"
+	$(MAKE) tile-abstract tile-liberty tile-liberty-check
+	@echo "== hand-off, constraints with resolved reference pins"
+	$(MAKE) handoff-sdc handoff-sdc-check handoff-sdc-missing-pin
+	@echo "== hand-off, flat timing"
 	$(MAKE) flat-timing
 	@echo "== hand-off, files"
 	python3 scripts/handoff.py --out $(HANDOFF) \
-	  --into trsv_lane $(HANDOFF_LANE) \
-	  --into trsv_tile $(HANDOFF_TILE) \
+	  --into trsv_lane $(HANDOFF_LANE) $(HANDOFF_SDC_LANE) \
+	  --into trsv_tile $(HANDOFF_TILE) $(HANDOFF_SDC_TILE) \
 	  --into budget $(HANDOFF_BUDGET) \
 	  --into timing $(HANDOFF_TIMING) \
 	  --routed $(FLAT_REPORTS) \
-	  --newer $(LANE_FINAL)/$(LANE_TOP).def $(HANDOFF_SIGNOFF_LANE) \
-	  --newer $(TILE_FINAL)/$(TILE_TOP).def $(HANDOFF_SIGNOFF_TILE) $(TILE_FINAL)/$(TILE_TOP).spef
+	  --newer $(LANE_FINAL)/$(LANE_TOP).def $(HANDOFF_SIGNOFF_LANE) $(HANDOFF_SDC_LANE) \
+	  --newer $(TILE_FINAL)/$(TILE_TOP).def $(HANDOFF_SIGNOFF_TILE) $(TILE_FINAL)/$(TILE_TOP).spef \
+	    $(TILE_ABSTRACT) $(TILE_LIBERTY) $(HANDOFF_SDC_TILE)
