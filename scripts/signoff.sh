@@ -75,6 +75,7 @@ routed=(CHECK_LANE_STAGE=build/lane/final/trsv_lane CHECK_TILE_STAGE=build/tile/
 step flat_timing make flat-timing
 step scan_shift make "${routed[@]}" scan-shift
 step four_state make "${routed[@]}" four-state
+step lane_ports make "${routed[@]}" lane-ports lane-ports-mutant
 step targets make targets
 step power_solve make power-solve
 step handoff make handoff
