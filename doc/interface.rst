@@ -36,7 +36,11 @@ the receiving side. There is no asynchronous input.
 Both resets are synchronous and active low. ``rst_n`` is sampled on
 ``clk`` and ``axi_rst_n`` on ``clk_axi``. Every output is known and every
 valid and ready is low from the eighth edge of its clock after its reset
-is first sampled low, and stays so while that reset is held.
+is first sampled low, and stays so while that reset is held. The
+exception is ``scan_out``, which follows the last flop of its chain. Scan
+flops have no reset, so in a four-state simulation of the netlist
+``scan_out`` is unknown until that flop is first written. It carries no
+function outside shift mode.
 
 Core reset alone (``rst_n`` low)
    The tile registers ``rst_n`` at its west end, stretches it, and sends
@@ -638,6 +642,15 @@ from the edge at which a request is registered at the ``gq_`` port (cycle
    * - 9
      - data in the reorder buffer
 
+The crossbar offers the two oldest requests of each lane's queue to the
+banks. A request behind an older one whose bank is busy is therefore not
+held up by it. If it is one of the two oldest when it enters the queue
+at edge 1 and no other lane asks for its bank, it is granted at edge 2
+and its response is registered at the source's ``gr_`` input at edge 8,
+as in the table, while the older request still waits. A request third or
+further back in the queue waits until one of the two ahead of it has
+been granted. Responses then leave the reorder buffer in request order.
+
 A waiting local write takes its bank in a cycle in which the ``gs_``
 input register holds no read for that bank. The crossbar never grants a
 bank four cycles in a row while it sees that bank's ``gs_write_wait``,
@@ -647,13 +660,40 @@ head of a bank's queue waits at most four cycles. A write further back
 waits that long again for each write ahead of it. When a bank's queue is
 full, the finisher and the intake's ``LOAD_X`` hold until it has room.
 
-At the ports, a single nonzero with nothing else in flight takes at most
-31 cycles from the edge at which its beat is taken at ``nz_`` to the edge
-at which its result is taken at ``res_``, with ``res_ready`` high. The
-figure is the same for every target lane of a given source lane, and
-differs between source lanes only by their stream stations. Lanes 2, 3,
-6 and 7, in the columns far from the west end, have one more station on
-their nonzero and result streams than lanes 0, 1, 4 and 5.
+At the ports, a single SpMV nonzero with nothing else in flight takes
+exactly 28 cycles from the edge at which its beat is taken at ``nz_`` to
+the edge at which its result is taken at ``res_``, with ``res_ready``
+high, from lanes 0, 1, 4 and 5, and exactly 30 from lanes 2, 3, 6 and 7,
+within the limit of 31. The figure is the same for every target lane of a
+given source lane, and differs between source lanes only by their stream
+stations. Lanes 2, 3, 6 and 7, in the columns far from the west end, have
+one more station on their nonzero and result streams than lanes 0, 1, 4
+and 5, and each adds a cycle. For lanes 0, 1, 4 and 5, counting from the
+edge at which the beat is taken (edge 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - beat taken by the nonzero station at the west end
+   * - 1 to 3
+     - lane's ``nz_`` input register, the intake's buffer and decode
+   * - 4
+     - gather unit's input queue
+   * - 5
+     - request registered at ``gq_`` (edge 0 of the table above)
+   * - 14
+     - data in the reorder buffer and the term register (edge 9)
+   * - 15, 19, 23
+     - multiplier operands, adder operands, sum, four stages apart
+   * - 24, 25
+     - result queue, ``rs_`` output register
+   * - 26, 27
+     - result station, merge
+   * - 28
+     - result taken at ``res_``
 
 
 Level release
@@ -685,5 +725,36 @@ lane whose next gather is waiting registers it at its ``gq_`` port.
 
 At the ports, in a two-level solve whose second level has one row that
 gathers the first level's one x from another lane, the second result is
-taken at ``res_`` at most 35 cycles after the first, with ``res_ready``
-high.
+taken at ``res_`` exactly 32 cycles after the first, with ``res_ready``
+high, when the two lanes have the same number of stream stations. A
+gathering lane among 2, 3, 6 and 7 adds a cycle for its extra result
+station, and a first lane among them takes one off, so the figure is 31
+to 33 cycles, within the bound of 35. For lanes 0, 1, 4 and 5, counting
+from the last x write (edge 0 of the table above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - first level's x written into the SRAM and into the first lane's
+       result queue
+   * - 1 to 4
+     - ``rs_`` output register, result station, merge, first result
+       taken at ``res_``
+   * - 8
+     - gathering lane's request registered at ``gq_``
+   * - 17
+     - data in the reorder buffer and the term register (round trip
+       edge 9)
+   * - 18, 22, 26
+     - multiplier operands, adder operands, sum, four stages apart
+   * - 27, 31
+     - sum and 1/d in the multiplier's operands, x four stages later
+   * - 32
+     - x written into the SRAM and into the gathering lane's result
+       queue
+   * - 33 to 36
+     - ``rs_`` output register, result station, merge, second result
+       taken at ``res_``

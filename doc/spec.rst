@@ -494,9 +494,13 @@ Each run is selected with ``+test=NAME``.
      - subnormals, infinities, NaNs, signed zeros and overflow
      - values and ``INVALID`` and ``OVERFLOW``
    * - ``budgets``
-     - single requests between each pair of lanes, and each level
-       release
-     - round trip of 9 cycles and release of exactly 8
+     - single requests between each pair of lanes, each level release
+       with every lane as the gathering lane, and for every lane a stream
+       of requests to a busy bank with requests to a free bank behind
+       them
+     - round trip of 9 cycles and release of exactly 8, by the exact port
+       figures of *Norham-TRSV interface*, and every lane within 16
+       cycles of a control lane whose requests all find free banks
    * - ``ordering``
      - solve then solve, solve then SpMV, SpMV then solve, with a full
        result path during closing rows
@@ -507,3 +511,34 @@ the x store's ordering are model-checked as described in *Norham-TRSV
 protocol models*. The netlists are simulated at gate level, each scan
 chain is shifted in simulation, and a short four-state simulation checks
 that no control output is unknown after reset.
+
+Lane port check
+~~~~~~~~~~~~~~~
+
+The testbench sees only the tile's ports, so ``make lane-ports`` binds a
+monitor to every lane and checks the cycle budgets at the lane ports in
+the ``budgets``, ``solve``, ``backpressure`` and ``spmv`` runs, on the RTL,
+on the tile RTL with the lane netlist and on both netlists (give
+``CHECK_LANE_STAGE`` and ``CHECK_TILE_STAGE`` for the routed ones). The
+ports are sampled at the falling edge, and edges are numbered as in the
+tables of *Norham-TRSV interface*. A lane's next gather counts as waiting
+when the first beat that it took behind the ``LEVEL_END`` needs a gather,
+was taken at ``nz_`` no later than the level's last ``lv_done`` and finds
+a credit. Every such lane must register that gather at ``gq_`` exactly 8
+edges after the last ``lv_done``, and no lane may do so sooner. Responses
+are matched to requests by tag, and a response at ``gr_`` at edge r is
+taken as a grant at edge r - 6, which the monitor confirms as a read at
+the target bank's ``gs_`` port. Counting from a request's edge 0, a
+request is conflict-free when no other request for its bank, from any
+lane, was registered by edge 0 and granted at edge 2 or later, the bank's
+``gs_write_wait`` was low at edges 0 and 1, and no older request of its
+lane was granted at edge 2 or later. Its round trip must be at most 11
+cycles. A request that meets the same conditions except for one older
+request of its lane, granted at edge 3 or later, must have its response
+at ``gr_`` at edge 8. Each run prints the counts, the extreme gaps and
+the distribution of round trips, and fails if it checked no level or no
+conflict-free gather. At gate level the testbench's own reset check fails
+on the lane chains' ``scan_out``, which stays unknown until its flop is
+first written, so there only the monitor's verdict counts. The target
+``lane-ports-mutant`` releases the lanes one cycle late and lets lane 5
+offer only its oldest request, and the monitor must fail each.

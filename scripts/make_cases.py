@@ -32,6 +32,7 @@ LEVEL_GAP = 16
 COUNTS_UNDEFINED = 32
 HEAD_OF_LINE = 64
 HELD_SUM = 128
+SECOND_SLOT = 256
 
 # Rows whose x every directed case may gather, loaded ahead of it
 PRELOADED = 1024
@@ -517,6 +518,69 @@ def scenario_head_of_line(rng, victim, control, busy_target, victim_targets, con
                     terms.append(term(rng, rng.choice(bank_rows(*bank_of(target), 40, 16))))
             rows.append((global_row(lane, 200 + k), terms))
     return spmv_streams({}, rows)
+
+
+# Busy-bank terms of a victim in each segment, the terms from one to the next, and the terms of a
+# contender. A busy-bank request waits at most a few cycles for its turn among the six lanes that
+# ask for the bank, so the next one, at least eight terms later, finds it granted.
+SECOND_SLOT_BUSY_TERMS = 40
+SECOND_SLOT_GAPS = (8, 13)
+SECOND_SLOT_CONTENDER_STEPS = 74
+
+
+def scenario_second_slot(rng, victims, control, busy_target, free_targets):
+    """The contenders read one bank without pause, and the victims read it too, every few terms.
+
+    free_targets[lane] gives each victim and the control its free bank in each segment of its
+    stream, a bank that no other lane reads in that segment. In each segment every victim reads the
+    busy bank SECOND_SLOT_BUSY_TERMS times, each time followed by a random number of free-bank terms
+    (SECOND_SLOT_GAPS less one), so that its busy-bank request finds the bank's arbiter at a random
+    point of its round, and the free-bank requests queue behind a busy-bank one that waits. The
+    control runs the same number of terms, all on its free banks. The other five lanes contend.
+    """
+    busy = bank_rows(*bank_of(busy_target), 40, 16)
+    segments = len(free_targets[control])
+    shape = [[rng.randrange(*SECOND_SLOT_GAPS) for _ in range(SECOND_SLOT_BUSY_TERMS)] for _ in range(segments)]
+    rows = []
+    for lane in range(LANES):
+        columns = []
+        if lane in free_targets:
+            for target, gaps in zip(free_targets[lane], shape):
+                free = bank_rows(*bank_of(target), 40, 16)
+                for gap in gaps:
+                    columns.append(rng.choice(busy if lane in victims else free))
+                    columns += [rng.choice(free) for _ in range(gap - 1)]
+        else:
+            columns = [rng.choice(busy) for _ in range(GROUP * SECOND_SLOT_CONTENDER_STEPS)]
+        terms = [[] for _ in range(GROUP)]
+        for position, column in enumerate(columns):
+            terms[position % GROUP].append(term(rng, column))
+        rows += [(global_row(lane, 230 + k), terms[k]) for k in range(GROUP)]
+    return spmv_streams({}, rows)
+
+
+def second_slot_ops(rng):
+    """Two operations for each pair of victims with the same stations, with a busy bank each.
+
+    Each operation runs eight segments. The victims take the eight banks of one half of a shuffled
+    bank order, four segments apart, and the control the other half less its busy bank. Over the
+    two operations each victim's queue thus has every one of the 16 banks behind its busy-bank
+    requests for a whole segment, the other operation's busy bank included.
+    """
+    ops = []
+    for first in range(LANES // 2):
+        victims = [first, first + LANES // 2]
+        control = first ^ 1
+        order = list(range(2 * LANES))
+        rng.shuffle(order)
+        for half in (0, 1):
+            busy = order[LANES * half]
+            mine = order[LANES * (1 - half):LANES * (2 - half)]
+            spare = [target for target in order[LANES * half:LANES * (half + 1)] if target != busy]
+            free = {victims[0]: mine, victims[1]: mine[LANES // 2:] + mine[:LANES // 2],
+                    control: [spare[k % len(spare)] for k in range(LANES)]}
+            ops.append((victims, control, busy, free))
+    return ops
 
 
 HELD_FIRST_LOCAL = 220
@@ -1017,7 +1081,7 @@ def case_budgets():
         coefficients = {first: (to_bits(3.0), to_bits(0.5)), second: (to_bits(1.0), to_bits(0.25))}
         levels = [[(first, [])], [(second, [(first, to_bits(2.0))])]]
         case.add(SOLVE, solve_streams(levels, coefficients), f"level release from lane {source} to lane {target}",
-                 flags=LEVEL_GAP)
+                 flags=LEVEL_GAP, offset=source | target << 4)
 
     # X store trace 1, barriers with no x write waiting, in lanes with and without LOAD_X
     loaded = {global_row(lane, local): random_double(rng, -3, 3) for lane in range(4) for local in (30, 31)}
@@ -1058,6 +1122,14 @@ def case_budgets():
         case.add(SOLVE, scenario_held_sum(held, victim, control),
                  f"lane {victim} closes a row among ready terms, lane {control} beside it", flags=HELD_SUM,
                  offset=victim | control << 4, trigger=HELD_FIRST_LOCAL)
+
+    # Each lane's queue with its oldest request on a busy bank and the next ones on free banks,
+    # beside a control lane with the same stations whose terms all read free banks
+    second = random.Random(912)
+    for victims, control, busy, free in second_slot_ops(second):
+        case.add(SPMV, scenario_second_slot(second, victims, control, busy, free),
+                 f"lanes {victims[0]} and {victims[1]} with requests behind busy bank {busy}, lane {control} beside them",
+                 flags=SECOND_SLOT, offset=sum(1 << lane for lane in victims) | control << 8)
     return case
 
 

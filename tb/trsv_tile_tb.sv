@@ -7,7 +7,7 @@
 module trsv_tile_tb;
 
   localparam int LANES = 8;
-  localparam int MAX_BEATS = 16384;
+  localparam int MAX_BEATS = 32768;
   localparam int MAX_RESULTS = 4096;
   localparam int MAX_OPS = 64;
   localparam int OP_WORDS = 24;
@@ -19,6 +19,16 @@ module trsv_tile_tb;
 
   // Lanes 2, 3, 6 and 7 have one more station on their nonzero and result streams
   localparam logic [LANES-1:0] FAR_LANES = 8'b1100_1100;
+
+  // Exact port figures of the interface's "At the ports" paragraphs, between lanes 0, 1, 4 and 5.
+  // A single nonzero takes 5 edges to the gq_ port, the 9 of the gather round trip and 14 from the
+  // reorder buffer to the res_ port; a far source lane adds its nonzero and its result station.
+  localparam int SINGLE_LATENCY_CYCLES = 5 + 9 + 14;
+
+  // From the first level's result at res_ to the second's: the first result reaches res_ 4 edges
+  // after the last x write, and the second 8 (release) + 9 (round trip) + 19 (reorder buffer to
+  // res_) after it. A far gathering lane adds its result station and a far first lane takes one off.
+  localparam int LEVEL_GAP_CYCLES = 8 + 9 + 19 - 4;
 
   // Reset entry at the ports
   localparam int RESET_ENTRY_EDGES = 8;
@@ -46,6 +56,10 @@ module trsv_tile_tb;
   // that offered only its oldest request would start to compete only then and fall behind.
   localparam int HEAD_OF_LINE_LAG_LIMIT = LANES;
 
+  // A lane whose busy-bank requests each have free-bank ones behind them keeps pace with a control
+  // lane to within a margin that does not grow with the stream (see check_second_slot)
+  localparam int SECOND_SLOT_LAG_LIMIT = 2 * LANES;
+
   // Operation flags from the case files
   localparam logic [31:0] OP_CUT = 32'h1;
   localparam logic [31:0] OP_BACK_TO_BACK = 32'h2;
@@ -55,6 +69,7 @@ module trsv_tile_tb;
   localparam logic [31:0] OP_COUNTS_UNDEFINED = 32'h20;
   localparam logic [31:0] OP_HEAD_OF_LINE = 32'h40;
   localparam logic [31:0] OP_HELD_SUM = 32'h80;
+  localparam logic [31:0] OP_SECOND_SLOT = 32'h100;
 
   // Register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -1634,6 +1649,11 @@ module trsv_tile_tb;
         check(row_arrival[row] >= 0 && latency == first_latency && latency <= SINGLE_LATENCY_LIMIT,
               $sformatf("lane %0d to lane %0d: latency %0d cycles, %0d to lane 0, bound %0d", source, target,
                         latency, first_latency, SINGLE_LATENCY_LIMIT));
+
+        // The exact figure, with the source lane's two stations
+        check(latency == single_latency(source),
+              $sformatf("lane %0d to lane %0d: latency %0d cycles, expected exactly %0d", source, target, latency,
+                        single_latency(source)));
         wait_cycles(4);
       end
     end
@@ -1657,6 +1677,7 @@ module trsv_tile_tb;
           int internal;
           gap = level_gap(op, first_lane, last_lane);
           worst_gap = gap > worst_gap ? gap : worst_gap;
+          check_level_gap(op, gap, first_lane, last_lane);
 
           // Compare the gap without the result stations with the first pair's
           // The release reaches every lane with the same latency and a gather takes the same round
@@ -1678,13 +1699,50 @@ module trsv_tile_tb;
         if (op_flag(op, OP_HELD_SUM)) begin
           check_held_sum(op);
         end
+        if (op_flag(op, OP_SECOND_SLOT)) begin
+          check_second_slot(op);
+        end
       end
     end
     $display("FIGURE level_gap_cycles %0d", worst_gap);
     for (int lane = 0; lane < LANES; lane++) begin
       check(head_of_line_runs[lane] > 0, $sformatf("lane %0d never runs behind a busy bank", lane));
+      check(level_gap_runs[lane] > 0, $sformatf("lane %0d never gathers across a level release", lane));
+      check(second_slot_runs[lane] > 0, $sformatf("lane %0d never has a free-bank request behind a busy-bank one",
+                                                  lane));
     end
     $display("lanes behind a busy bank: at most %0d cycles behind their control lanes", worst_head_of_line_lag);
+    $display("lanes with busy-bank requests ahead of free-bank ones: at most %0d cycles behind their control lanes",
+             worst_second_slot_lag);
+  endtask
+
+  // Exact port figures
+  function automatic int single_latency(int source);
+    return SINGLE_LATENCY_CYCLES + 2 * int'(FAR_LANES[source]);
+  endfunction
+
+  function automatic int exact_level_gap(int first_lane, int gathering_lane);
+    return LEVEL_GAP_CYCLES + int'(FAR_LANES[gathering_lane]) - int'(FAR_LANES[first_lane]);
+  endfunction
+
+  // Check a two-level solve's gap against the exact figure for its pair of lanes
+  int level_gap_runs [LANES];
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      level_gap_runs[lane] = 0;
+    end
+  end
+
+  task automatic check_level_gap(int op, int gap, int first_lane, int last_lane);
+    int source;
+    int target;
+    source = int'(op_word(op, 6) & 32'hF);
+    target = int'((op_word(op, 6) >> 4) & 32'hF);
+    level_gap_runs[target]++;
+    check(first_lane == source && last_lane == target && gap == exact_level_gap(source, target),
+          $sformatf("operation %0d: lane %0d to lane %0d takes %0d cycles between the levels' results, expected lane %0d to lane %0d in exactly %0d",
+                    op, first_lane, last_lane, gap, source, target, exact_level_gap(source, target)));
   endtask
 
   function automatic longint first_nonzero_taken(int op, int lane);
@@ -1731,6 +1789,49 @@ module trsv_tile_tb;
                     op, victim, victim_span, control, control_span, HEAD_OF_LINE_LAG_LIMIT));
     $display("operation %0d: lane %0d behind a busy bank %0d cycles, lane %0d beside it %0d", op, victim,
              victim_span, control, control_span);
+  endtask
+
+  // Compare each lane whose busy-bank requests have free-bank ones behind them with its control lane
+  // Five contenders keep one bank busy. A victim's busy-bank request waits for its turn there among
+  // up to six other lanes, and the next one comes eight to twelve terms later. Its queue offers its
+  // two oldest requests, so the free-bank requests behind a waiting one are granted as they arrive
+  // (interface, Gather round trip) and their responses wait in the 16-entry reorder buffer. The
+  // victim then keeps pace with the control, whose terms all read free banks of their own, to within
+  // a margin that does not grow with the stream. A queue that offered only its oldest request would
+  // hold every free-bank request behind a busy-bank one until its grant, and the lane would lose
+  // that wait, some two cycles on average, at each busy-bank term: about 80 cycles in a segment of
+  // 40 such terms if it failed for a single free bank, and several hundred if it failed for all.
+  int second_slot_runs [LANES];
+  longint worst_second_slot_lag = 0;
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      second_slot_runs[lane] = 0;
+    end
+  end
+
+  task automatic check_second_slot(int op);
+    logic [LANES-1:0] victims;
+    int control;
+    longint control_span;
+    victims = op_word(op, 6)[LANES-1:0];
+    control = int'((op_word(op, 6) >> 8) & 32'hF);
+    control_span = lane_span(op, control);
+    for (int victim = 0; victim < LANES; victim++) begin
+      longint victim_span;
+      if (!victims[victim]) begin
+        continue;
+      end
+      victim_span = lane_span(op, victim);
+      second_slot_runs[victim]++;
+      worst_second_slot_lag = victim_span - control_span > worst_second_slot_lag ? victim_span - control_span
+                                                                                 : worst_second_slot_lag;
+      check(victim_span >= 0 && control_span >= 0 && victim_span - control_span <= SECOND_SLOT_LAG_LIMIT,
+            $sformatf("operation %0d: lane %0d with busy-bank requests ahead of free-bank ones takes %0d cycles, lane %0d beside it %0d, bound %0d more",
+                      op, victim, victim_span, control, control_span, SECOND_SLOT_LAG_LIMIT));
+      $display("operation %0d: lane %0d with busy-bank requests ahead of free-bank ones %0d cycles, lane %0d beside it %0d",
+               op, victim, victim_span, control, control_span);
+    end
   endtask
 
   // Compare the rows that a lane closes behind a held sum with the same rows of its control lane
