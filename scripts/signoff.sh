@@ -22,13 +22,14 @@ echo "== $threads threads, sign-off ${record[*]:-compares with runs/signoff.csv}
 
 # Sample the memory in use while a step runs, in GB
 watch_memory() {
-  local peak=0 used
-  while sleep 5; do
+  local peak=-1 used
+  while true; do
     used=$(awk '/^MemTotal:/ {total = $2} /^MemAvailable:/ {free = $2} END {printf "%d", (total - free) / 1048576 * 10}' /proc/meminfo)
     if [ "$used" -gt "$peak" ]; then
       peak=$used
       echo "$((peak / 10)).$((peak % 10))" > "$1"
     fi
+    sleep 5
   done
 }
 
@@ -39,7 +40,7 @@ step() {
   local started=$SECONDS
   local memory=build/release/$name.memory
   echo "== $name: $*"
-  echo 0 > "$memory"
+  echo unknown > "$memory"
   watch_memory "$memory" &
   local watcher=$!
   "$@" >"build/release/$name.log" 2>&1
