@@ -6,7 +6,9 @@ the changes made after it were reviewed in the same way. Each row below is
 a case that fails under the earlier plan, with the fix that *Norham-TRSV
 specification* and *Norham-TRSV interface* now carry. No requirement was
 eased. Rows 1 to 11 are the findings of *Design review of the tile plan*,
-and rows 12 to 16 come from the second review.
+and rows 12 to 16 come from the second review. Rows 17 to 19 are cases
+that release 1.0 left open, found by its mutants checks and its hand-off.
+They change no RTL and no layout.
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -215,11 +217,52 @@ where the test runs and fails.
      - ``+test=core_reset`` with one-cycle pulses in mid-traffic and
        around a level release
      - covered
+   * - 17
+     - Every lane releases a level 9 cycles after the last x write, one
+       late. The two-level gap at the ports rises from 32 to 33 cycles,
+       inside the interface's bound of 35, and only an RTL assertion,
+       which the mutants run leaves out, sees it.
+     - medium
+     - The interface gives the exact port figures that follow from its
+       tables: 28 or 30 cycles for a single nonzero, and 32 for the
+       two-level case, with a cycle for each far lane's station.
+     - ``+test=budgets`` with every lane as the gathering lane, and the
+       lane port check (``make lane-ports``), which holds every release
+       of every lane to 8 at the lane ports on the RTL and both netlists
+     - covered; the mutant is caught at the lane
+       (``runs/bench_mutants_1_0_1.rst``)
+   * - 18
+     - A crossbar queue offers only its oldest request, so a request
+       behind one that waits on a busy bank waits too. The lane falls six
+       cycles behind its control lane, inside the bench's bound of eight.
+     - medium
+     - The interface states that the second-oldest request is granted
+       as soon as its bank is free. Each queue gets a directed stream in
+       which its requests to a busy bank have requests to free banks
+       behind them.
+     - ``+test=budgets``, every lane within 16 cycles of a control lane,
+       and the lane port check's second-oldest rule (response at edge 8)
+     - covered; the mutant falls 67 cycles behind and is caught at the
+       tile
+   * - 19
+     - A chip integrator gets no abstract or timing view of the tile, and
+       the constraints of both levels read only where the sign-off
+       command is installed, because they call its ``at_mean_arrival``.
+     - high
+     - ``make handoff`` writes the tile's LEF abstract and its slow, fast
+       and typical Liberty from the routed tile, and each level's
+       constraints by mode and corner with the reference pin that
+       sign-off picks.
+     - ``make tile-liberty-check`` (views against the routed tile within
+       5 ps), ``make handoff-sdc-check`` (same port slacks within 0.1
+       ps) and ``make handoff-sdc-missing-pin``
+     - covered (``runs/tile_views.rst``, ``runs/handoff_sdc.rst``)
 
 The first review also left two budgets to be measured, because the plan's
 figures could neither confirm nor refute them. The static drop split of
 1.0% in the lane and 1.5% in the top is held by sign-off's drop check at
-each level. The lane meets its share and the top misses it (run
-``tile_signoff_renamed``), which ``signoff/pending`` lists. The cap of 32%
+each level. Both levels meet their shares (0.57% in the lane and 0.87% in
+the top, release 1.0), after the lane's supply pins were cut into pieces
+(``runs/tile_grid_drop.rst``). The cap of 32%
 SLVT cells at each level is measured by ``make targets``, which the
 sign-off configuration does not hold.

@@ -243,45 +243,90 @@ Hand-off views
 
 ``make handoff`` gathers every file that the chip needs into
 ``build/handoff``. It builds the lane's views and GDS, then the tile's
-final layout and its GDS with the eight lanes merged, checks that every
-lane in that GDS carries the lane's own layout, and runs flat timing with
-the port budget table. It then copies the files and writes
+final layout and its GDS with the eight lanes merged, and checks that
+every lane in that GDS carries the lane's own layout. It then writes the
+tile's abstract and timing views and reads each view back against the
+routed tile, writes both levels' constraints with their reference pins
+resolved and checks them against the project's own, and runs flat timing
+with the port budget table. Last, it copies the files and writes
 ``MANIFEST.txt``, which gives each file, the build file it came from and
 its SHA-256.
 
 Run the whole sign-off of both levels (``make signoff``) first, because
-flat timing reads the routed netlists and parasitics that only sign-off's
-whole runs write. ``make handoff`` stops before flat timing without them,
-and it stops if any file is missing, if flat timing ran on parasitics
-estimated from placement, or if sign-off's netlists are older than the
-final layouts. A failed hand-off leaves no ``build/handoff`` behind.
+the tile's views, the resolved constraints and flat timing read the
+routed databases, netlists and parasitics that only sign-off's whole runs
+write. ``make handoff`` stops without them, and it stops if any file is
+missing, if any check fails, if flat timing ran on parasitics estimated
+from placement, or if sign-off's files are older than the final layouts.
+A failed hand-off leaves no ``build/handoff`` behind.
 
-=================================================  ==================================================
-File in ``build/handoff``                          Contents
-=================================================  ==================================================
-``trsv_lane/trsv_lane.lef``                        lane abstract, every used layer blocked over the die
-``trsv_lane/trsv_lane.gds``                        lane layout, cells as instances, SRAMs as black boxes
-``trsv_lane/trsv_lane_slow.lib``                   lane timing view at SS, also ``_fast`` (FF) and
-                                                   ``_typical`` (TT)
-``trsv_lane/trsv_lane.v``                          lane netlist without taps and fillers
-``trsv_lane/trsv_lane_slow.spef``                  lane parasitics, also ``_fast`` and ``_typical``
-``trsv_lane/trsv_lane_func.sdc``                   lane constraints, also ``_shift``
-``trsv_tile/trsv_tile.gds``                        tile layout with the eight lanes merged
-``trsv_tile/trsv_tile.v``                          tile netlist, the top with ``trsv_lane`` as a module
-``trsv_tile/trsv_tile.spef``                       parasitics of the top alone, one file for every corner
-``trsv_tile/trsv_tile_func.sdc``                   tile constraints, also ``_shift``
-``budget/trsv_lane.budget.toml``                   the lane port budget set
-``budget/port_budget.txt``, ``port_budget.csv``    each lane port's budget against its worst flat figure
-                                                   over the eight lanes, with the lane and the slack
-``timing/timing_func_slow.txt``, ``.log``          flat timing, worst setup and hold and the worst paths,
-                                                   also ``func_fast``, ``shift_slow`` and ``shift_fast``
-=================================================  ==================================================
+=====================================================  ==================================================
+File in ``build/handoff``                              Contents
+=====================================================  ==================================================
+``trsv_lane/trsv_lane.lef``                            lane abstract, every used layer blocked over the die
+``trsv_lane/trsv_lane.gds``                            lane layout, cells as instances, SRAMs as black boxes
+``trsv_lane/trsv_lane_slow.lib``                       lane timing view at SS, also ``_fast`` (FF) and
+                                                       ``_typical`` (TT)
+``trsv_lane/trsv_lane.v``                              lane netlist without taps and fillers
+``trsv_lane/trsv_lane_slow.spef``                      lane parasitics, also ``_fast`` and ``_typical``
+``trsv_lane/trsv_lane_func.sdc``                       lane constraints as the project keeps them, also
+                                                       ``_shift``
+``trsv_lane/trsv_lane_func_slow.sdc``                  lane constraints of one mode and corner with the
+                                                       reference pin resolved, also ``func_fast``,
+                                                       ``shift_slow`` and ``shift_fast``
+``trsv_tile/trsv_tile.gds``                            tile layout with the eight lanes merged
+``trsv_tile/trsv_tile.lef``                            tile abstract: outline, signal pins on the west
+                                                       edge, VDD and VSS on M8 and M9, M1 to M7 blocked
+``trsv_tile/trsv_tile_slow.lib``                       tile timing view at SS, also ``_fast`` and
+                                                       ``_typical``
+``trsv_tile/trsv_tile_views.sdc``                      the functional constraints that the views were
+                                                       written with
+``trsv_tile/liberty_check.txt``                        the views read back against the routed tile
+``trsv_tile/trsv_tile.v``                              tile netlist, the top with ``trsv_lane`` as a module
+``trsv_tile/trsv_tile.spef``                           parasitics of the top alone, one file for every corner
+``trsv_tile/trsv_tile_func.sdc``                       tile constraints as the project keeps them, also
+                                                       ``_shift``
+``trsv_tile/trsv_tile_func_slow.sdc``                  tile constraints of one mode and corner with the
+                                                       reference pins resolved, also ``func_fast``,
+                                                       ``shift_slow`` and ``shift_fast``
+``budget/trsv_lane.budget.toml``                       the lane port budget set
+``budget/port_budget.txt``, ``port_budget.csv``        each lane port's budget against its worst flat figure
+                                                       over the eight lanes, with the lane and the slack
+``timing/timing_func_slow.txt``, ``.log``              flat timing, worst setup and hold and the worst paths,
+                                                       also ``func_fast``, ``shift_slow`` and ``shift_fast``
+=====================================================  ==================================================
+
+Place the tile by ``trsv_tile.lef`` and time it by its Liberty views. The
+views were written one corner a session from the routed tile with
+sign-off's parasitics and the lanes' own views, from the functional
+constraints without their driving cells. Time them with propagated
+clocks, because the clock-to-output arcs carry the tile's insertion
+delay, and apply the same 5% early and late cell derates, which the
+views' clock-to-output arcs leave out while their setup and hold arcs
+include them. ``scan_en`` is free in the views, so its arcs are those of
+a single-cycle path. Hold it at 0 by case analysis in functional mode,
+and give it the shift mode's eight-cycle budget when you time shift.
+
+The views carry the figures of the timer that wrote them. Read back in a
+wrapper, they match the routed tile in that timer within 1 ps at every
+corner. OpenROAD, which sign-off uses, times some AXI4-Lite inputs through
+complex gates of the routed tile up to 8 ps faster for setup and 15 ps
+faster for hold than the views give, so the views are pessimistic there
+and never optimistic by more than the check's 5 ps
+(``runs/tile_liberty_check.txt``).
+
+The mode constraints of both levels take the mean clock arrival from a
+procedure of the sign-off command (``at_mean_arrival``), so they read only
+where that command is installed. The resolved copies name the register
+that the procedure picks, one corner at a time as sign-off times it, and
+need nothing beyond standard SDC. Use the copy of the corner that you
+time. ``make handoff-sdc-check`` times every port of both levels with
+both sets in OpenROAD on sign-off's database and fails on any difference
+over 0.1 ps, and on a reference pin that matches no pin or several.
 
 To time the tile flat, link ``trsv_tile.v`` with ``trsv_lane.v``, read
 the tile's SPEF, and read the lane's SPEF of the corner once for each lane
-instance by its path. Note that the mode constraints take the mean clock
-arrival from a procedure of the sign-off command (``at_mean_arrival``), so
-they read only where that command is installed.
+instance by its path.
 
 What rests on estimates
 -----------------------
@@ -295,15 +340,8 @@ What rests on estimates
   are timed on it at every corner, under a 10% derate in place of 5%.
 * The top is built and signed off against the lane's abstract and timing
   views, so paths inside the lanes do not count in the top's own slack.
-  Flat timing across both levels checks the boundary, and its run on the
-  re-closed levels is still to come.
+  Flat timing across both levels checks the boundary.
 * The top's 21 mW and the bump sites are estimates, as given under Power.
-
-Open items
-----------
-
-* ``make handoff`` gives no abstract and no timing view of the tile
-  itself.
 
 Measured figures, and every target still missed, are in the README, in
 ``signoff/pending`` and in the table of runs in ``runs/``.

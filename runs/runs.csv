@@ -49,3 +49,9 @@ lane_release_bars,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0
 tile_release_bars,tile,13_eco,0.052,0.000,0.022,0,0,,release_1_0
 tile_signoff_pins,tile,13_eco,0.125,0.000,0.022,0,0,,tile_signoff
 tile_release_1_0_rerun,tile,13_eco,0.052,0.000,0.022,0,0,,release_1_0
+mutants_lane_1_0_1,lane,rtl,,,,,,,bench_mutants_1_0_1
+mutants_tile_1_0_1,tile,rtl,,,,,,,bench_mutants_1_0_1
+lane_ports_1_0_1,tile,13_eco,,,,,,,lane_ports
+tile_views_1_0_1,tile,13_eco,,,,,,,tile_views
+handoff_sdc_router,tile,13_eco,,,,,,,handoff_sdc
+handoff_sdc_1_0_1,tile,13_eco,,,,,,,handoff_sdc
