@@ -35,6 +35,9 @@ step fpu_unit make fpu-unit
 # Run the four-state simulation from reset
 step four_state make four-state-rtl
 
+# Hold the lane ports to the cycle budgets on the RTL, and see both late mutants fail
+step lane_ports make lane-ports-rtl lane-ports-mutant
+
 # Place the lane and check it
 step lane_flow make lane-ci
 
