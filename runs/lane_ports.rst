@@ -3,7 +3,9 @@ Lane port check: release gap and round trip at the lane ports
 
 Run ``lane_ports_1_0_1`` (``make lane-ports`` and ``make lane-ports-mutant``
 on the release layouts, ``CHECK_LANE_STAGE=build/lane/final/trsv_lane``
-and ``CHECK_TILE_STAGE=build/tile/final/trsv_tile``).
+and ``CHECK_TILE_STAGE=build/tile/final/trsv_tile``), repeated as step
+``lane_ports`` of the release run ``release_1_0_1``, whose figures the
+table gives.
 
 Two mutants survived the mutants checks of release 1.0. Both change what
 happens at a lane's ports by a cycle or two while every figure at the
@@ -25,14 +27,16 @@ at ``gr_`` at edge 8.
 ======================  ======  =============  ========  ===============  ==============
 Bench run               Levels  Waiting gaps   Gathers   Conflict-free    Second oldest
 ======================  ======  =============  ========  ===============  ==============
-``budgets``             42      280, all 8     24,632    5,785, all 9     720, all 9
+``budgets``             50      344, all 8     125,373   31,506, all 9    10,494, all 9
 ``solve``               31      248, all 8     15,872    734, all 9       277, all 9
 ``backpressure``        8       64, all 8      6,720     2,050, all 9     365, all 9
 ``spmv``                1       8, all 8       65,536    40, all 9        53, all 9
 ======================  ======  =============  ========  ===============  ==============
 
 The figures are the same on the RTL and on both netlist views. The whole
-target took 1 min 55 s.
+step, with the mutants, took 151 s in the release run. The ``budgets``
+run gained the testbench's new directed cases after the check was first
+run (42 levels and 24,632 gathers then).
 
 Each of the two mutants, applied to a copy of the RTL, fails the monitor
 in all four runs. With the release term of ``gate_open`` in
