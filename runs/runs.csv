@@ -55,3 +55,5 @@ lane_ports_1_0_1,tile,13_eco,,,,,,,lane_ports
 tile_views_1_0_1,tile,13_eco,,,,,,,tile_views
 handoff_sdc_router,tile,13_eco,,,,,,,handoff_sdc
 handoff_sdc_1_0_1,tile,13_eco,,,,,,,handoff_sdc
+release_1_0_1,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0_1
+release_1_0_1,tile,13_eco,0.052,0.000,0.022,0,0,8421,release_1_0_1
