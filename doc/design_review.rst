@@ -114,7 +114,7 @@ where the test runs and fails.
        cycle for SpMV and 4.5 for a solve.
      - sign-off goals ``spmv_nnz_per_lane_cycle`` and
        ``solve_nnz_per_lane_cycle`` on ``+test=spmv`` and ``+test=solve``
-     - covered, 0.833 and 0.542 a lane (run ``tile_signoff_renamed``)
+     - covered, 0.837 and 0.553 a lane (run ``release_1_0_1``)
    * - 8
      - Level scheduling often numbers the rows of a level consecutively.
        With rows assigned to lanes in blocks of 512, a 64-row level on
