@@ -67,5 +67,15 @@ table as ``runs/flat_release_1_0.txt``. The lane port check held 664
 release gaps to 8 cycles and 34,330 conflict-free gathers to 9 cycles in
 each of its three views (``runs/lane_ports.rst``).
 
-CI (``.ci/run`` with an empty ``HOME`` on a clean clone of main) is given
-in the README with its commit.
+CI (``.ci/run`` with an empty ``HOME``) passed 7 of 7 steps on a clean
+clone of commit ``dcbec46``, which adds the lane port check on the RTL to
+CI and records to the release commit::
+
+   PASS tile_function (171 s)
+   PASS lane_function (49 s)
+   PASS fpu_unit (4 s)
+   PASS four_state (0 s)
+   PASS lane_ports (11 s)
+   PASS lane_flow (76 s)
+   PASS tile_early (59 s)
+   7 passed, 0 failed
