@@ -79,3 +79,13 @@ CI and records to the release commit::
    PASS lane_flow (76 s)
    PASS tile_early (59 s)
    7 passed, 0 failed
+
+The release bars were then run alone on the same build, one level after
+the other (``signoff run --release``, runs ``lane_release_1_0_1`` and
+``tile_release_1_0_1``)::
+
+   SIGNOFF PASS trsv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS trsv_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+An earlier start of the lane's release run had stopped without a verdict
+when the session's processes were ended, and was started again.

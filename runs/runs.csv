@@ -57,3 +57,5 @@ handoff_sdc_router,tile,13_eco,,,,,,,handoff_sdc
 handoff_sdc_1_0_1,tile,13_eco,,,,,,,handoff_sdc
 release_1_0_1,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0_1
 release_1_0_1,tile,13_eco,0.052,0.000,0.022,0,0,8421,release_1_0_1
+lane_release_1_0_1,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0_1
+tile_release_1_0_1,tile,13_eco,0.052,0.000,0.022,0,0,8421,release_1_0_1
