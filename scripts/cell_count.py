@@ -16,7 +16,7 @@ KINDS = [
     ("port buffers", r"^(input|output)\d+$"),
     ("remapped logic", r"^remap\d+$"),
     ("split and cloned logic", r"^(split|clone)\d+$"),
-    ("clock tree buffers", r"^(clkbuf_|clk_(root|trunk|tap))"),
+    ("clock tree buffers", r"^(clkbuf_|clk_(root|trunk|tap|axi_delay))"),
     ("tie cells", r"^tie"),
     ("register copies", r"\$_DFF\w*_\d+$"),
 ]

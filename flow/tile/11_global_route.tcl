@@ -21,7 +21,9 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 check_placement -verbose

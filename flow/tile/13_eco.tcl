@@ -50,7 +50,9 @@ set before [net_pins $block]
 # Repair hold, then setup, with the fillers out of the rows
 remove_fillers
 global_route -start_incremental
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose

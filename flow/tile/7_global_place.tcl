@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $::env(FLOW_DIR)/common/open.tcl
 run_hook global_place
+run_hook tile_noise
 
 # Pull each unit toward the pins that it serves
 # The spine is mostly wire and its rows are a few percent full. A density

@@ -39,6 +39,40 @@ dict for {corner pins} $arrivals {
   }
 }
 
+# Report the H-tree's taps, each as the mean of its early and late arrival at the tap buffer's
+# output, and the spread of the top's registers at each corner
+proc tap_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+dict for {corner pins} $arrivals {
+  set taps {}
+  foreach column {0 1 2 3} {
+    set pin [get_pins -quiet clk_tap_$column/Y]
+    if {![llength $pin]} continue
+    set at [tap_arrival $pin $corner]
+    if {$at eq ""} {
+      puts "clock check: FAIL no arrival at clk_tap_$column/Y at $corner"
+      incr clock_failed
+      continue
+    }
+    lappend taps [format "%.1f" $at]
+  }
+  if {[llength $taps]} {
+    puts [format "clock check: %s, taps at %s ps, %.1f ps apart" $corner [join $taps {, }] \
+      [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
+  }
+  set all [dict values $pins]
+  puts [format "clock check: %s, top registers from %.1f to %.1f ps, %.1f ps apart" $corner \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
 # Hold the clock pins to the slew limit
 # The flow has no typical corner, so the limit is held at the slow one, which is stricter.
 set worst_slew 0.0

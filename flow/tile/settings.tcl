@@ -63,19 +63,26 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Clock tree
-# The trunk runs along the middle of the spine on M6, and the trees below it
-# are estimated on M5. Clock cells are LVT for a short insertion delay. The
-# port registers hang on the tap of column 1, whose latency lies nearest the
-# mean of the top's registers, since most of them sit at columns 1 and 2.
+# An H-tree along the middle of the spine on M6 brings the clock to a tap buffer at each lane
+# column, each tap at the end of the same wire and buffers, and the trees below the taps are
+# estimated on M5. Clock cells are LVT for a short insertion delay. The skew limit binds the tree
+# builder, which would otherwise spend skew on timing.
 set clock_root_x 3.0
 set clock_root_master BUFx16f_ASAP7_75t_L
 set clock_trunk_master BUFx16f_ASAP7_75t_L
+set clock_tap_master BUFx16f_ASAP7_75t_L
 set clock_trunk_layer M6
 set clock_leaf_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 32
 set clock_buffer_distance 100
-set port_column 1
+set clock_max_skew 30.0
+
+# clk_axi
+# A chain of small buffers at the clk_axi pin brings its registers to the mean arrival of clk's,
+# so that paths between the two clocks need no hold padding for the difference of the trees.
+set clock_axi_delay_master BUFx2_ASAP7_75t_L
+set clock_axi_delay_most 40
 
 # Clock checks
 # Port registers stay within 5% of the period or 30 ps of the mean arrival of
@@ -85,9 +92,15 @@ set port_skew_least 30.0
 set clock_slew_limit 60.0
 
 # Repair after the clock tree
+# Before routing, hold is repaired only where it is missed by more than 1 ps, since the routed
+# layout's ECO repairs it on extracted wires. Padding near misses on estimates took 2,500 buffers.
 set setup_margin 10.0
-set hold_margin 5.0
+set hold_margin -1.0
 set hold_buffer_percent 30
+
+# Hold repair may take the delay cells, which give two to three times a small buffer's delay in the
+# same area. They are barred everywhere else with the other small cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global routing
 # The clock leaves M2 and M3 to the cells' pins. The adjustment keeps a
@@ -102,7 +115,7 @@ set filler_masters {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx1_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Timing ECO on the routed layout
-# Hold is repaired to 20 ps, because sign-off read a scan path between two
-# taps 12 ps worse than the flow's own extraction did.
+# Hold is repaired to 4 ps on the flow's extraction. On release 1.0.1 its worst hold path read
+# within 0.7 ps of sign-off's, and the repair leaves every end several picoseconds over its margin.
 set eco_setup_margin 10
-set eco_hold_margin 20
+set eco_hold_margin 4
