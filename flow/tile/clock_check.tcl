@@ -67,6 +67,9 @@ dict for {corner pins} $arrivals {
     puts [format "clock check: %s, taps at %s ps, %.1f ps apart" $corner [join $taps {, }] \
       [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]]
   }
+  set axi [dict get [::clock_arrival::sinks clk_axi] $corner]
+  puts [format "clock check: %s, clk_axi registers at %.1f ps, %+.1f ps from the mean of clk's" $corner \
+    [::clock_arrival::mean $axi] [expr {[::clock_arrival::mean $axi] - [::clock_arrival::mean $pins]}]]
   set all [dict values $pins]
   puts [format "clock check: %s, top registers from %.1f to %.1f ps, %.1f ps apart" $corner \
     [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \

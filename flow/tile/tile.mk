@@ -212,3 +212,44 @@ tile-final: $(TILE_FINAL)/$(TILE_TOP).def
 tile-gds: $(TILE_FINAL)/$(TILE_TOP).gds
 tile-routed-picture: doc/images/tile_routed.png
 tile-units-picture: doc/images/tile_units.png
+
+# Repair classes
+# Which nets the design-rule repair at global route buffers, class by class, with the repair as the
+# stage runs it and with the hook named by REPAIR_HOOK ahead of it. REPAIR_FROM names the
+# clock-tree database to start from.
+REPAIR_FROM ?= $(TILE)/10_clock_tree.odb
+REPAIR_HOOK ?=
+REPAIR_REPORT ?= $(TILE)/reports/repair_classes$(if $(REPAIR_HOOK),_$(REPAIR_HOOK)).txt
+.PHONY: tile-repair-classes
+tile-repair-classes: flow/tile/repair_classes.tcl
+	@echo "== tile repair classes $(REPAIR_HOOK)"
+	mkdir -p $(dir $(REPAIR_REPORT))
+	STAGE_IN=$(REPAIR_FROM) REPAIR_HOOK=$(REPAIR_HOOK) $(TILE_ENV) \
+	  $(call run_router,flow/tile/repair_classes.tcl) 2>&1 | tee $(REPAIR_REPORT)
+
+# Clock figures of a routed stage, named by CLOCK_FROM
+CLOCK_FROM ?= $(TILE)/13_eco.odb
+.PHONY: tile-clock-measure
+tile-clock-measure: flow/tile/clock_measure.tcl flow/tile/clock_check.tcl
+	@echo "== tile clock figures of $(CLOCK_FROM)"
+	STAGE_IN=$(CLOCK_FROM) $(TILE_ENV) $(call run_router,flow/tile/clock_measure.tcl) 2>&1 | \
+	  tee $(TILE)/reports/clock_measure.log | grep "clock check"
+
+# Hold classes of a stage, named by HOLD_FROM, under HOLD_BELOW_PS of slack
+HOLD_FROM ?= $(TILE)/10_clock_tree.odb
+HOLD_BELOW_PS ?= 20
+HOLD_ROUTED ?= 0
+.PHONY: tile-hold-classes
+tile-hold-classes: flow/tile/hold_classes.tcl
+	@echo "== tile hold classes of $(HOLD_FROM)"
+	mkdir -p $(TILE)/reports
+	STAGE_IN=$(HOLD_FROM) HOLD_BELOW_PS=$(HOLD_BELOW_PS) HOLD_ROUTED=$(HOLD_ROUTED) $(TILE_ENV) \
+	  $(call run_router,flow/tile/hold_classes.tcl) 2>&1 | tee $(TILE)/reports/hold_classes.log | grep "hold classes\|Error"
+
+# Hold buffers of a stage, named by HOLD_FROM, by where their chains start and end
+.PHONY: tile-hold-buffers
+tile-hold-buffers: flow/tile/hold_buffers.tcl
+	@echo "== tile hold buffers of $(HOLD_FROM)"
+	mkdir -p $(TILE)/reports
+	STAGE_IN=$(HOLD_FROM) $(TILE_ENV) $(call run_router,flow/tile/hold_buffers.tcl) 2>&1 | \
+	  tee $(TILE)/reports/hold_buffers.log | grep "hold buffers\|Error"
