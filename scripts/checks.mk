@@ -137,6 +137,7 @@ flat-timing: $(FLAT_REPORTS) scripts/port_budget.py signoff/trsv_lane.budget.tom
 TARGETS_LANE_DEF ?= $(LANE_FINAL)/$(LANE_TOP).def
 TARGETS_TILE_DEF ?= $(TILE)/final/$(TILE_TOP).def
 TARGETS_TILE_LOG ?= $(TILE)/logs/13_eco.log
+TARGETS_TILE_REPORT ?= build/signoff/trsv_tile/report.json
 
 .PHONY: targets
 targets: scripts/targets.py scripts/vt_share.py
@@ -144,7 +145,7 @@ targets: scripts/targets.py scripts/vt_share.py
 	@mkdir -p $(CHECKS)
 	@python3 scripts/targets.py --lane-def $(TARGETS_LANE_DEF) --lane-floorplan-def $(LANE)/1_floorplan.def \
 	  --lane-lef $(LANE_VIEWS)/$(LANE_TOP).lef --lane-logs $(LANE)/logs --tile-def $(TARGETS_TILE_DEF) \
-	  --tile-log $(TARGETS_TILE_LOG) --spec doc/spec.rst \
+	  --tile-log $(TARGETS_TILE_LOG) --tile-report $(TARGETS_TILE_REPORT) --spec doc/spec.rst \
 	  --limits signoff/trsv_lane.limits.toml signoff/trsv_tile.limits.toml \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) 2>&1 | tee $(CHECKS)/targets.log
 

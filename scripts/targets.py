@@ -2,6 +2,8 @@
 """Floorplan, threshold-voltage, clock and drop-share targets."""
 
 import argparse
+import hashlib
+import json
 import math
 import os
 import re
@@ -21,6 +23,16 @@ UTILIZATION_RANGE = (50.0, 60.0)
 CHANNEL_LIMIT = 12.0
 LANE_COUNT = 8
 DROP_LIMIT = 2.5
+
+# Release 1.1's targets for the top. Its power counts from release 1.0.1's sign-off run of the tile
+# on SpMV at the typical corner: 14.536 mW internal, 12.359 mW switching and 0.208 mW leakage.
+SPREAD_LIMIT = 60.0
+TAP_LIMIT = 20.0
+HOLD_BUFFER_LIMIT = 3000
+TOP_CELL_LIMIT = 45000
+TOP_POWER_BEFORE = 27.103
+TOP_POWER_SAVING = 15.0
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 # Tile sizes as the tile floorplan derives them, in nm
 CHANNEL_AIM = 10000
@@ -198,6 +210,8 @@ def main():
     parser.add_argument("--lane-logs", default="build/lane/logs", help="folder of the lane's tree_CORNER.log")
     parser.add_argument("--tile-def", default="build/tile/final/trsv_tile.def", help="routed tile")
     parser.add_argument("--tile-log", default="build/tile/logs/13_eco.log", help="log with the tile's clock check")
+    parser.add_argument("--tile-report", default="build/signoff/trsv_tile/report.json",
+                        help="the tile's sign-off report, for the top's power")
     parser.add_argument("--spec", default="doc/spec.rst", help="specification, for the drop shares")
     parser.add_argument("--limits", nargs=2, default=["signoff/trsv_lane.limits.toml", "signoff/trsv_tile.limits.toml"],
                         metavar=("LANE", "TILE"), help="sign-off limits of the lane and the tile")
@@ -353,6 +367,21 @@ def main():
             count, mean, early, late = every[0].groups()
             report(f"tile clock, {corner}", f"mean {mean} ps ({early} to {late}), {count} registers, "
                    f"ports {port[0][2]} ps, {port[0][3]} ps off", args.tile_log, True)
+            spread = [re.search(rf"^clock check: {corner}, top registers from ([\d.]+) to ([\d.]+) ps, ([\d.]+) ps apart$",
+                                line) for line in lines]
+            taps = [re.search(rf"^clock check: {corner}, taps at ([\d., ]+) ps, ([\d.]+) ps apart$", line)
+                    for line in lines]
+            spread = [match for match in spread if match]
+            taps = [match for match in taps if match]
+            if len(spread) != 1 or len(taps) != 1:
+                raise InputError(f"no {corner} spread or tap lines")
+            apart = float(spread[0][3])
+            report(f"top register spread, {corner}", f"{apart:.1f} ps ({spread[0][1]} to {spread[0][2]})"
+                   + (f", at most {SPREAD_LIMIT:.0f} ps" if corner == "slow" else ""), args.tile_log,
+                   apart <= SPREAD_LIMIT if corner == "slow" else "INFO")
+            apart = float(taps[0][2])
+            report(f"H-tree taps, {corner}", f"{apart:.1f} ps apart ({taps[0][1]}), at most {TAP_LIMIT:.0f} ps",
+                   args.tile_log, apart <= TAP_LIMIT)
         failed = [line for line in lines if "FAIL" in line]
         summary = [line for line in lines if re.fullmatch(r"clock check: \d+ failed", line)]
         if len(summary) != 1:
@@ -361,6 +390,38 @@ def main():
                not failed and summary[0] == "clock check: 0 failed")
     except (InputError, OSError) as error:
         report("tile clock", str(error), args.tile_log, False)
+
+    # Count the top's cells and hold buffers
+    try:
+        tile = read_def(args.tile_def)
+        cells = [c for c in tile["components"] if c["master"] != lane_master and not PHYSICAL.match(c["master"])]
+        holds = [c for c in cells if re.fullmatch(r"hold\d+", c["name"].replace("\\", ""))]
+        report("top placed cells", f"{len(cells)}, without lanes, fill, decaps and taps, at most {TOP_CELL_LIMIT}",
+               args.tile_def, bool(cells) and len(cells) <= TOP_CELL_LIMIT)
+        report("top hold buffers", f"{len(holds)}, at most {HOLD_BUFFER_LIMIT}", args.tile_def,
+               bool(cells) and len(holds) <= HOLD_BUFFER_LIMIT)
+    except (InputError, OSError, ValueError, NameError) as error:
+        report("top cells", str(error), args.tile_def, False)
+
+    # Take the top's own power from the tile's sign-off run of this very layout
+    try:
+        if not os.path.isfile(args.tile_report):
+            raise InputError(f"{args.tile_report} is missing")
+        print(f"targets: reading {args.tile_report}", flush=True)
+        with open(args.tile_report) as stream:
+            text = stream.read()
+        with open(args.tile_def, "rb") as layout:
+            checksum = hashlib.sha256(layout.read()).hexdigest()
+        if f'"{checksum}"' not in text:
+            raise InputError(f"the report is not of {args.tile_def}")
+        figures = json.loads(text)["figures"]
+        top = sum(figures[f"{kind}_power_mw"] for kind in ("internal", "switching", "leakage"))
+        saving = 100.0 * (1.0 - top / TOP_POWER_BEFORE)
+        report("top power, SpMV, typical", f"{top:.2f} mW, clock {figures['clock_power_mw']:.2f} mW, "
+               f"{saving:.1f}% under {TOP_POWER_BEFORE} mW, at least {TOP_POWER_SAVING:.0f}%", args.tile_report,
+               saving >= TOP_POWER_SAVING)
+    except (InputError, OSError, KeyError, ValueError) as error:
+        report("top power", str(error), args.tile_report, False)
 
     # Split the drop between the levels
     try:
