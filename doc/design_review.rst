@@ -8,7 +8,10 @@ specification* and *Norham-TRSV interface* now carry. No requirement was
 eased. Rows 1 to 11 are the findings of *Design review of the tile plan*,
 and rows 12 to 16 come from the second review. Rows 17 to 19 are cases
 that release 1.0 left open, found by its mutants checks and its hand-off.
-They change no RTL and no layout.
+They change no RTL and no layout. Rows 20 to 29 are the findings of the
+review of release 1.1's clock plan, in which a reviewer who had no part in
+the plan worked its cases on a build of it to the routed ECO stage. They
+change no RTL and no lane.
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -257,6 +260,103 @@ where the test runs and fails.
        5 ps), ``make handoff-sdc-check`` (same port slacks within 0.1
        ps) and ``make handoff-sdc-missing-pin``
      - covered (``runs/tile_views.rst``, ``runs/handoff_sdc.rst``)
+   * - 20
+     - The integration notes still give release 1.0.1's latencies. An
+       integrator who balances the chip's tree to 486.1 ps would clock
+       the tile's registers 74 ps late at the slow corner, over the
+       58.8 ps that the tile holds its own port registers to.
+     - high
+     - *Norham-TRSV integration notes*, Clocks, give the figures of the
+       release run at all three corners, and the ``clk_axi`` offset.
+     - the release run's sign-off extraction (``clock_arrival`` figures
+       of the tile's report)
+     - covered (``runs/release_1_1.rst``)
+   * - 21
+     - The trunk's rule of twice the width is not drawn. The router
+       tapers every M6 segment of the trunk nets to the default width,
+       so the derivation, which halved the resistance, was wrong.
+     - medium
+     - The plan states the default width, and the derivation takes the
+       platform's single-width M6 values.
+     - routed tap arrivals against the derivation
+       (*Norham-TRSV floorplan*, Clocks)
+     - covered (``runs/tile_clock_plan.rst``)
+   * - 22
+     - ``clk_axi`` was aligned at the slow corner only. About 110 ps of
+       ``clk``'s latency is trunk wire, which does not scale with the
+       corner, so ``clk_axi``'s registers came 47.5 ps before ``clk``'s
+       at the fast corner.
+     - medium
+     - The chain stops where the larger of the slow and the fast
+       offsets is least, and the clock check reports both. Routed, the
+       offsets are +49.3 and -26.1 ps, and the crossings keep over 30 ps
+       of hold slack.
+     - clock check of ``13_eco`` and sign-off's slack check
+     - covered (``runs/tile_clock_plan.rst``)
+   * - 23
+     - The skew limit of 30 ps does not bound the tree builder, which
+       passed a tree at 35.6 ps, and the plan's spread of at most 40 ps
+       rested on it.
+     - medium
+     - The plan gives the measured spread (39.4 ps at the slow corner)
+       and keeps the 60 ps target, which the release's targets table
+       holds.
+     - ``make targets`` and the clock check of ``13_eco``
+     - covered
+   * - 24
+     - An input port's hold path gets no credit for the clock path that
+       the reference register shares with the capturing register, so it
+       pays 24 ps of derate at the fast corner and 35 ps at the slow one.
+     - medium
+     - The plan states the term, and the hold buffers it takes are
+       counted by class in the run record. The port budgets are the
+       specification's and stay.
+     - sign-off's slack check (hold at every corner)
+     - covered (``runs/tile_repair_buffers.rst``)
+   * - 25
+     - The gated trees' 265 buffers are SLVT while the plan said LVT.
+       Repair after the tree could also resize the tree's cells and move
+       the arrivals that the trees balance.
+     - medium
+     - The plan states that the tree builder takes SLVT there. The
+       tree's cells are marked after the tree so that repair leaves
+       them.
+     - the clock check's spread at both corners
+     - covered
+   * - 26
+     - The derivation of the tap latency was right in total but wrong in
+       its parts (wire 113 ps measured against 89 ps derived).
+     - low
+     - The derivation uses a distributed line at the default width, and
+       the plan gives it beside the routed figures with the cause of the
+       18% that remains.
+     - *Norham-TRSV floorplan*, Clocks
+     - covered
+   * - 27
+     - The plan's power figure for the trunk was 260 fF and 0.11 mW, and
+       it left out the ``clk_axi`` chain.
+     - low
+     - The plan gives the extraction's 161 fF and 0.07 mW and the chain.
+       The tree's drop is counted by sign-off's drop check on the routed
+       tile.
+     - sign-off's ir check
+     - covered
+   * - 28
+     - The ECO's hold margin, its comment and the floorplan's stage table
+       disagreed (4 ps against 20 ps).
+     - low
+     - All three give 4 ps, with the reason, and the run record gives
+       the hold buffers each stage adds.
+     - ``runs/tile_repair_buffers.rst``
+     - covered
+   * - 29
+     - The plan named the columns 1 to 4 in one place, and the flow's
+       clock check did not look at ``clk_axi``'s registers.
+     - low
+     - The text numbers the columns 0 to 3, and the clock check reports
+       ``clk_axi``'s offset from ``clk`` at both corners.
+     - the clock check
+     - covered
 
 The first review also left two budgets to be measured, because the plan's
 figures could neither confirm nor refute them. The static drop split of

@@ -52,15 +52,15 @@ registers. The figures come from the runs ``lane_place_first`` and
 The lane decision counts synthesized cells. Layout adds buffers for
 timing, slew, hold and the clock trees, so the placed size is larger. You
 should plan the tile's area and power on the placed size below, from the
-release run ``release_1_0`` (``runs/tile_cell_count.rst``), without fill,
-decap and tap cells.
+release run ``release_1_1`` (``runs/tile_repair_buffers.rst``), without
+fill, decap and tap cells. Release 1.0.1 placed 68,903 top cells.
 
 ==========  ===============  ============  =======================
 Level       Synthesized      Placed        Placed, tile total
 ==========  ===============  ============  =======================
 lane        22,474           28,737        229,896 (eight lanes)
-top         27,133           68,903        68,903
-tile        206,925                        298,799
+top         27,133           42,934        42,934
+tile        206,925                        272,830
 ==========  ===============  ============  =======================
 
 Lane

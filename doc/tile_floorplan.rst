@@ -159,54 +159,165 @@ records how the grid got here.
 Clocks
 ------
 
-``clk`` enters at y = 135.4 um on the west edge and drives one root buffer
-beside the pin. The root feeds two structures.
+Release 1.1 clocks the spine through an H-tree. Release 1.0.1 chained its
+trunk from the west root through the four columns, so each column's tap
+came one trunk stage after the one before, 204.1 ps apart from first to
+last at the slow corner and 156.6 ps at the fast one, and the top's
+registers spread over 348.7 to 574.8 ps at the slow corner (226.1 ps).
+Registers of columns 2 and 3 and the lanes balanced against their taps
+were clocked up to 100 ps after those of column 1, and hold padding made
+up for it (run ``tile_clock_before``, ``make tile-clock-measure`` on the
+release's routed layout).
 
-The trunk runs east along the middle of the spine on M6, under a
-non-default rule of twice the width and spacing. Its buffers stand at each
-lane column, on the x of the lanes' ``clk`` pins (99.0, 307.2, 515.4 and
-723.7 um), and beside each trunk buffer a tap buffer drives a tree of its
-own. A tap serves the two lanes of its column and every top register that
-is nearer to that column than to any other and is not a port register. The
-tree builder balances each tap's registers against the lanes' insertion
-delay from the lane's timing view (169 to 256 ps at the slow corner, by
-input slew), so that a path across the lane boundary sees about the same
-latency at both ends. The taps are not balanced against each other, so the
-latency grows from west to east with the trunk.
+H-tree
+~~~~~~
 
-Every port register hangs on the tap of column 1. A port register is one
-that a ``clk`` input port reaches or that drives a ``clk`` output port,
-found by query after placement, together with every register behind a
-clock gate whose enable such a port reaches. That tap lies nearest the
-mean arrival of the top's registers, because most of them sit at columns 1
-and 2, and the port budgets and sign-off's skew bar both count from that
-mean. The trees behind the 49 clock gates are built first, so that the
-taps are balanced against the gated registers (``runs/tile_clock_tree.rst``).
-``clk_axi`` gets a local tree at the west end.
+``clk`` enters at y = 135.4 um on the west edge. Every buffer of the tree
+is a ``BUFx16f`` in LVT on the middle row of the spine (y = 136.1 um),
+and every wire between them runs on M6, which the router's layer setting
+holds them to.
+
+======================  ===================================  ==============  ==================
+Cell                    x (um)                               Drives          Wire
+======================  ===================================  ==============  ==================
+``clk_root``            3.0                                  the repeater    204.1 um
+``clk_trunk_0``         207.2                                the split       204.1 um
+``clk_trunk_middle``    411.3                                both arms       208.2 um each way
+``clk_trunk_west``      203.1                                taps 0 and 1    104.1 um each way
+``clk_trunk_east``      619.5                                taps 2 and 3    104.1 um each way
+``clk_tap_0`` to ``_3``  99.0, 307.2, 515.4, 723.7           its column      the tree builder's
+======================  ===================================  ==============  ==================
+
+The split stands midway between the ``clk`` pins of columns 0 and 3, and
+each arm midway between its two columns. Every tap therefore ends the same
+five buffers and 720.5 um of wire, and each buffer of a level drives the
+same wire and load as its twin, so the taps are balanced by construction.
+What is left between them comes from the four trees' loads on the tap
+buffers and from the router's detours. The trunk nets carry a rule of
+twice the width and spacing on M6, but the router tapers every M6 segment
+of them to the default width, so the trunk is drawn at the default width
+and the derivation below takes it so.
+
+Latency to the taps
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/htree_estimate.py`` derives each level's delay from the kit's
+Liberty tables of ``BUFx16f`` (LVT) at each corner, with the wire and the
+next buffer's pin as its load, and the wire's delay as a distributed line
+(0.38 RC, plus 0.69 R times the far load) with the platform's M6 values
+of 11.9 ohm and 0.176 fF a micron. A tap's own load is taken as 30 fF.
+
+===========================  ===============  ===============  ===============
+Level, cell + wire           slow (SS)        typical (TT)     fast (FF)
+===========================  ===============  ===============  ===============
+root                         35.5 + 36.6 ps   26.8 + 36.9 ps   21.5 + 37.4 ps
+repeater                     48.6 + 36.6 ps   36.0 + 36.9 ps   27.9 + 37.4 ps
+split                        62.7 + 38.0 ps   45.7 + 38.3 ps   35.2 + 38.8 ps
+arm                          51.9 + 10.5 ps   37.7 + 10.6 ps   29.0 + 10.9 ps
+tap                          39.2 ps          28.5 ps          22.0 ps
+tap output, derived          359.6 ps         297.4 ps         259.9 ps
+tap output, routed           297.8 to 305.0                    210.2 to 216.3
+===========================  ===============  ===============  ===============
+
+The routed figures come from the flow's extraction of run ``tile_h_tree``.
+The derivation lies 18% high. The extraction gives the trunk about 0.13
+fF a micron (161 fF in all) against the 0.176 of the platform's table, and
+the buffers see sharper input edges than the derivation's widened ones.
+The twin buffers of each level see the same tables, and a tap buffer's
+delay moves by about 0.35 ps for each femtofarad of load at the slow
+corner, so the taps were expected within a few picoseconds of each other.
+They lie 7.2 ps apart at the slow corner and 6.1 ps at the fast one,
+against a target of 20 ps.
+
+Trees below the taps
+~~~~~~~~~~~~~~~~~~~~
+
+Every sink on ``clk``, port registers, clock gates and lanes included,
+goes to the tap of the column nearest to it. The trees behind the 49
+clock gates are built first and the four taps' trees then in one call of
+the tree builder, with a skew limit of 30 ps so that it spends no skew on
+timing. The builder takes SLVT for the 265 buffers of the gated trees, to
+balance them against the free branches. Once built, the trees are marked
+so that repair neither resizes their cells nor swaps their threshold
+voltage.
+
+Each lane's ``clk`` pin is a sink whose insertion delay the lane's timing
+view gives (169 to 256 ps at the slow corner by input slew, a mean of
+193.9 ps at its flops). The builder delays the top's registers of the
+column by about that much, so that a path across a lane boundary sees
+about the same latency at both ends. All four columns balance against the
+same lane view. The builder held each tree within 36 ps, its limit with a
+reserve for routing, and the trees' means differ by up to 21 ps, so the
+top's registers spread over 39.4 ps at the slow corner and 16.9 ps at the
+fast one, against a target of 60 ps at the slow corner.
 
 =====================================  ==================  ==================
 Figure, routed, flow's extraction      slow (SS)           fast (FF)
 =====================================  ==================  ==================
-mean latency, all 7,589 registers      464.3 ps            292.3 ps
-earliest and latest register           376.9 to 545.4 ps   223.8 to 367.4 ps
-mean latency, 3,014 port registers     439.3 ps            276.3 ps
-port registers from the mean of all    51.6 ps             26.2 ps
-worst clock pin slew                   35.2 ps
+taps                                   297.8 to 305.0 ps   210.2 to 216.3 ps
+mean latency, all 7,589 registers      559.6 ps            370.4 ps
+earliest and latest register           538.1 to 577.5 ps   361.1 to 378.0 ps
+port registers from the mean of all    17.9 ps             7.6 ps
+``clk_axi`` registers from ``clk``'s   +49.3 ps            -26.1 ps
+worst clock pin slew                   37.8 ps
 =====================================  ==================  ==================
 
-The latencies are the mean of the early and late arrival at each register,
-as the port budgets count them. Sign-off holds the port registers within
-58.8 ps of the mean. An early branch from the root was built first and put
-them 72 ps ahead of it, so it was taken out (``runs/tile_clock_balance.rst``).
-The 3,014 port registers include the result stations next to the merge,
-with their clock gates, because ``res_ready`` reaches them through the
-merge's combinational ready.
+The port budgets and sign-off's skew bar count from the mean arrival at
+the top's registers. A port register is clocked like any other register
+of its column, so it lies within the spread of all of them. The flow's
+clock check holds it to 5% of the period (58.8 ps) about that mean at
+both corners. Note that the timer gives an input port's hold path no
+credit for the clock path that the reference register shares with the
+capturing register, so each such path pays the derates on the whole
+latency, about 24 ps at the fast corner, and takes hold padding for it.
+
+``clk_axi``
+~~~~~~~~~~~
+
+``clk_axi`` is ``clk`` divided by two outside the tile and comes to its
+pin aligned with ``clk``. Its 204 registers sit at the west end and get a
+tree of their own from the pin, which alone ends about 350 ps before
+``clk``'s registers at the slow corner. Every path between the two clocks
+is timed as a single-cycle path of ``clk``, so it would need that much
+hold padding. A chain of ``BUFx2`` (LVT) between the pin and the tree's
+root delays ``clk_axi``. The flow adds one buffer at a time while each
+brings the larger of the slow and the fast corner's offsets from the mean
+of ``clk``'s registers down, and stops at 23. ``clk``'s latency holds
+about 110 ps of trunk wire, whose delay changes little with the corner,
+while the chain is all cells, so the two cannot meet at both corners.
+Routed, ``clk_axi``'s registers come 49.3 ps after ``clk``'s at the slow
+corner and 26.1 ps before them at the fast one.
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift both pins carry the same 10 ns clock, and the same trees
+serve. The shift paths go from a flop's ``QN`` to the next flop's ``SI``
+along chains stitched by location, so neighbours on a chain mostly share
+a leaf buffer, and only 495 hold buffers remain on them (3,675 in release
+1.0.1). Chain 35 runs on ``clk_axi`` alone.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The H-tree adds 1,241 um of M6, 161 fF in the extraction, nine
+``BUFx16f`` and, at ``clk_axi``, 23 ``BUFx2``. A full swing of 161 fF at
+850 MHz and 0.7 V costs about 0.07 mW. The tree's power is in the leaf
+nets and the registers' clock pins (see *Norham-TRSV integration notes*,
+Power). The tree's cells stand on the spine's rows under the M7 and M8
+mesh, and sign-off's drop check on the routed tile counts them.
+
+Checks
+~~~~~~
 
 The stage checks the tree after repair (``flow/tile/clock_check.tcl``).
-It holds the port registers to 5% of the period or 30 ps about their mean
-and to 250 ps at the slow corner, every register clock pin to a slew of
-60 ps at the slow corner, which is stricter than the typical corner of
-sign-off, and reports the worst hold slack into the lanes.
+It holds the port registers to 5% of the period or 30 ps about the mean
+arrival of all the top's registers at both corners and every register
+clock pin to a slew of 60 ps at the slow corner, which is stricter than
+sign-off's typical corner. It reports the taps, the spread of the top's
+registers, the offset of ``clk_axi``'s registers and the worst hold slack
+into the lanes. *Design review* lists the review of this plan,
+rows 20 to 29.
 
 Scan
 ----
@@ -271,10 +382,10 @@ Stage                     What it does
 ``7_global_place``        places the spine's cells, timing-driven
 ``8_scan_stitch``         stitches chains 32 to 35 by location
 ``9_detail_place``        buffers the ports, repairs, legalizes and reports
-``10_clock_tree``         builds the trunk, the taps and the trees, repairs
+``10_clock_tree``         builds the H-tree, the taps' trees and the clk_axi delay, repairs
 ``11_global_route``       routes globally, repairs on the routes and reports
 ``12_detail_route``       fills the rows, routes in detail, extracts and reports
-``13_eco``                repairs hold to 20 ps and setup on the routed layout, routes the changes
+``13_eco``                repairs hold to 4 ps and setup on the routed layout, routes the changes
 ========================  ==============================================================
 
 Results at placement
@@ -315,27 +426,48 @@ is a change to the RTL.
 Results after routing
 ---------------------
 
-The figures are from the routed layout, extracted, at the slow corner for
-setup and the fast corner for hold, with the lane's routed views. The
-layout is the top after the lane scan registers were added to the RTL.
+The figures are from the routed layout of run ``tile_h_tree`` (release
+1.1), extracted by the flow, at the slow corner for setup and the fast
+corner for hold, with the lane's budget views.
 
 =================================================  ===============
 Figure                                             Value
 =================================================  ===============
-worst setup slack at placement, ideal clock        +109.2 ps
-worst setup slack at global routing                +100.9 ps
-worst setup slack, routed                          +119.1 ps
-worst hold slack, routed                           +7.8 ps
+worst setup slack at placement, ideal clock        +72.7 ps
+worst setup slack at global routing                +22.9 ps
+worst setup slack, routed                          +43.7 ps
+worst hold slack, routed                           +12.9 ps
 total negative slack, routed                       0
-gcell edges over the adjusted capacity             9, by one track each
+gcell edges over the adjusted capacity             101, by one track each
 router markers after detailed routing              0
-top cell area, without lanes, fill and taps        8,866 um2
-fill and decap cells                               807,865
+top cells, placed, without fill, decaps and taps   42,934
+of which hold buffers                              2,800
+fill and decap cells                               735,474
 =================================================  ===============
 
-Global routing keeps a quarter of every layer's tracks back, and its
-tightest spot is beside the crossbar at 103% of what detailed routing can
-fill. Detailed routing of the whole tile takes about half a minute.
+Global routing keeps a quarter of every layer's tracks back, and the
+edges over that capacity all have free tracks. Layout added 15,801 cells
+to the 27,133 of synthesis and took 518 of them out, by
+``scripts/cell_count.py``:
+
+===============================  ==============  ==============  =============  ===============  ======  ===========
+Kind                             7_global_place  9_detail_place  10_clock_tree  11_global_route  13_eco  In the last
+===============================  ==============  ==============  =============  ===============  ======  ===========
+synthesized logic                -317            -170            -31                                     26,615
+timing rebuffering in placement  +11,618         -315            -25                                     11,278
+slew and load buffers                            +346                           +14                      360
+hold buffers                                                     +1,354                          +1,446  2,800
+port buffers                                     +1,092                                                  1,092
+remapped logic                                   +156            +35                                     191
+clock tree buffers                                               +595                                    595
+register copies                                  +3                                                      3
+all cells                        38,434          39,546          41,474         41,488           42,934  42,934
+===============================  ==============  ==============  =============  ===============  ======  ===========
+
+Release 1.0.1 had 68,903 cells here. The design-rule repair at global
+route added 18,453 buffers there for crosstalk, which no limit asks for,
+and hold repair 11,164 for the spread of the chained trunk and the margins
+of each stage (``runs/tile_repair_buffers.rst``).
 
 Flat timing
 -----------

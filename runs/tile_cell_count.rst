@@ -41,18 +41,16 @@ crossbar's queues, where the fast corner's clock spread of 205 to 367 ps
 leaves short paths between far branches.
 
 Half of what was added comes from the repair of design rules at global
-route, which inserted 22,330 buffers in 20,706 nets::
-
-   [INFO RSZ-9914] 1009 nets meet their limits too narrowly for what routing may add.
-   [INFO RSZ-0037] Found 3116 long wires.
-   [INFO RSZ-9972] Found 19727 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 22330 buffers in 20706 nets.
+route, which inserted 22,330 buffers in 20,706 nets. The repair's
+messages stand in ``tools/tile_excerpts.log``.
 
 Only a few nets broke a slew limit there. The rest were buffered for the
 router's own margins on long nets and on nets that end at or cross the
 lanes, whose pins stand up to 385 um from the crossbar. These buffers are
 left in, and no setting was found that keeps the margin on the nets into
-the lanes while dropping it on the others. The placement's timing repair
+the lanes while dropping it on the others. Release 1.1 found the cause, a
+buffering for crosstalk that no limit asks for, and turned it off
+(``runs/tile_repair_buffers.rst``). The placement's timing repair
 adds another 11,484.
 
 The release build times the lanes by their port budget in its layout
