@@ -298,7 +298,7 @@ where the test runs and fails.
        passed a tree at 35.6 ps, and the plan's spread of at most 40 ps
        rested on it.
      - medium
-     - The plan gives the measured spread (39.4 ps at the slow corner)
+     - The plan gives the measured spread (39.3 ps at the slow corner)
        and keeps the 60 ps target, which the release's targets table
        holds.
      - ``make targets`` and the clock check of ``13_eco``

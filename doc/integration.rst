@@ -36,25 +36,29 @@ timing. In scan shift both pins carry the same 10 ns clock.
 The port budgets count from the mean clock arrival at the top's own
 registers, not from the pins. Balance the chip's clock tree against the
 ``clk`` figure below, and deliver ``clk_axi`` aligned with ``clk`` at the
-pins rather than balanced against its own registers. The ``clk_axi``
-registers then take their edge about 283 ps ahead of the ``clk`` registers
-at the slow corner (183 ps at the fast corner), and the AXI4-Lite budgets
-count from that earlier edge.
+pins rather than balanced against its own registers. Inside the tile a
+chain of buffers delays ``clk_axi`` toward ``clk``'s registers, so the
+``clk_axi`` registers take their edge 20.0 ps after the ``clk`` registers
+at the slow corner, 23.8 ps before them at the typical corner and 51.2 ps
+before them at the fast corner, and the AXI4-Lite budgets count from that
+edge.
 
-===============================================  ============  ============
-Figure                                           slow (SS)     fast (FF)
-===============================================  ============  ============
-``clk`` pin to the mean of the top's registers   486.1 ps      308.4 ps
-``clk`` pin to the mean of the port registers    460.6 ps      286.2 ps
-lane ``clk`` pin to the mean of its flops        193.9 ps      115.1 ps
-``clk_axi`` pin to the mean of its registers     203.2 ps      125.5 ps
-===============================================  ============  ============
+===============================================  ============  ============  ============
+Figure                                           slow (SS)     typical (TT)  fast (FF)
+===============================================  ============  ============  ============
+``clk`` pin to the mean of the top's registers   586.4 ps      464.6 ps      394.9 ps
+``clk_axi`` pin to the mean of its registers     606.4 ps      440.8 ps      343.7 ps
+lane ``clk`` pin to the mean of its flops        193.9 ps      143.4 ps      115.1 ps
+===============================================  ============  ============  ============
 
-The figures come from the release run ``release_1_0``: the top's
-registers and ``clk_axi`` from the tile's sign-off extraction, the port
-registers from the tile flow's clock check on its own extraction, and the
-lane from its clock tree check on its views' parasitics. The spread of
-the top's ``clk`` registers is 349 to 575 ps at the slow corner.
+The tile's figures come from sign-off's extraction of the release run
+``release_1_1`` and the lane's from its clock tree check on its views'
+parasitics. The spine's clock is an H-tree, so the top's registers spread
+over 39.3 ps at the slow corner and 16.9 ps at the fast one in the flow's
+extraction (*Norham-TRSV floorplan*, Clocks), and sign-off puts the port
+registers within 25.1 ps of the mean. Release 1.0.1's figures were 486.1
+and 308.4 ps, with its ``clk_axi`` registers 283 ps ahead at the slow
+corner.
 
 Resets
 ------
@@ -153,11 +157,10 @@ Functional mode holds ``scan_en`` at 0. In shift mode ``scan_en`` is free,
 so that the enable tree and the capture paths are timed against the shift
 clock.
 
-In the release run the tile's own sign-off met setup with 52 ps and
-hold with 22 ps to spare. Timed flat with every lane linked in, the
-tile met setup with 52 ps and hold with 10 ps to spare, and every lane
-port lay within its budget (run ``flat_release_1_0``,
-``runs/flat_release_1_0.txt``).
+In release 1.1's run (``record_1_1``) the tile's own sign-off met setup
+with 55 ps and hold with 7 ps to spare. Timed flat with every lane linked
+in, the tile met setup with 52 ps and hold with 6 ps to spare, and every
+lane port lay within its budget.
 
 Scan
 ----
@@ -212,17 +215,18 @@ Part, typical corner                   SpMV (mW)        Solve (mW)
 one lane                               37.5             34.8
 of which the lane's four SRAMs         25.8             25.8
 of which the lane's clock tree         1.6              1.5
-top cells                              27.1             18.9
-of which the top's clock tree          3.7              3.6
-tile, eight lanes and the top          327.2            297.3
+top cells                              22.7             16.3
+of which the top's clock tree          3.7              3.5
+tile, eight lanes and the top          322.8            294.7
 =====================================  ===============  ===============
 
-Both rails carry the tile's current, about 470 mA at 0.7 V on SpMV. The
-figures come from sign-off's power check on the release run, on the
+Both rails carry the tile's current, about 460 mA at 0.7 V on SpMV. The
+figures come from sign-off's power check on the run ``record_1_1`` of
+release 1.1's layout (release 1.0.1's top drew 27.1 and 18.9 mW), on the
 bench's SpMV and solve workloads. In the tile's own run each lane counts
 with the lane's SpMV figure, so the solve's tile total is the top's solve
 figure with eight times the lane's. Leakage is 0.5 mW a lane and
-0.2 mW in the top. The SRAM figures rest on the specification's
+0.1 mW in the top. The SRAM figures rest on the specification's
 assumption (see below), so every total here is an estimate.
 
 The static drop is held to 2.5% of the supply on each rail, 1.0% in the
@@ -232,11 +236,11 @@ lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
 Level    Share       ``VDD``               ``VSS``               Run
 =======  ==========  ====================  ====================  ==========================
 lane     1.0%        0.57%                 0.53%                 ``lane_release_1_0``
-top      1.5%        0.75%                 0.87%                 ``tile_release_1_0``
+top      1.5%        0.78%                 0.84%                 ``record_1_1``
 =======  ==========  ====================  ====================  ==========================
 
 The lane's worst drop lies at its x-store SRAMs and the top's in the
-spine at the crossbar. The two add to at most 1.44% on a rail.
+spine at the crossbar. The two add to at most 1.41% on a rail.
 
 Hand-off views
 --------------

@@ -248,7 +248,7 @@ column by about that much, so that a path across a lane boundary sees
 about the same latency at both ends. All four columns balance against the
 same lane view. The builder held each tree within 36 ps, its limit with a
 reserve for routing, and the trees' means differ by up to 21 ps, so the
-top's registers spread over 39.4 ps at the slow corner and 16.9 ps at the
+top's registers spread over 39.3 ps at the slow corner and 16.9 ps at the
 fast one, against a target of 60 ps at the slow corner.
 
 =====================================  ==================  ==================

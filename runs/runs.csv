@@ -59,3 +59,14 @@ release_1_0_1,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0_1
 release_1_0_1,tile,13_eco,0.052,0.000,0.022,0,0,8421,release_1_0_1
 lane_release_1_0_1,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_0_1
 tile_release_1_0_1,tile,13_eco,0.052,0.000,0.022,0,0,8421,release_1_0_1
+tile_clock_before,tile,13_eco,0.052,0.000,0.022,22,0,8421,tile_clock_plan
+repair_classes_1_0_1,tile,11_global_route,,,,,,,tile_repair_buffers
+repair_classes_noise_off,tile,11_global_route,,,,,,,tile_repair_buffers
+tile_h_tree_first,tile,13_eco,0.090,0.000,0.023,115,0,,tile_repair_buffers
+tile_h_tree_delay_cells,tile,13_eco,0.093,0.000,0.015,94,0,,tile_repair_buffers
+tile_h_tree_margins,tile,13_eco,0.104,0.000,0.014,,0,,tile_repair_buffers
+tile_h_tree_eco4,tile,13_eco,0.104,0.000,0.013,,0,6045,tile_repair_buffers
+tile_h_tree,tile,13_eco,0.044,0.000,0.013,101,0,,tile_clock_plan
+tile_wire_m4,tile,13_eco,0.073,0.000,0.013,102,0,,tile_repair_buffers
+record_1_1,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_1
+record_1_1,tile,13_eco,0.055,0.000,0.007,0,0,6094,release_1_1

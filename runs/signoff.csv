@@ -23,18 +23,18 @@ trsv_tile,bench_single_latency_cycles,30
 trsv_tile,bench_solve6_nnz_per_cycle,4.034
 trsv_tile,bench_solve_nnz_per_cycle,4.425
 trsv_tile,bench_spmv_nnz_per_cycle,6.696
-trsv_tile,cell_area_um2,8420.53
+trsv_tile,cell_area_um2,6094.03
 trsv_tile,core_area_um2,76396.4
 trsv_tile,die_area_um2,223859
 trsv_tile,excepted_endpoints,0
 trsv_tile,exceptions,1
-trsv_tile,hold_slack_ns,0.021631
+trsv_tile,hold_slack_ns,0.006861
 trsv_tile,period_ns,1.176
-trsv_tile,power_mw,327.212
-trsv_tile,setup_slack_ns,0.051823
+trsv_tile,power_mw,322.795
+trsv_tile,setup_slack_ns,0.054843
 trsv_tile,solve6_nnz_per_lane_cycle,0.50425
 trsv_tile,solve_nnz_per_lane_cycle,0.553125
 trsv_tile,spmv_nnz_per_lane_cycle,0.837
 trsv_tile,synth_cells,27133
 trsv_tile,timed_endpoints,42534
-trsv_tile,wire_length_um,1.16708e+06
+trsv_tile,wire_length_um,1.16546e+06

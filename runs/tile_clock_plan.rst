@@ -49,7 +49,7 @@ Figure                                       derived          slow (SS)        f
 tap outputs                                  359.6 / 259.9    297.8 to 305.0   210.2 to 216.3
 taps apart                                   a few ps         7.2 ps           6.1 ps
 top registers                                                 538.1 to 577.5   361.1 to 378.0
-top registers apart                          60 ps at most    39.4 ps          16.9 ps
+top registers apart                          60 ps at most    39.3 ps          16.9 ps
 port registers from the mean of all                           17.9 ps          7.6 ps
 ``clk_axi``'s registers from ``clk``'s                        +49.3 ps         -26.1 ps
 worst clock pin slew                                          37.8 ps
@@ -72,6 +72,23 @@ Runs ``tile_h_tree_delay_cells`` to ``tile_h_tree_eco4`` aligned
 delay changes little with the corner, so ``clk_axi`` came 47.5 ps early
 at the fast corner. The chain now stops where the larger of the two
 corners' offsets is least (23 buffers).
+
+Flow against sign-off
+---------------------
+
+Sign-off's extraction makes the M6 trunk slower than the flow's does. On
+run ``tile_h_tree_eco4`` the capturing register of the worst crossing
+from ``clk_axi`` to ``clk`` (``u_control.request_q``) got its clock at
+396.9 ps at the fast corner in the flow and 426.7 ps in sign-off, with
+the ``clk_axi`` side equal in both, so the flow read 35.5 ps of hold where
+sign-off read 4.3 ps (``--only`` run ``tile_try1``). On run
+``tile_h_tree`` sign-off gives the mean of ``clk``'s registers 586.4 ps
+at the slow corner and 394.9 ps at the fast one, against the flow's
+559.6 and 370.4 ps, and ``clk_axi``'s registers +20.0 and -51.2 ps from
+``clk``'s. The chain's length follows the flow's figures, so ``clk_axi``
+is early at the fast corner in sign-off's. The worst hold of sign-off's
+slack check on ``tile_h_tree`` is +6.9 ps at the fast corner, on input
+ports, and no crossing is among the worst paths.
 
 Not checked
 -----------

@@ -63,7 +63,16 @@ and take four to five small inverters a bit. The spine's east third holds
 2,657 repeaters and 167 other cells, because the stations of lanes 3 and
 7 stand west of x = 500 um, next to the crossbar and the other stations
 that they talk to. Moving those stations east shortens the lane leg but
-lengthens the crossbar leg by as much, so it was not tried. The count of
+lengthens the crossbar leg by as much, so it was not tried.
+
+Run ``tile_wire_m4`` estimated the signal wires on M4 before routing.
+Routed, the spine's nets of 100 um and more average 21.7 ohm a micron
+over their layers, near M4's 20.3 and well under the platform's average
+wire of 32.3. Placement then added 10,069 repeaters instead of 11,618,
+but the design-rule repair added 820 buffers in placement and 407 at
+global route for the larger capacitance, setup at global route fell to
+-47.9 ps before repair, and hold took 3,145 buffers. The top came out at
+43,085 cells against 42,934, so the change was taken back. The count of
 repeaters stays at what the first run of release 1.0.1 had (12,766 added
 in placement), and they now draw 6.7 mW at the typical corner.
 
