@@ -260,4 +260,4 @@ threads:
 	@echo $(NUM_THREADS)
 
 # Other parts of the build
-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard flow/*/*.mk scripts/*.mk tb/*.mk)
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard flow/*/*.mk scripts/*.mk tb/*.mk eco/*.mk)

@@ -72,11 +72,13 @@ scan-lane: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v tb/scan_shi
 	@$(call run_gate_simulator,$(CHECKS)/scan_lane/files.f,trsv_scan_shift_tb,$(CHECKS)/scan_lane) 2>&1 \
 	  | tee $(CHECKS)/scan_lane/shift.log
 
+SCAN_TILE_STITCH_LOG ?= $(TILE)/logs/8_scan_stitch.log
+
 scan-tile: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v $(CHECKS)/tile/trsv_tile.v tb/scan_shift_tb.sv
 	@echo "== scan shift, tile"
 	@mkdir -p $(CHECKS)/scan_tile
 	@python3 scripts/scan_chains.py $(CHECKS)/tile/trsv_tile.v $(CHECKS)/lane/trsv_lane.v --top trsv_tile --chains 36 \
-	  --stitch-log $(TILE)/logs/8_scan_stitch.log \
+	  --stitch-log $(SCAN_TILE_STITCH_LOG) \
 	  --json $(CHECKS)/scan_tile/chains.json --include $(CHECKS)/scan_tile/scan_chains.svh 2>&1 \
 	  | tee $(CHECKS)/scan_tile/chains.log
 	@printf '%s\n' $^ > $(CHECKS)/scan_tile/files.f
@@ -153,10 +155,12 @@ targets: scripts/targets.py scripts/vt_share.py
 # Sign-off's power check alone, on the layouts of the last whole runs. At the tile each lane still
 # counts with its own whole run's SpMV figure, so the tile's solve power takes the top's figure from
 # here and the lane's from the lane's run.
+POWER_TILE_CONFIG ?= signoff/trsv_tile.toml
+
 .PHONY: power-solve
 power-solve:
 	@echo "== power of the solve workload"
 	signoff run signoff/trsv_lane.toml -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
 	  --out build/signoff/trsv_lane.solve_power
-	signoff run signoff/trsv_tile.toml -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
-	  --out build/signoff/trsv_tile.solve_power
+	signoff run $(POWER_TILE_CONFIG) -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
+	  --out build/signoff/$(basename $(notdir $(POWER_TILE_CONFIG))).solve_power
