@@ -161,7 +161,7 @@ Tile ports
      - out
      - 1
      - ``clk_axi``
-     - level-sensitive interrupt, ``STATUS.DONE`` and ``CTRL.IRQ_EN``
+     - level-sensitive interrupt on done or on error (Registers, Interrupt)
    * - ``scan_en``
      - in
      - 1
@@ -420,7 +420,7 @@ before the write.
    * - 0x000
      - ``CTRL``
      - RW
-     - 0 ``MODE`` (1 solve, 0 SpMV), 1 ``IRQ_EN``; reset 0
+     - 0 ``MODE`` (1 solve, 0 SpMV), 1 ``IRQ_EN``, 2 ``ERR_IRQ_EN``; reset 0
    * - 0x004
      - ``START``
      - W
@@ -479,11 +479,104 @@ the start to the end of the operation, so it can include beats of the
 next operation that the stations take early.
 
 ``ERROR`` bits 7:0 are the core's sticky bits of the running or last
-operation, seen two to three ``clk_axi`` cycles late. ``NNZ_COUNT``,
+operation, seen through one register on each clock (Interrupt gives when). ``NNZ_COUNT``,
 ``RESULT_COUNT``, ``CYCLE_COUNT`` and ``LEVEL_COUNT`` are the core's
 counters, equally late, and stop at their maximum.
 
-``irq`` is ``STATUS.DONE`` and ``CTRL.IRQ_EN``, registered.
+Interrupt
+~~~~~~~~~
+
+``irq`` is a register on ``clk_axi``. At each rising edge it takes
+
+    (``STATUS.DONE`` and ``CTRL.IRQ_EN``) or (any bit of ``ERROR`` set and
+    ``CTRL.ERR_IRQ_EN``)
+
+from the values that the registers read before that edge. It therefore
+rises and falls one ``clk_axi`` cycle after the register bits that it
+follows, and never glitches. Any bit of ``ERROR`` means bits 8:0,
+``START_REFUSED`` included. ``ERR_IRQ_EN`` is read-write with reset 0. With
+it at 0, ``irq`` is the done interrupt of release 1.1. The interrupt is
+level-sensitive, so it stays high while its cause stays set, and you clear
+it by clearing the cause or the enable. With both enables set, read
+``STATUS`` and ``ERROR`` to tell the causes apart.
+
+Software written for release 1.1 must write 0 to ``CTRL`` bit 2, which
+that release ignored. A write of all ones to ``CTRL`` now enables the error
+interrupt as well.
+
+In the table, ``ERR_IRQ_EN`` is set and ``DONE`` and ``IRQ_EN`` do not hold
+``irq`` high. W is the ``clk_axi`` edge at which a write takes effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``ERROR``
+     - ``irq``
+   * - a malformed beat, or an ``INVALID`` or ``OVERFLOW`` result
+     - The bit reads 1 at the latest in the cycle in which ``DONE`` is set
+       at the end of the operation. How soon after the beat reaches the port
+       depends on the lane's intake, since the lane flags a beat when it
+       decodes it.
+     - rises one cycle after the bit first reads 1, and the operation runs
+       on as before
+   * - ``LAST_MISMATCH``
+     - Bit 7 reads 1 at the latest when ``DONE`` is set. Bits 6:0 of this
+       operation and of the next are not defined (Operations and barriers).
+     - rises one cycle after bit 7 first reads 1 and stays high until bit 7
+       is cleared, whatever bits 6:0 read. Whether bits 6:0 raise it in the
+       next operation is not defined either.
+   * - a write of 1 to ``START`` while ``BUSY`` or ``CORE_RESET`` reads 1
+     - ``START_REFUSED`` is set at W, the edge at which ``axi_bvalid`` rises
+       with SLVERR.
+     - rises at the edge after W
+   * - a write of 1 to ``ERROR`` bit 8 (byte lane 1)
+     - ``START_REFUSED`` is cleared at W. The block takes one write at a
+       time, so no refused start can set it in the same cycle.
+     - falls at the edge after W, unless another bit of ``ERROR`` is set or
+       ``DONE`` and ``IRQ_EN`` are
+   * - a write of 1 to ``START`` that is answered OKAY
+     - The core clears bits 7:0 when it takes the start. Bit 7 reads 0
+       from the fourth edge after W and bits 6:0 from the fifth. A bit that
+       the new operation sets in its first cycles can keep ``ERROR`` at 1
+       throughout. ``START_REFUSED`` is kept.
+     - falls at the sixth edge after W, unless ``START_REFUSED`` is set or
+       the new operation has already set a bit. Until then it still shows
+       the last operation's errors, so read ``ERROR`` before you write
+       ``START`` and do not take ``irq`` in those six cycles as a new error.
+   * - a write to ``CTRL`` that sets or clears ``ERR_IRQ_EN``
+     - unchanged
+     - follows at the edge after W
+
+Each reset alone:
+
+* AXI reset (``axi_rst_n`` low). The block registers ``axi_rst_n`` once
+  before it uses it. ``CTRL`` (with ``ERR_IRQ_EN``), ``DONE``,
+  ``START_REFUSED`` and ``irq`` are 0 from the edge after the one that
+  first samples ``axi_rst_n`` low, a pulse of one cycle included, and stay
+  0 until the edge after the one that first samples it high again. The
+  core's bits 7:0 are not cleared, and ``ERROR`` reads them again after the
+  reset. ``irq`` stays low until a write sets ``IRQ_EN`` or ``ERR_IRQ_EN``.
+  A write that sets ``ERR_IRQ_EN`` while bits 7:0 are still set raises it
+  at the edge after W.
+* Core reset (``rst_n`` low). Count ``clk`` edges from P0, the edge that
+  first samples ``rst_n`` low. The AXI4-Lite block keeps ``CTRL``,
+  ``DONE`` and ``START_REFUSED``. The core clears bits 7:0 at P5, so
+  ``ERROR`` reads them 0 from P7 at the latest, and ``irq`` falls by P9,
+  unless ``START_REFUSED`` is set or ``DONE`` and ``IRQ_EN`` are. A lane
+  error raised in the last cycles before the reset reaches the core can
+  read 1 for one ``clk_axi`` cycle or not at all, so ``irq`` may pulse
+  for one cycle then. A write of 1 to ``START`` is refused, sets
+  ``START_REFUSED`` and raises ``irq`` only once ``CORE_RESET`` reads 1.
+  A start taken before that, between P0 and P4, is answered OKAY and
+  discarded with no ``DONE`` and no ``START_REFUSED``.
+
+The first access after a reset is like any other. A write of ``CTRL``
+that the block takes in the first cycle in which it accepts again sets
+``ERR_IRQ_EN`` at that edge, and a read in that cycle returns the reset
+value. Scan shift passes through the ``ERR_IRQ_EN`` flop and the core's
+error bits like every other flop, so after shift ``irq`` is not defined
+until both resets have been applied.
 
 Throughput
 ----------

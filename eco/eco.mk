@@ -88,3 +88,15 @@ $(ECO_FINAL)/$(TILE_TOP).gds: $(ECO_FINAL)/$(TILE_TOP).def flow/common/stream_gd
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_FINAL)/$(TILE_TOP).def
 eco-gds: $(ECO_FINAL)/$(TILE_TOP).gds
+
+# Picture of the ECO's corner of the spine, with the new cells marked
+doc/images/tile_eco.png: $(ECO_FINAL)/$(TILE_TOP).def eco/picture.tcl
+	@echo "== ECO picture"
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="0 131 36 149" PICTURE_RESOLUTION=0.02 \
+	  MACRO_LEFS="$(TILE_LANE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit eco/picture.tcl 2>&1 | tee $(ECO)/logs/picture.log
+	test -s $@
+
+.PHONY: eco-routed-picture
+eco-routed-picture: doc/images/tile_eco.png
