@@ -89,13 +89,13 @@ $(ECO_FINAL)/$(TILE_TOP).gds: $(ECO_FINAL)/$(TILE_TOP).def flow/common/stream_gd
 eco-final: $(ECO_FINAL)/$(TILE_TOP).def
 eco-gds: $(ECO_FINAL)/$(TILE_TOP).gds
 
-# Picture of the ECO's corner of the spine, with the new cells marked
-doc/images/tile_eco.png: $(ECO_FINAL)/$(TILE_TOP).def eco/picture.tcl
+# Picture of the ECO's corner of the spine, the new cells in red and the removed ones in blue
+doc/images/tile_eco.png: $(ECO_FINAL)/$(TILE_TOP).def $(ECO_START).def eco/picture.py
 	@echo "== ECO picture"
 	mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="0 131 36 149" PICTURE_RESOLUTION=0.02 \
-	  MACRO_LEFS="$(TILE_LANE_LEF)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit eco/picture.tcl 2>&1 | tee $(ECO)/logs/picture.log
+	PICTURE_DEF=$< PICTURE_START_DEF=$(ECO_START).def PICTURE_PNG=$@ PICTURE_AREA="0 128 40 152" \
+	  PICTURE_WIDTH=1200 CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(TILE_LANE_LEF)" \
+	  klayout -zz -r eco/picture.py 2>&1 | tee $(ECO)/logs/picture.log
 	test -s $@
 
 .PHONY: eco-routed-picture
