@@ -21,9 +21,11 @@ $(ECO_SRC)/patched: $(ECO_SRC)/sources.sha256
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
 
+$(ECO_TILE_RTL): $(ECO_SRC)/patched ;
+
 # Synthesis of the patched RTL, with the tile's script and settings
-$(ECO)/synth.sha256: $(ECO_SRC)/patched $(TILE_SDC) $(SYNTH_SCRIPT) $(TILE_LANE_SLOW) FORCE
-	$(call stamp,$(TILE_SYNTH_TEXT) $(ECO_TILE_RTL))
+$(ECO)/synth.sha256: $(ECO_TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TILE_LANE_SLOW) FORCE
+	$(call stamp,$(TILE_SYNTH_TEXT))
 
 $(ECO)/synth/$(TILE_TOP).v: $(ECO)/synth.sha256
 	@echo "== ECO synthesis"
