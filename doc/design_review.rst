@@ -11,7 +11,10 @@ that release 1.0 left open, found by its mutants checks and its hand-off.
 They change no RTL and no layout. Rows 20 to 29 are the findings of the
 review of release 1.1's clock plan, in which a reviewer who had no part in
 the plan worked its cases on a build of it to the routed ECO stage. They
-change no RTL and no lane.
+change no RTL and no lane. Rows 30 to 43 are the findings of the review of
+release 1.2's error interrupt, in which a reviewer who had no part in the
+change worked its cases on the patched RTL, in small simulations of the
+AXI4-Lite block and the core's control.
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -356,6 +359,125 @@ where the test runs and fails.
      - The text numbers the columns 0 to 3, and the clock check reports
        ``clk_axi``'s offset from ``clk`` at both corners.
      - the clock check
+     - covered
+   * - 30
+     - A ``START`` is written while a malformed beat of the next operation
+       waits in a lane's intake. The core clears bits 7:0, the lane sets the
+       bit again two ``clk`` cycles later, and ``ERROR`` never reads 0, so
+       ``irq`` does not fall as the interface promised.
+     - high
+     - The interface gives when bits 7:0 read 0 after a start (fourth and
+       fifth edges after the write), when ``irq`` falls (sixth), that a new
+       operation's bit can keep it high, and that you read ``ERROR`` before
+       ``START``.
+     - ``+test=err_irq``
+     - STATUS_30
+   * - 31
+     - The interface tied the latency of an error bit to the edge at which
+       the lane takes the beat, which no port shows, and gave two to three
+       cycles where the core reset and the start take other figures.
+     - high
+     - Each figure now counts from what the ports show: ``DONE`` for lane
+       errors, the write's edge for a start, and the edge that first samples
+       ``rst_n`` low for a core reset.
+     - ``+test=err_irq``
+     - STATUS_31
+   * - 32
+     - The plan named one new register. Release 1.1 had dropped the held
+       write data bit 2 with ``axi_wdata[2]``, so the ECO brings back two.
+     - high
+     - The plan lists both, with two ``clk_axi`` sinks, two scan flops and
+       the hold repair of their port paths.
+     - sign-off's frozen and equiv checks, the scan shift simulation
+     - covered
+   * - 33
+     - A lane error raised just before a core reset reaches the core can
+       read 1 for one ``clk_axi`` cycle, so ``irq`` pulses once.
+     - medium
+     - The interface states that such an error may show for one cycle or
+       not at all.
+     - no test times a malformed beat against the reset
+     - open
+   * - 34
+     - The AXI reset text counted from the second edge that samples the
+       reset low, which a pulse of one cycle never gives.
+     - medium
+     - The registers clear from the edge after the first that samples
+       ``axi_rst_n`` low, a one-cycle pulse included, until the edge after
+       the first that samples it high.
+     - ``+test=err_irq``
+     - STATUS_34
+   * - 35
+     - The proof with ``ERR_IRQ_EN`` held at 0 covers the functional mode
+       alone, and software written for release 1.1 may write ones to
+       ``CTRL`` bit 2, as release 1.1's testbench does.
+     - medium
+     - The plan states the proof's scope, and the interface asks software
+       of release 1.1 to write 0 to bit 2.
+     - ``make eco-equivalence``
+     - STATUS_35
+   * - 36
+     - Release 1.1's testbench ends BENCH FAIL on the ECO tile, and nothing
+       judged whether it failed only where the change explains.
+     - medium
+     - ``make eco-regression`` passes only when every run passes but the
+       listed one, which must fail with exactly the listed messages.
+     - ``make eco-regression``
+     - STATUS_36
+   * - 37
+     - The plan let the new flops join any chain that passes near them, and
+       the scan shift check compares chain lengths with the stitch step's
+       log of release 1.1.
+     - medium
+     - The ECO joins the ``clk_axi`` chain only and reports every chain of
+       the top as the stitch step does, and the scan shift check reads that
+       report.
+     - the scan shift simulation of the ECO tile
+     - covered
+   * - 38
+     - ``make signoff`` and the project's own checks read release 1.1's
+       tile.
+     - medium
+     - They build the ECO, and sign off and check the ECO tile.
+     - ``make signoff``
+     - covered
+   * - 39
+     - The frozen comparison leaves fill out, and nothing judged the plan's
+       size limits.
+     - medium
+     - The size limits are goals on sign-off's frozen figures, and the plan
+       states that fill is not compared. No check holds the cleared fill to
+       its windows.
+     - sign-off's goals check
+     - covered, except the fill windows
+   * - 40
+     - The plan's window around the AXI4-Lite block was undefined, and the
+       block spans 300 um.
+     - low
+     - Each new cell sits at the centre of what it connects to, with the
+       fill cleared 4 um to each side and one row up and down.
+     - sign-off's slack and electrical checks
+     - covered
+   * - 41
+     - A ``START`` during a core reset is refused only once ``CORE_RESET``
+       reads 1. One taken in the first cycles is answered OKAY and dropped.
+     - low
+     - The interface says so.
+     - no test writes ``START`` in those first cycles
+     - open
+   * - 42
+     - After scan shift the core's error bits hold shifted data until a
+       core reset, so an AXI reset alone does not make ``irq`` defined.
+     - low
+     - The interface asks for both resets.
+     - text only
+     - covered
+   * - 43
+     - The new text strung facts with semicolons, spoke of the driver, and
+       spelled synthesize two ways.
+     - low
+     - Reworded.
+     - text only
      - covered
 
 The first review also left two budgets to be measured, because the plan's

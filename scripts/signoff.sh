@@ -65,21 +65,47 @@ step lane_tree make lane-tree
 # Sign off the lane, which the tile's run needs first
 step lane_signoff signoff run signoff/trsv_lane.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_lane
 
-# Build the tile to GDS with the lanes merged
-step tile_build make tile-gds tile-gds-check tile-routed-picture tile-units-picture
+# Build release 1.1's tile to GDS with the lanes merged
+step tile_build make tile-gds tile-gds-check
 
-# Sign off the tile
-step tile_signoff signoff run signoff/trsv_tile.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile
+# Make the error interrupt ECO on it and stream the ECO tile
+step eco_build make eco-gds eco-routed-picture
 
-# Run the project's own checks on the routed levels
-routed=(CHECK_LANE_STAGE=build/lane/final/trsv_lane CHECK_TILE_STAGE=build/tile/final/trsv_tile)
-step flat_timing make flat-timing
-step scan_shift make "${routed[@]}" scan-shift
-step four_state make "${routed[@]}" four-state
-step lane_ports make "${routed[@]}" lane-ports lane-ports-mutant
-step targets make targets
-step power_solve make power-solve
-step handoff make handoff
+# Run release 1.1's testbench on the ECO netlist beside the sign-off, on four threads
+# Its longest gate-level run takes about an hour, which would otherwise add to the whole.
+echo "== eco_regression: make eco-regression, in the background"
+regression_started=$SECONDS
+make NUM_THREADS=4 eco-regression > build/release/eco_regression.log 2>&1 &
+regression=$!
+
+# Sign off the ECO tile
+step eco_signoff signoff run signoff/trsv_tile_eco.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile_eco
+
+# Run the project's own checks on the routed lane and ECO tile
+eco=(TILE_FINAL=build/eco/final TILE_VIEWS=build/eco/views SIGNOFF_TILE=build/signoff/trsv_tile_eco
+  CHECK_LANE_STAGE=build/lane/final/trsv_lane CHECK_TILE_STAGE=build/eco/final/trsv_tile
+  SCAN_TILE_STITCH_LOG=build/eco/logs/eco.log TARGETS_TILE_DEF=build/eco/final/trsv_tile.def
+  TARGETS_TILE_LOG=build/eco/logs/eco.log TARGETS_TILE_REPORT=build/signoff/trsv_tile_eco/report.json
+  POWER_TILE_CONFIG=signoff/trsv_tile_eco.toml)
+step eco_equivalence make eco-equivalence
+step flat_timing make "${eco[@]}" flat-timing
+step scan_shift make "${eco[@]}" scan-shift
+step four_state make "${eco[@]}" four-state
+step lane_ports make "${eco[@]}" lane-ports lane-ports-mutant
+step targets make "${eco[@]}" targets
+step power_solve make "${eco[@]}" power-solve
+step handoff make "${eco[@]}" handoff
+
+# Collect the regression
+if wait "$regression"; then
+  passed=$((passed + 1))
+  echo "   PASS eco_regression ($((SECONDS - regression_started)) s, in the background)"
+else
+  failed=$((failed + 1))
+  failures+=(eco_regression)
+  echo "   FAIL eco_regression ($((SECONDS - regression_started)) s, in the background), last lines of build/release/eco_regression.log:"
+  tail -n 40 build/release/eco_regression.log | sed 's/^/   | /'
+fi
 
 echo
 echo "Failed steps: ${failures[*]:-none}"
