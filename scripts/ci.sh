@@ -44,6 +44,12 @@ step lane_flow make lane-ci
 # Check the tile's constraints on its synthesized netlist
 step tile_early make tile-early
 
+# Run the error interrupt ECO's patched testbench on the patched RTL
+step eco_function bash -c "make eco-sources && signoff run signoff/trsv_tile_eco.toml --only lock,design,bench --out build/ci/eco_function"
+
+# Synthesize the patched RTL and prove the netlist equal to it
+step eco_equivalence make eco-synth eco-lec-synth
+
 echo
 echo "Failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
