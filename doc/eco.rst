@@ -107,11 +107,11 @@ Testbench
 ---------
 
 Release 1.1's testbench runs unchanged on the ECO netlist as a
-regression. Its register test writes all ones to ``CTRL`` and expects
-bits 1:0 back, so it reads ``ERR_IRQ_EN`` as well and fails there. That
-is the one difference that the change explains, and the regression passes
-only when every other run passes and that run fails with the listed
-messages alone.
+regression. Its register test writes 0xFFFF_FFFE to ``CTRL`` and expects
+bit 1 alone back, so it reads ``ERR_IRQ_EN`` as well and fails two checks
+on that read. That is the one difference that the change explains, and
+the regression passes only when every other run passes and that run fails
+with the two listed messages alone.
 
 The patched testbench corrects that expectation and adds a run of the new
 function: every bit of ``ERROR`` raising ``irq`` with ``ERR_IRQ_EN`` set

@@ -505,7 +505,8 @@ that release ignored. A write of all ones to ``CTRL`` now enables the error
 interrupt as well.
 
 In the table, ``ERR_IRQ_EN`` is set and ``DONE`` and ``IRQ_EN`` do not hold
-``irq`` high. W is the ``clk_axi`` edge at which a write takes effect.
+``irq`` high. W is the ``clk_axi`` edge at which a write takes effect,
+which is the edge at which ``axi_bvalid`` rises with its response.
 
 .. list-table::
    :header-rows: 1
@@ -524,8 +525,8 @@ In the table, ``ERR_IRQ_EN`` is set and ``DONE`` and ``IRQ_EN`` do not hold
      - Bit 7 reads 1 at the latest when ``DONE`` is set. Bits 6:0 of this
        operation and of the next are not defined (Operations and barriers).
      - rises one cycle after bit 7 first reads 1 and stays high until bit 7
-       is cleared, whatever bits 6:0 read. Whether bits 6:0 raise it in the
-       next operation is not defined either.
+       is cleared, whatever bits 6:0 read. In the next operation it follows
+       bits 6:0 as they read, which are not defined.
    * - a write of 1 to ``START`` while ``BUSY`` or ``CORE_RESET`` reads 1
      - ``START_REFUSED`` is set at W, the edge at which ``axi_bvalid`` rises
        with SLVERR.
