@@ -469,7 +469,8 @@ set until the operation's last barrier has been released and the core's
 acknowledgement of the start has been withdrawn, and ``DONE``
 is set in the cycle in which ``BUSY`` falls. A write of 1 to ``START``
 while ``BUSY`` or ``CORE_RESET`` is 1 gets SLVERR, sets
-``ERROR.START_REFUSED`` and changes nothing else. A write of 0 to
+``ERROR.START_REFUSED`` (which can raise ``irq``, see Interrupt) and changes
+nothing else. A write of 0 to
 ``START`` bit 0 is answered OKAY and does nothing.
 
 Bits that the table does not list read 0. A write to a read-only
@@ -572,10 +573,11 @@ Each reset alone:
   A start taken before that, between P0 and P4, is answered OKAY and
   discarded with no ``DONE`` and no ``START_REFUSED``.
 
-The first access after a reset is like any other. A write of ``CTRL``
-that the block takes in the first cycle in which it accepts again sets
-``ERR_IRQ_EN`` at that edge, and a read in that cycle returns the reset
-value. Scan shift passes through the ``ERR_IRQ_EN`` flop and the core's
+The first access after a reset is like any other. After an AXI reset, a
+write of ``CTRL`` that the block takes in the first cycle in which it
+accepts again sets ``ERR_IRQ_EN`` at that edge, and a read in that cycle
+returns the reset value. A core reset does not stop the block, which keeps
+``CTRL``. Scan shift passes through the ``ERR_IRQ_EN`` flop and the core's
 error bits like every other flop, so after shift ``irq`` is not defined
 until both resets have been applied.
 
