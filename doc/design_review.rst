@@ -370,8 +370,9 @@ where the test runs and fails.
        fifth edges after the write), when ``irq`` falls (sixth), that a new
        operation's bit can keep it high, and that you read ``ERROR`` before
        ``START``.
-     - ``+test=err_irq``
-     - STATUS_30
+     - ``+test=err_irq`` holds ``irq`` to every read of ``ERROR`` around a
+       start. The edge counts and a bit set again at once are not tested.
+     - open
    * - 31
      - The interface tied the latency of an error bit to the edge at which
        the lane takes the beat, which no port shows, and gave two to three
@@ -380,8 +381,9 @@ where the test runs and fails.
      - Each figure now counts from what the ports show: ``DONE`` for lane
        errors, the write's edge for a start, and the edge that first samples
        ``rst_n`` low for a core reset.
-     - ``+test=err_irq``
-     - STATUS_31
+     - ``+test=err_irq`` holds ``irq`` to every read of ``ERROR`` and
+       ``STATUS``. The core reset's P7 and P9 are not tested.
+     - open
    * - 32
      - The plan named one new register. Release 1.1 had dropped the held
        write data bit 2 with ``axi_wdata[2]``, so the ECO brings back two.
@@ -405,8 +407,9 @@ where the test runs and fails.
      - The registers clear from the edge after the first that samples
        ``axi_rst_n`` low, a one-cycle pulse included, until the edge after
        the first that samples it high.
-     - ``+test=err_irq``
-     - STATUS_34
+     - ``+test=err_irq``, with resets of several cycles. No test applies a
+       pulse of one cycle.
+     - open
    * - 35
      - The proof with ``ERR_IRQ_EN`` held at 0 covers the functional mode
        alone, and software written for release 1.1 may write ones to
@@ -415,7 +418,7 @@ where the test runs and fails.
      - The plan states the proof's scope, and the interface asks software
        of release 1.1 to write 0 to bit 2.
      - ``make eco-equivalence``
-     - STATUS_35
+     - covered
    * - 36
      - Release 1.1's testbench ends BENCH FAIL on the ECO tile, and nothing
        judged whether it failed only where the change explains.

@@ -10,6 +10,14 @@ M9, so no chip wiring may cross it on M1 to M9. The ports, stream formats
 and registers are given in *Norham-TRSV interface*, and the design in
 *Norham-TRSV specification*.
 
+These notes describe release 1.2, which is release 1.1's routed tile with
+one functional ECO (*Norham-TRSV error interrupt ECO*). ``irq`` is now
+raised on done or on error. Set ``CTRL.ERR_IRQ_EN`` for the error
+interrupt, and write 0 to ``CTRL`` bit 2 from software written for release
+1.1, which ignored it (*Norham-TRSV interface*, Interrupt). ``irq`` is a
+register on ``clk_axi`` and toggles during scan shift and capture, so hold
+it off at the chip level in test modes.
+
 Clocks
 ------
 
@@ -188,7 +196,7 @@ levels. Shift runs at 10 ns on both clock ports.
    * - 35
      - ``scan_in[35]``, ``scan_out[35]``
      - ``clk_axi``
-     - 204
+     - 206 (204 in release 1.1)
 
 The ASAP7 scan flops have only a QN output, so data is inverted once for
 each flop of a chain, and a chain of odd length returns its data inverted.

@@ -51,10 +51,10 @@ proc eco_cell {name master} {
   $inst setPlacementStatus PLACED
   lappend ::eco_cells $name
 }
-proc eco_register {name master synthesised} {
+proc eco_register {name master synthesized} {
   eco_cell $name $master
   lappend ::eco_registers $name
-  puts "eco: register $name as $master, synthesised as $synthesised"
+  puts "eco: register $name as $master, synthesized as $synthesized"
 }
 proc eco_connect {inst pin kind net} {
   set iterm [[$::block findInst $inst] findITerm $pin]

@@ -328,7 +328,7 @@ def read_places(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="netlist of the start layout")
-    parser.add_argument("--new", required=True, help="netlist synthesised from the changed RTL")
+    parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the start layout")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=["port:scan_en=0"])

@@ -71,13 +71,6 @@ step tile_build make tile-gds tile-gds-check
 # Make the error interrupt ECO on it and stream the ECO tile
 step eco_build make eco-gds eco-routed-picture
 
-# Run release 1.1's testbench on the ECO netlist beside the sign-off, on four threads
-# Its longest gate-level run takes about an hour, which would otherwise add to the whole.
-echo "== eco_regression: make eco-regression, in the background"
-regression_started=$SECONDS
-make NUM_THREADS=4 eco-regression > build/release/eco_regression.log 2>&1 &
-regression=$!
-
 # Sign off the ECO tile
 step eco_signoff signoff run signoff/trsv_tile_eco.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile_eco
 
@@ -96,16 +89,9 @@ step targets make "${eco[@]}" targets
 step power_solve make "${eco[@]}" power-solve
 step handoff make "${eco[@]}" handoff
 
-# Collect the regression
-if wait "$regression"; then
-  passed=$((passed + 1))
-  echo "   PASS eco_regression ($((SECONDS - regression_started)) s, in the background)"
-else
-  failed=$((failed + 1))
-  failures+=(eco_regression)
-  echo "   FAIL eco_regression ($((SECONDS - regression_started)) s, in the background), last lines of build/release/eco_regression.log:"
-  tail -n 40 build/release/eco_regression.log | sed 's/^/   | /'
-fi
+# Run release 1.1's testbench on the ECO netlist, last and alone
+# Its gate-level runs take over an hour and, beside a sign-off run, more memory than the machine has.
+step eco_regression make eco-regression
 
 echo
 echo "Failed steps: ${failures[*]:-none}"
