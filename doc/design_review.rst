@@ -425,8 +425,10 @@ where the test runs and fails.
      - medium
      - ``make eco-regression`` passes only when every run passes but the
        listed one, which must fail with exactly the listed messages.
-     - ``make eco-regression``
-     - STATUS_36
+     - ``make eco-regression``. Its last run gave the expected result on ten
+       runs, and the ``budgets`` run reached its 45-minute limit at cycle
+       34,788 without a verdict, so the check failed.
+     - missed
    * - 37
      - The plan let the new flops join any chain that passes near them, and
        the scan shift check compares chain lengths with the stitch step's
