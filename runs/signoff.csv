@@ -38,3 +38,29 @@ trsv_tile,spmv_nnz_per_lane_cycle,0.837
 trsv_tile,synth_cells,27133
 trsv_tile,timed_endpoints,42534
 trsv_tile,wire_length_um,1.16546e+06
+trsv_tile_eco,bench_lanes,8
+trsv_tile_eco,bench_level_gap_cycles,33
+trsv_tile_eco,bench_single_latency_cycles,30
+trsv_tile_eco,bench_solve6_nnz_per_cycle,4.034
+trsv_tile_eco,bench_solve_nnz_per_cycle,4.425
+trsv_tile_eco,bench_spmv_nnz_per_cycle,6.696
+trsv_tile_eco,cell_area_um2,6096.23
+trsv_tile_eco,core_area_um2,76396.4
+trsv_tile_eco,die_area_um2,223859
+trsv_tile_eco,eco_cells_added,25
+trsv_tile_eco,eco_cells_moved,0
+trsv_tile_eco,eco_cells_removed,7
+trsv_tile_eco,eco_cells_resized,0
+trsv_tile_eco,eco_nets_rerouted,84
+trsv_tile_eco,excepted_endpoints,0
+trsv_tile_eco,exceptions,1
+trsv_tile_eco,hold_slack_ns,0.006862
+trsv_tile_eco,period_ns,1.176
+trsv_tile_eco,power_mw,322.797
+trsv_tile_eco,setup_slack_ns,0.054862
+trsv_tile_eco,solve6_nnz_per_lane_cycle,0.50425
+trsv_tile_eco,solve_nnz_per_lane_cycle,0.553125
+trsv_tile_eco,spmv_nnz_per_lane_cycle,0.837
+trsv_tile_eco,synth_cells,27106
+trsv_tile_eco,timed_endpoints,42544
+trsv_tile_eco,wire_length_um,1.16561e+06
