@@ -166,7 +166,8 @@ so that the enable tree and the capture paths are timed against the shift
 clock.
 
 In release 1.1's run (``record_1_1``) the tile's own sign-off met setup
-with 55 ps and hold with 7 ps to spare. Timed flat with every lane linked
+with 55 ps and hold with 7 ps to spare, and the ECO tile's sign-off
+(``record_1_2``) gave the same figures. Timed flat with every lane linked
 in, the tile met setup with 52 ps and hold with 6 ps to spare, and every
 lane port lay within its budget.
 

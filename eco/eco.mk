@@ -42,7 +42,7 @@ eco-synth: $(ECO)/synth/$(TILE_TOP).v
 # Patch of the routed tile
 # The changed registers' input cones are copied from the new netlist as far as the start layout
 # lacks their logic.
-ECO_START = $(TILE_FINAL)/$(TILE_TOP)
+ECO_START = $(TILE)/final/$(TILE_TOP)
 ECO_PATCH = $(ECO)/patch/patch.tcl
 
 $(ECO_PATCH): eco/eco_patch.py $(ECO)/synth/$(TILE_TOP).v $(ECO_START).v $(ECO_START).def
