@@ -105,8 +105,10 @@ ECO_TESTS = $(shell python3 -c 'import json; print(*(arg.removeprefix("+test=") 
   json.load(open("designs/trsv_tile.json"))["bench"]["plusargs"]))')
 
 # A row that runs longer than this ends with no verdict, and so fails. spmv took about 35 minutes
-# and budgets (over 50,000 cycles) was still running after 45, far past the tool's default of ten.
-ECO_RUN_SECONDS = 5400
+# and budgets was still running after 45, at cycle 34,788, far past the tool's default of ten. On the
+# RTL, budgets ends near cycle 54,000, which is about 70 minutes at the rate seen; the limit leaves
+# that figure more than twice over.
+ECO_RUN_SECONDS = 10800
 
 # run_gate_batch: rows, output folder, file list, top, include folder, two-state scope
 define run_gate_batch
