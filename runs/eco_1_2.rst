@@ -101,7 +101,7 @@ on ``irq`` and ``axi_rdata[2]``, as it must.
 result on ten runs. ``regs`` failed with exactly the two listed ``CTRL``
 messages. The ``budgets`` run reached its 45-minute limit at cycle 34,788
 without a verdict, so the check failed. It has not been run again with
-the new limit of 90 minutes.
+the new limit of 90 minutes (now three hours).
 
 Sign-off
 --------
