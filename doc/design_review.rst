@@ -14,7 +14,9 @@ the plan worked its cases on a build of it to the routed ECO stage. They
 change no RTL and no lane. Rows 30 to 43 are the findings of the review of
 release 1.2's error interrupt, in which a reviewer who had no part in the
 change worked its cases on the patched RTL, in small simulations of the
-AXI4-Lite block and the core's control.
+AXI4-Lite block and the core's control. Rows 44 to 46 came from the
+testbench's edge checks of the interrupt, which were written after
+release 1.2's commit.
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -370,9 +372,11 @@ where the test runs and fails.
        fifth edges after the write), when ``irq`` falls (sixth), that a new
        operation's bit can keep it high, and that you read ``ERROR`` before
        ``START``.
-     - ``+test=err_irq`` holds ``irq`` to every read of ``ERROR`` around a
-       start. The edge counts and a bit set again at once are not tested.
-     - open
+     - ``+test=err_irq`` reads ``ERROR`` at W+4 and W+6 or at W+5 and W+7
+       on 31 starts, holds ``irq``'s fall to W+6, and starts an operation
+       with a malformed beat already waiting in a lane's intake. These
+       checks came after release 1.2's commit.
+     - covered
    * - 31
      - The interface tied the latency of an error bit to the edge at which
        the lane takes the beat, which no port shows, and gave two to three
@@ -381,9 +385,9 @@ where the test runs and fails.
      - Each figure now counts from what the ports show: ``DONE`` for lane
        errors, the write's edge for a start, and the edge that first samples
        ``rst_n`` low for a core reset.
-     - ``+test=err_irq`` holds ``irq`` to every read of ``ERROR`` and
-       ``STATUS``. The core reset's P7 and P9 are not tested.
-     - open
+     - ``+test=err_irq`` times four core resets in both ``clk_axi``
+       phases against P5, P7 and P9 (after release 1.2's commit).
+     - covered
    * - 32
      - The plan named one new register. Release 1.1 had dropped the held
        write data bit 2 with ``axi_wdata[2]``, so the ECO brings back two.
@@ -398,8 +402,11 @@ where the test runs and fails.
      - medium
      - The interface states that such an error may show for one cycle or
        not at all.
-     - no test times a malformed beat against the reset
-     - open
+     - ``+test=err_irq`` takes 24 core resets 1 to 12 cycles after a
+       malformed beat, and allows one run of ``irq`` at most, ending at the
+       clear (after release 1.2's commit). The sweep gave pulses of one and
+       two cycles, so the interface now says one or two.
+     - covered
    * - 34
      - The AXI reset text counted from the second edge that samples the
        reset low, which a pulse of one cycle never gives.
@@ -407,9 +414,10 @@ where the test runs and fails.
      - The registers clear from the edge after the first that samples
        ``axi_rst_n`` low, a one-cycle pulse included, until the edge after
        the first that samples it high.
-     - ``+test=err_irq``, with resets of several cycles. No test applies a
-       pulse of one cycle.
-     - open
+     - ``+test=err_irq`` applies one AXI reset pulse of exactly one cycle,
+       with a ``CTRL`` write and read in the first cycle that the block
+       accepts (after release 1.2's commit).
+     - covered
    * - 35
      - The proof with ``ERR_IRQ_EN`` held at 0 covers the functional mode
        alone, and software written for release 1.1 may write ones to
@@ -468,8 +476,10 @@ where the test runs and fails.
        reads 1. One taken in the first cycles is answered OKAY and dropped.
      - low
      - The interface says so.
-     - no test writes ``START`` in those first cycles
-     - open
+     - ``+test=err_irq`` writes ``START`` at each edge from P0 to P9 of
+       ten core resets, and checks each response against ``STATUS`` read
+       at the same edge (after release 1.2's commit).
+     - covered
    * - 42
      - After scan shift the core's error bits hold shifted data until a
        core reset, so an AXI reset alone does not make ``irq`` defined.
@@ -484,6 +494,40 @@ where the test runs and fails.
      - Reworded.
      - text only
      - covered
+   * - 44
+     - After a start, the interface let ``irq`` fall at the sixth edge after
+       W in every case. Where the last operation left bit 7 alone, it falls
+       at the fifth, one edge after bit 7 reads 0.
+     - low
+     - The interface gives the fifth edge for bit 7 alone and the sixth
+       where any of bits 6:0 was set. Found by the testbench's edge checks
+       after release 1.2's commit.
+     - ``+test=err_irq``, two starts after a last mismatch
+     - covered
+   * - 45
+     - The interface said that a start between P0 and P4 of a core reset is
+       answered OKAY and dropped. The block does so up to the last
+       ``clk_axi`` edge before ``CORE_RESET`` reads 1, P6 or P5 by the
+       phase.
+     - low
+     - The interface gives P6 or P5, and refusal from P8 or P7. Found by
+       the testbench's sweep after release 1.2's commit.
+     - ``+test=err_irq``, ten core resets
+     - covered
+   * - 46
+     - Two mutants of the AXI4-Lite block survive the patched testbench.
+       Bit 18 of ``LEVEL_COUNT`` needs 262,144 barriers in one operation,
+       about 2.1 million cycles, and more beats a lane than the testbench
+       holds. ``core_ack_q`` in ``BUSY`` is redundant, because the core
+       never raises its acknowledge without its busy flag, and an
+       operation ends at least 9 cycles after the take, 3 after the
+       acknowledge falls.
+     - low
+     - None in the design. A simulation of every run and of twenty
+       shortest operations never saw the acknowledge without busy, which
+       is an argument and not a proof.
+     - no test, and no proof of the redundancy
+     - open
 
 The first review also left two budgets to be measured, because the plan's
 figures could neither confirm nor refute them. The static drop split of

@@ -542,9 +542,10 @@ which is the edge at which ``axi_bvalid`` rises with its response.
        from the fourth edge after W and bits 6:0 from the fifth. A bit that
        the new operation sets in its first cycles can keep ``ERROR`` at 1
        throughout. ``START_REFUSED`` is kept.
-     - falls at the sixth edge after W, unless ``START_REFUSED`` is set or
-       the new operation has already set a bit. Until then it still shows
-       the last operation's errors, so read ``ERROR`` before you write
+     - falls at the sixth edge after W where any of bits 6:0 was set, and
+       at the fifth where bit 7 alone was, unless ``START_REFUSED`` is set
+       or the new operation has already set a bit. Until then it still
+       shows the last operation's errors, so read ``ERROR`` before you write
        ``START`` and do not take ``irq`` in those six cycles as a new error.
    * - a write to ``CTRL`` that sets or clears ``ERR_IRQ_EN``
      - unchanged
@@ -566,12 +567,14 @@ Each reset alone:
   ``DONE`` and ``START_REFUSED``. The core clears bits 7:0 at P5, so
   ``ERROR`` reads them 0 from P7 at the latest, and ``irq`` falls by P9,
   unless ``START_REFUSED`` is set or ``DONE`` and ``IRQ_EN`` are. A lane
-  error raised in the last cycles before the reset reaches the core can
-  read 1 for one ``clk_axi`` cycle or not at all, so ``irq`` may pulse
-  for one cycle then. A write of 1 to ``START`` is refused, sets
-  ``START_REFUSED`` and raises ``irq`` only once ``CORE_RESET`` reads 1.
-  A start taken before that, between P0 and P4, is answered OKAY and
-  discarded with no ``DONE`` and no ``START_REFUSED``.
+  error raised in the last cycles before the reset reaches the core may
+  read 1 for only one or two ``clk_axi`` cycles, or not at all, so ``irq``
+  may pulse briefly then, and it is low by P9 in every case. A write of 1
+  to ``START`` is refused, sets ``START_REFUSED`` and raises ``irq`` only
+  once ``CORE_RESET`` reads 1, which is from P8 where P0 is a ``clk_axi``
+  edge and from P7 otherwise. A start taken at an earlier edge, up to P6
+  or P5, is answered OKAY and discarded with no ``DONE`` and no
+  ``START_REFUSED``.
 
 The first access after a reset is like any other. After an AXI reset, a
 write of ``CTRL`` that the block takes in the first cycle in which it
