@@ -104,11 +104,11 @@ ECO_LANE_NETLIST = $(LANE_VIEWS)/$(LANE_TOP).v
 ECO_TESTS = $(shell python3 -c 'import json; print(*(arg.removeprefix("+test=") for arg in \
   json.load(open("designs/trsv_tile.json"))["bench"]["plusargs"]))')
 
-# A row that runs longer than this ends with no verdict, and so fails. spmv took about 35 minutes
-# and budgets was still running after 45, at cycle 34,788, far past the tool's default of ten. On the
-# RTL, budgets ends near cycle 54,000, which is about 70 minutes at the rate seen; the limit leaves
-# that figure more than twice over.
-ECO_RUN_SECONDS = 10800
+# A row that runs longer than this ends with no verdict, and so fails. budgets runs on one thread
+# and ends near cycle 54,000. Beside other jobs it reached cycle 34,788 after 45 minutes in one run
+# and after about 110 in another, where each of its last SpMV operations (3,800 cycles) took 10 to
+# 15 minutes.
+ECO_RUN_SECONDS = 21600
 
 # run_gate_batch: rows, output folder, file list, top, include folder, two-state scope
 define run_gate_batch
