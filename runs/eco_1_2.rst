@@ -101,7 +101,7 @@ on ``irq`` and ``axi_rdata[2]``, as it must.
 result on ten runs. ``regs`` failed with exactly the two listed ``CTRL``
 messages. The ``budgets`` run reached its 45-minute limit at cycle 34,788
 without a verdict, so the check failed. It has not been run again with
-the new limit of 90 minutes (now three hours).
+the new limit of 90 minutes (now six hours).
 
 Sign-off
 --------
@@ -149,3 +149,35 @@ step read the ECO's own netlist as its start. ``ECO_START`` now names
 release 1.1's final layout directly, and the three checks passed. The
 rebuilt ECO DEF was byte for byte the one that sign-off read
 (``sha256sum`` d326838c...).
+
+Those steps ran later in the release run ``release_1_2``
+(``runs/release_1_2.rst``).
+
+Edge checks of the interrupt
+----------------------------
+
+After release 1.2's commit, the patched testbench's ``+test=err_irq`` run
+gained checks of the interrupt's edges: ``ERROR`` and ``irq`` after 31
+starts, four core resets against P5, P7 and P9, 24 core resets 1 to 12
+cycles after a malformed beat, one AXI reset pulse of a single cycle, and
+``START`` at each edge from P0 to P9 of ten core resets. Each new check
+was seen to fail on release 1.1's RTL (176 failures) or on one of 15
+scratch mutants of the patched RTL. Two figures of the interface were
+wrong and were corrected (*Design review*, rows 44 and 45).
+
+Run ``eco_bench_edges`` took the design, bench and coverage lines below
+from ``signoff run --only lock,design,bench,coverage`` on the patched
+sources, and the gate-level and mutants lines from ``--only
+gatesim,mutants`` on a build of the ECO tile in the working tree, built on
+four and six threads, so that its layout is not the release's::
+
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  bench        16 of 16 items passed, 558 s
+   PASS  coverage     4 of 4 items passed, 570 s
+   PASS  gatesim      24 of 24 items passed, 1137 s
+   PASS  mutants      2 of 2 items passed, 1411 s
+
+The twelve runs took 13.9 s of simulation together, line and branch
+coverage stayed at 100%, and sign-off's draw of mutants was caught 30 of
+30 and 20 of 20. The two hand-drawn survivors of the AXI4-Lite block stay
+(*Design review*, row 46).

@@ -71,3 +71,5 @@ tile_wire_m4,tile,13_eco,0.073,0.000,0.013,102,0,,tile_repair_buffers
 record_1_1,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_1
 record_1_1,tile,13_eco,0.055,0.000,0.007,0,0,6094,release_1_1
 record_1_2,tile,eco,0.055,0.000,0.007,0,0,6096,eco_1_2
+release_1_2,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_2
+release_1_2,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_2
