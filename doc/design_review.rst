@@ -433,9 +433,10 @@ where the test runs and fails.
      - medium
      - ``make eco-regression`` passes only when every run passes but the
        listed one, which must fail with exactly the listed messages.
-     - ``make eco-regression``. Its last run gave the expected result on ten
-       runs, and the ``budgets`` run reached its 45-minute limit at cycle
-       34,788 without a verdict, so the check failed.
+     - ``make eco-regression``. In the release run ``release_1_2`` ten
+       runs gave the expected result, ``regs`` with exactly the two listed
+       messages, and ``budgets`` was stopped by hand at cycle 38,598 of
+       about 54,000 without a verdict, so the check failed.
      - missed
    * - 37
      - The plan let the new flops join any chain that passes near them, and

@@ -46,8 +46,8 @@ registers, not from the pins. Balance the chip's clock tree against the
 ``clk`` figure below, and deliver ``clk_axi`` aligned with ``clk`` at the
 pins rather than balanced against its own registers. Inside the tile a
 chain of buffers delays ``clk_axi`` toward ``clk``'s registers, so the
-``clk_axi`` registers take their edge 20.0 ps after the ``clk`` registers
-at the slow corner, 23.8 ps before them at the typical corner and 51.2 ps
+``clk_axi`` registers take their edge 20.2 ps after the ``clk`` registers
+at the slow corner, 23.6 ps before them at the typical corner and 51.1 ps
 before them at the fast corner, and the AXI4-Lite budgets count from that
 edge.
 
@@ -55,16 +55,18 @@ edge.
 Figure                                           slow (SS)     typical (TT)  fast (FF)
 ===============================================  ============  ============  ============
 ``clk`` pin to the mean of the top's registers   586.4 ps      464.6 ps      394.9 ps
-``clk_axi`` pin to the mean of its registers     606.4 ps      440.8 ps      343.7 ps
+``clk_axi`` pin to the mean of its registers     606.6 ps      441.0 ps      343.8 ps
 lane ``clk`` pin to the mean of its flops        193.9 ps      143.4 ps      115.1 ps
 ===============================================  ============  ============  ============
 
-The tile's figures come from sign-off's extraction of the release run
-``release_1_1`` and the lane's from its clock tree check on its views'
+The tile's figures come from sign-off's extraction of the ECO tile in the
+release run ``release_1_2`` and the lane's from its clock tree check on its views'
 parasitics. The spine's clock is an H-tree, so the top's registers spread
 over 39.3 ps at the slow corner and 16.9 ps at the fast one in the flow's
 extraction (*Norham-TRSV floorplan*, Clocks), and sign-off puts the port
-registers within 25.1 ps of the mean. Release 1.0.1's figures were 486.1
+registers within 25.1 ps of the mean. The ECO's two new ``clk_axi``
+sinks moved that clock's mean by 0.2 ps at most from release 1.1's
+figures. Release 1.0.1's figures were 486.1
 and 308.4 ps, with its ``clk_axi`` registers 283 ps ahead at the slow
 corner.
 
@@ -165,11 +167,11 @@ Functional mode holds ``scan_en`` at 0. In shift mode ``scan_en`` is free,
 so that the enable tree and the capture paths are timed against the shift
 clock.
 
-In release 1.1's run (``record_1_1``) the tile's own sign-off met setup
-with 55 ps and hold with 7 ps to spare, and the ECO tile's sign-off
-(``record_1_2``) gave the same figures. Timed flat with every lane linked
-in, the tile met setup with 52 ps and hold with 6 ps to spare, and every
-lane port lay within its budget.
+In the release run ``release_1_2`` the ECO tile's own sign-off met setup
+with 55 ps and hold with 7 ps to spare, as release 1.1's did. Timed flat
+with every lane linked in, the tile met setup with 52 ps and hold with
+4.9 ps to spare (6 ps in release 1.1), and every lane port lay within its
+budget.
 
 Scan
 ----
@@ -230,8 +232,10 @@ tile, eight lanes and the top          322.8            294.7
 =====================================  ===============  ===============
 
 Both rails carry the tile's current, about 460 mA at 0.7 V on SpMV. The
-figures come from sign-off's power check on the run ``record_1_1`` of
-release 1.1's layout (release 1.0.1's top drew 27.1 and 18.9 mW), on the
+figures come from sign-off's power check on the ECO tile in the release
+run ``release_1_2``, which gave release 1.1's figures, the top's clock
+tree on the solve aside, which was not read again (release 1.0.1's top
+drew 27.1 and 18.9 mW), on the
 bench's SpMV and solve workloads. In the tile's own run each lane counts
 with the lane's SpMV figure, so the solve's tile total is the top's solve
 figure with eight times the lane's. Leakage is 0.5 mW a lane and
@@ -245,7 +249,7 @@ lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
 Level    Share       ``VDD``               ``VSS``               Run
 =======  ==========  ====================  ====================  ==========================
 lane     1.0%        0.57%                 0.53%                 ``lane_release_1_0``
-top      1.5%        0.78%                 0.84%                 ``record_1_1``
+top      1.5%        0.78%                 0.84%                 ``release_1_2``
 =======  ==========  ====================  ====================  ==========================
 
 The lane's worst drop lies at its x-store SRAMs and the top's in the
@@ -264,6 +268,15 @@ resolved and checks them against the project's own, and runs flat timing
 with the port budget table. Last, it copies the files and writes
 ``MANIFEST.txt``, which gives each file, the build file it came from and
 its SHA-256.
+
+In release 1.2 the tile's files come from the ECO tile (``build/eco/final``
+and the ECO tile's sign-off run), and the lane's are those of release
+1.1, which the ECO does not change. ``make signoff`` runs the hand-off so.
+A plain ``make handoff`` takes release 1.1's tile instead. To run it alone
+on the ECO tile, give ``make`` the variables that ``scripts/signoff.sh``
+sets for the ECO tile's checks (``TILE_FINAL=build/eco/final``,
+``TILE_VIEWS=build/eco/views``,
+``SIGNOFF_TILE=build/signoff/trsv_tile_eco`` and the rest of its list).
 
 Run the whole sign-off of both levels (``make signoff``) first, because
 the tile's views, the resolved constraints and flat timing read the
