@@ -157,3 +157,49 @@ eco-regression-check:
 .PHONY: eco-lec-synth
 eco-lec-synth:
 	@$(MAKE) --no-print-directory eco-lec-rtl ECO_CHECK_NETLIST=$(ECO)/synth/$(TILE_TOP).v ECO_LEC_RTL=$(ECO_LEC)/synth
+
+# Long run of LEVEL_COUNT on the patched RTL and on a mutant
+# Bit 18 of LEVEL_COUNT first rises at the 262,144th barrier released in one operation, about 2.1
+# million cycles, so the level_count run stands outside sign-off's list of runs. It must pass on the
+# patched RTL and fail on a copy with bit 18 of level_count_q held at 0 (Design review, row 46).
+ECO_LEVEL_COUNT = $(ECO)/level_count
+ECO_LEVEL_COUNT_BENCH = $(patsubst %,$(ECO_SRC)/%,$(BENCH_MODELS))
+ECO_LEVEL_COUNT_RTL = $(patsubst rtl/%,%,$(CHECK_COMMON_RTL) $(CHECK_LANE_RTL) $(CHECK_TILE_RTL))
+ECO_LEVEL_COUNT_MUTATION = s/level_count_q <= level_count;/level_count_q <= {level_count[31:19], 1\x27b0, level_count[17:0]};/
+
+# The run takes about 15 s alone. A run that reaches this limit fails.
+ECO_LEVEL_COUNT_SECONDS = 600
+
+# eco_level_count_run: name, RTL folder, wanted result (pass or fail), title
+define eco_level_count_run
+	@printf '%s\n' $(ECO_LEVEL_COUNT_BENCH) $(addprefix $(2)/,$(ECO_LEVEL_COUNT_RTL)) $(ECO_SRC)/tb/trsv_tile_tb.sv \
+	  +test=level_count > $(ECO_LEVEL_COUNT)/$(1).f
+	@start=$$(date +%s); \
+	  timeout $(ECO_LEVEL_COUNT_SECONDS) $(call run_simulator,$(ECO_LEVEL_COUNT)/$(1).f,trsv_tile_tb,$(ECO_SRC)/tb) 2>&1 \
+	    | tee $(ECO_LEVEL_COUNT)/$(1).log; \
+	  status=$${PIPESTATUS[0]}; \
+	  python3 eco/level_count_check.py $(ECO_LEVEL_COUNT)/$(1).log --name '$(4)' --want $(3) --status $$status \
+	    --seconds $$(( $$(date +%s) - start )) > $(ECO_LEVEL_COUNT)/$(1).txt; \
+	  cat $(ECO_LEVEL_COUNT)/$(1).txt
+endef
+
+.PHONY: eco-level-count
+eco-level-count: eco-sources eco/level_count_check.py
+	@echo "== ECO level count, patched RTL and LEVEL_COUNT bit 18 mutant"
+	@rm -rf $(ECO_LEVEL_COUNT)
+	@mkdir -p $(ECO_LEVEL_COUNT)/mutant
+
+# Hold bit 18 of level_count_q at 0 in a copy of the patched RTL
+	@cp -r $(ECO_SRC)/rtl $(ECO_LEVEL_COUNT)/mutant/rtl
+	@sed -i -e '$(ECO_LEVEL_COUNT_MUTATION)' $(ECO_LEVEL_COUNT)/mutant/rtl/tile/trsv_axi_regs.sv
+	@diff $(ECO_SRC)/rtl/tile/trsv_axi_regs.sv $(ECO_LEVEL_COUNT)/mutant/rtl/tile/trsv_axi_regs.sv \
+	  | tee $(ECO_LEVEL_COUNT)/mutant/change.diff; \
+	  [ $$(grep -c '^>' $(ECO_LEVEL_COUNT)/mutant/change.diff) -eq 1 ] || \
+	    { echo "level count mutant: the change did not apply to exactly one line of trsv_axi_regs.sv"; exit 1; }
+
+# Run both, then judge them together
+	$(call eco_level_count_run,rtl,$(ECO_SRC)/rtl,pass,level count on the patched RTL)
+	$(call eco_level_count_run,mutant,$(ECO_LEVEL_COUNT)/mutant/rtl,fail,level count on the mutant)
+	@echo "== ECO level count verdicts"
+	@cat $(ECO_LEVEL_COUNT)/rtl.txt $(ECO_LEVEL_COUNT)/mutant.txt
+	@grep -q ': PASS,' $(ECO_LEVEL_COUNT)/rtl.txt && grep -q ': PASS,' $(ECO_LEVEL_COUNT)/mutant.txt
