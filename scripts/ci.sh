@@ -47,6 +47,9 @@ step tile_early make tile-early
 # Run the error interrupt ECO's patched testbench on the patched RTL
 step eco_function bash -c "make eco-sources && signoff run signoff/trsv_tile_eco.toml --only lock,design,bench --out build/ci/eco_function"
 
+# Count levels past bit 18 of LEVEL_COUNT on the patched RTL, and see the bit's mutant fail
+step eco_level_count make eco-level-count
+
 # Synthesize the patched RTL and prove the netlist equal to it
 step eco_equivalence make eco-synth eco-lec-synth
 

@@ -81,6 +81,7 @@ eco=(TILE_FINAL=build/eco/final TILE_VIEWS=build/eco/views SIGNOFF_TILE=build/si
   TARGETS_TILE_LOG=build/eco/logs/eco.log TARGETS_TILE_REPORT=build/signoff/trsv_tile_eco/report.json
   POWER_TILE_CONFIG=signoff/trsv_tile_eco.toml)
 step eco_equivalence make eco-equivalence
+step eco_level_count make eco-level-count
 step flat_timing make "${eco[@]}" flat-timing
 step scan_shift make "${eco[@]}" scan-shift
 step four_state make "${eco[@]}" four-state
