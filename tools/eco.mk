@@ -203,3 +203,32 @@ eco-level-count: eco-sources eco/level_count_check.py
 	@echo "== ECO level count verdicts"
 	@cat $(ECO_LEVEL_COUNT)/rtl.txt $(ECO_LEVEL_COUNT)/mutant.txt
 	@grep -q ': PASS,' $(ECO_LEVEL_COUNT)/rtl.txt && grep -q ': PASS,' $(ECO_LEVEL_COUNT)/mutant.txt
+
+# AXI reset at a start on the patched RTL
+# The axi_reset_start run stands outside sign-off's list of runs. It passes only if the bench passes,
+# so it fails on release 1.2's RTL, where a START accepted at the edge that samples axi_rst_n low leaves
+# BUSY clear and DONE set while the core runs.
+ECO_RESET_START = $(ECO)/axi_reset_start
+
+# The run takes a few seconds alone. A run that reaches this limit fails.
+ECO_RESET_START_SECONDS = 300
+
+.PHONY: eco-axi-reset-start
+eco-axi-reset-start: eco-sources eco/axi_reset_start_check.py
+	@echo "== ECO AXI reset at a start, patched RTL"
+	@rm -rf $(ECO_RESET_START)
+	@mkdir -p $(ECO_RESET_START)
+	@printf '%s\n' $(ECO_LEVEL_COUNT_BENCH) $(addprefix $(ECO_SRC)/rtl/,$(ECO_LEVEL_COUNT_RTL)) \
+	  $(ECO_SRC)/tb/trsv_tile_tb.sv +test=axi_reset_start > $(ECO_RESET_START)/rtl.f
+
+# Run, then judge the log, the exit status and the time limit
+	@start=$$(date +%s); \
+	  timeout $(ECO_RESET_START_SECONDS) $(call run_simulator,$(ECO_RESET_START)/rtl.f,trsv_tile_tb,$(ECO_SRC)/tb) 2>&1 \
+	    | tee $(ECO_RESET_START)/rtl.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  python3 eco/axi_reset_start_check.py $(ECO_RESET_START)/rtl.log --name 'AXI reset at a start on the patched RTL' \
+	    --status $$status --seconds $$(( $$(date +%s) - start )) > $(ECO_RESET_START)/verdict.txt; \
+	  verdict=$$?; \
+	  echo "== ECO AXI reset at a start verdict"; \
+	  cat $(ECO_RESET_START)/verdict.txt; \
+	  exit $$verdict
