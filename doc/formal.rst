@@ -2,7 +2,9 @@ Norham-TRSV protocol models
 ===========================
 
 Two Murphi models in ``formal/`` check the level barrier and the ordering
-of reads and writes in the x store. The barrier model works at the level of
+of reads and writes in the x store, and two SymbiYosys proofs check the
+start handshake between the AXI4-Lite block and the core's control (see
+Acknowledge and busy). The barrier model works at the level of
 messages between lanes, the crossbar and the level sequencer. The x store
 model follows one lane's x store cycle by cycle. Both are checked with
 Rumur, which turns a model into a C program that explores every reachable
@@ -242,3 +244,383 @@ for the testbench.
      - x written while the SRAM port was in use
      - A write to bank 0 is queued, and at the next edge, while it takes
        the port, a second write to bank 0 goes straight to the SRAM.
+
+Acknowledge and busy
+--------------------
+
+The AXI4-Lite block of release 1.2 sets ``BUSY`` from
+``activity = request_q || core_busy_q || core_ack_q``. Both ``core_busy_q``
+and ``core_ack_q`` sample the control's ``core_busy`` and ``core_ack`` at the
+same ``clk_axi`` edge, so the ``core_ack_q`` term can be dropped exactly when
+``core_ack`` implies ``core_busy`` in ``u_control`` at every ``clk`` edge
+after a core reset. The check in ``formal/`` tries to prove that invariant
+on the patched RTL, and a second proof checks the start and status rules of
+*Norham-TRSV interface*, Clocks and resets, at the AXI ports. The invariant
+holds while ``axi_rst_n`` stays high. With AXI resets allowed both proofs
+fail, because an AXI reset can drop a start that the core has already taken
+(see Finding). A change that keeps the start request through an AXI reset
+passes both proofs and is proposed for the next release (see Proposed fix).
+
+Design of the check
+~~~~~~~~~~~~~~~~~~~
+
+The check consists of two proofs, which share the lane rules of
+``lane_rules.sv``.
+
+#. The lane proof (``lane_rules.sby``) runs on the lane RTL. The
+   accumulator, the finisher and the x store are cut, so their outputs take
+   any value in every cycle, and so does every clock-gated register
+   (``cut_register.sv``). The intake and the gather unit stay as they are.
+   The proof asserts the lane's rule and assumes the sequencer's.
+#. The tile proof (``ack_busy.sby``) runs on the tile RTL with every lane
+   replaced by ``lane_model.sv``, whose ``lv_done`` and ``lv_last`` are free
+   registers. The model assumes the lane's rule and asserts the sequencer's
+   rule on each of the eight lanes, together with the checks of its task.
+
+Each rule reads one side's output in the current cycle and otherwise only
+registers, and the other side can always meet its own rule by holding its
+output low. Therefore the first cycle in which either rule failed on the
+real tile would contradict one of the two proofs, and together they cover
+the tile with its real lanes.
+
+The rules follow a lane's barrier gate, which has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Left
+   * - closed
+     - by the lane's own reset, or by a release with ``lv_finish``
+     - by ``cfg_start``
+   * - open
+     - by ``cfg_start``, or by a release without ``lv_finish``
+     - by ``lv_done``
+   * - waiting
+     - by ``lv_done``
+     - by a release
+
+The rules are as follows.
+
+* Lane. ``lv_done`` rises only while the gate is open, or while it waits
+  and a release without finish arrives. Every port is seen through the
+  lane's own input registers, so a report can follow ``cfg_start`` at the
+  third edge at the earliest.
+* Sequencer. ``lv_release`` comes only while the gate waits, and never in
+  two consecutive cycles.
+
+Both rules hold from the second edge after the lane's reset register has
+taken ``rst_n`` low. The tile proof starts them only after the fourth edge,
+because the reset chains hold any value for the first three.
+
+The tile proof runs on one clock. Every register runs on ``clk``, and a
+register divides it by 2 to form ``clk_axi``. The script turns each
+register on ``clk_axi`` into one that takes its input only at the steps at
+which ``clk_axi`` rises, which are every second ``clk`` edge and which
+coincide with a ``clk`` edge. Every other tile input is free in every
+cycle, ``scan_en`` included. The tile proof has five tasks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - ``axi_rst_n``
+     - Checks
+   * - ``held``
+     - high from the third edge on
+     - the invariant
+   * - ``cover``
+     - high from the third edge on
+     - a take, an operation's end, ``BUSY`` falling at the ninth edge
+       after the take, and a second start
+   * - ``ports``
+     - free
+     - the invariant
+   * - ``promise``
+     - low for the first ten edges, free afterwards
+     - the port checks below
+   * - ``reset_cover``
+     - as ``promise``
+     - a ``START`` answered OKAY at the edge that samples ``axi_rst_n`` low,
+       then its take, a ``STATUS`` read that returns ``BUSY`` while the
+       core is busy, and a second ``START`` answered SLVERR
+
+The port checks apply from the fifteenth edge. The core is busy or holds
+a start when ``core_busy`` or ``take`` is 1 at the ``clk_axi`` edge that
+takes the read or the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port check
+     - Rule
+   * - ``STATUS`` read while the core is busy or holds a start
+     - returns ``BUSY`` = 1 and ``DONE`` = 0
+   * - write of 1 to ``START`` while the core is busy or holds a start
+     - is answered SLVERR
+   * - ``STATUS`` read that returns ``DONE`` = 1
+     - follows an operation that the core took after the last ``START``
+       answered OKAY
+
+Assumptions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Source
+   * - ``clk_axi`` is ``clk`` divided by 2, with aligned rising edges
+     - *Norham-TRSV interface*, Clocks and resets
+   * - ``rst_n`` is low at the first ``clk`` edge, and free afterwards.
+       The invariant is checked from the eighth edge on.
+     - the claim itself (after a core reset)
+   * - the lane rule, in the tile proof
+     - proved by the lane proof
+   * - the sequencer rule, in the lane proof
+     - proved by the tile proof, on each lane
+   * - ``held`` and ``cover`` only: ``axi_rst_n`` is high from the third
+       edge on
+     - none. *Norham-TRSV interface*, Clocks and resets, allows an AXI
+       reset at any time.
+   * - ``promise`` and ``reset_cover`` only: ``axi_rst_n`` is low for the
+       first ten ``clk`` edges
+     - *Norham-TRSV integration notes*, Resets, which holds both resets for
+       at least eight edges of their own clocks at power-up
+
+The abstractions only widen behaviour. Cut blocks and gated registers give
+any value in every cycle, undriven nets and x do too, and the lane model
+reports barriers at any time that the lane rule allows. In the ``promise``
+task the four counter registers of the AXI4-Lite block are cut as well,
+which keeps the stations out of the model. The RTL's own assertions are
+left out of both proofs.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+Run ``make ack-busy-held`` in ``formal/`` for the proofs that pass on the
+release. It patches a copy of the RTL with the ECO under
+``build/formal/ack_busy``, makes two broken copies from it, and runs the
+steps below with sby on two jobs (``SBY_JOBS``) and a limit of 30 minutes
+each (``PROOF_LIMIT``). A step passes only when sby ends with the result in
+the table, so a time-out or an unknown result fails. ``make ack-busy-ports``
+runs the two proofs with AXI resets. Both fail on the release, and the
+target then exits with an error, since the fault is open. ``make ack-busy``
+runs both targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Target
+     - Expected
+     - Result
+     - Run time
+   * - ``lane_rules``
+     - ``ack-busy-held``
+     - pass
+     - ``DONE (PASS, rc=0)``
+     - 3 s
+   * - ``lane_cover``
+     - ``ack-busy-held``
+     - reached
+     - both reached at step 10
+     - 8 s
+   * - ``lane_open_gate``, on a lane whose gate stays open after a finish
+     - ``ack-busy-held``
+     - fail
+     - ``DONE (FAIL, rc=2)``, step 11
+     - 5 s
+   * - ``ack_busy_held``, k-induction at depth 30
+     - ``ack-busy-held``
+     - pass
+     - ``successful proof by k-induction``
+     - 8 s
+   * - ``ack_busy_cover``
+     - ``ack-busy-held``
+     - reached
+     - steps 18, 26, 27 and 33
+     - 16 s
+   * - ``ack_busy_early_end``, as ``ack_busy_held`` on a sequencer that
+       ends an operation at ``start_q``
+     - ``ack-busy-held``
+     - fail
+     - ``DONE (FAIL, rc=2)``, invariant fails at step 21
+     - 9 s
+   * - ``ack_busy_ports``, k-induction at depth 32
+     - ``ack-busy-ports``
+     - pass
+     - ``DONE (FAIL, rc=2)``, a take while busy at step 23
+     - 10 s
+   * - ``ack_busy_promise``, k-induction at depth 32
+     - ``ack-busy-ports``
+     - pass
+     - ``DONE (FAIL, rc=2)``, ``BUSY`` read as 0 at step 22
+     - 55 s
+
+Run times were taken with two jobs on the project's build machine, beside
+other jobs. ``make ack-busy`` takes about two minutes and fails at its last step.
+
+The tile proofs are inductive only with about forty further assertions in
+``ack_busy.sv``, which they prove with their checks. They count the
+barriers that each lane has reported and that the sequencer has not yet
+released, follow the release with its finish along the spine to the lanes,
+and tie the time since the last start and the idle time of ``core_busy`` to
+that count. An operation ends at the ninth ``clk`` edge after the take at
+the earliest, and ``core_ack`` falls by the sixth, as the design review
+argued. On the release, the first of them to fail in ``ack_busy_ports`` is
+that a take comes only after six idle cycles, because the second start is
+taken while the core is busy. The ``promise`` task adds five more on the
+block. Its copy of the halves of a write must match the block's own,
+``core_busy`` must be covered by ``request_q`` or ``activity_q`` and must
+keep ``DONE`` at 0, and ``DONE`` must follow an operation that ran. It runs smtbmc with ``--keep-going``, so that the port
+check is reported after the block's assertions that fail first (step 20).
+
+The lane proof uses pdr with its anytime schedule turned off (``-- -l`` in
+the engine line). With that schedule it took 9 s in one run and more than
+30 minutes in another on the same model. On the tile with every input free,
+pdr gave no answer within 15 minutes on the proposed fix, so the tile tasks
+use k-induction alone.
+
+The equivalence checker could not serve here. Its job file holds inputs
+constant but cannot constrain them, and it takes both clocks as free. On
+the mutant against the patched tile it gave no answer within its budget
+(*Tools*, Files).
+
+Finding
+~~~~~~~
+
+With ``axi_rst_n`` free, the invariant fails. A one-cycle AXI reset that is
+sampled at the edge that takes a ``START`` lets the block clear its request
+after the core has taken it but before ``core_busy_q`` and ``core_ack_q``
+show it. ``activity_q`` then falls for one ``clk_axi`` cycle, ``BUSY`` reads
+0 and ``DONE`` is set while the core runs, and a second ``START`` in that
+cycle is answered OKAY and taken. If every lane holds a ``LEVEL_END`` with
+last = 1 before the first start, the first operation ends while the core
+still acknowledges the second start. In the table, W is the ``clk_axi``
+edge that takes the first ``START``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - W
+     - ``START`` taken with OKAY. The same edge samples ``axi_rst_n`` low.
+   * - W+2
+     - The core takes the start (``core_ack`` and ``core_busy`` rise). The
+       AXI reset clears ``request_q``.
+   * - W+4
+     - ``core_ack`` falls. ``activity_q`` takes the activity of the cycle
+       before, which no longer holds the request, so ``BUSY`` reads 0 and
+       ``DONE`` is set.
+   * - W+6
+     - A second ``START`` is taken with OKAY.
+   * - W+8
+     - The core takes it, and ``core_ack`` rises.
+   * - W+11
+     - The first operation's end clears ``core_busy``, while ``core_ack``
+       stays high for three more cycles.
+
+The same sequence on the full tile RTL, with all eight lanes, in the
+simulator gives ``core_ack`` high and ``core_busy`` low at W+11 to W+13.
+There the mutant without ``core_ack_q`` is seen at the port: a ``STATUS``
+read returns ``BUSY`` (1) at W+17 in the patched RTL and ``DONE`` (2) in
+the mutant. The ``core_ack_q`` term is therefore not redundant, and
+*Norham-TRSV interface*, Clocks and resets, which says that ``BUSY`` shows
+the core's activity after an AXI reset ends, is not met at W+4. The RTL
+and the patch are unchanged.
+
+Proposed fix
+~~~~~~~~~~~~
+
+For the next release, let the AXI reset clear ``request_q`` only as the
+running block does, when ``core_ack_q`` or ``core_reset_q`` is seen.
+
+.. code-block:: diff
+
+   --- rtl/tile/trsv_axi_regs.sv, patched with the ECO
+   +++ proposed
+   @@ -198,7 +198,7 @@
+          mode_q <= 1'b0;
+          irq_enable_q <= 1'b0;
+          error_irq_enable_q <= 1'b0;
+   -      request_q <= 1'b0;
+   +      request_q <= request_q && !core_ack_q && !core_reset_q;
+          done_q <= 1'b0;
+          refused_q <= 1'b0;
+          irq <= 1'b0;
+
+A start that the block took at the edge that samples the AXI reset then
+runs, and ``BUSY`` shows it from the end of the reset. The other reset
+rules are unchanged, because no other register's next state changes and
+``request_q`` is still cleared by a core reset, with or without an AXI
+reset. ``request_q`` keeps an unknown power-up or scan value until the
+core reset, which clears it while the control is still in reset. Until
+then ``BUSY`` and the answer to ``START`` are unknown in any case, because
+``core_busy_q``, ``core_ack_q``, ``core_reset_q`` and ``activity_q`` have no
+reset, so the change depends on no more than the rule that both resets
+are applied at power-up and after shift. The change adds no flop and at
+most one gate (the reset's AND moves to the set term of ``request_q``),
+within the ECO's limit of 50 cells, of which 25 are used.
+
+Run ``make ack-busy-fix`` to apply the change to a copy under
+``build/formal/ack_busy/hold_request`` and run the tile tasks on it. The
+target leaves ``rtl/`` and ``eco/`` as they are. Two other changes were
+tried on scratch copies with the same proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change to ``trsv_axi_regs.sv``
+     - Cost
+     - ``ports``
+     - ``promise``
+   * - none (release 1.2)
+     -
+     - fail, step 23, 10 s
+     - fail, step 22, 55 s
+   * - keep ``request_q`` through the AXI reset (proposed)
+     - no flop, at most one gate
+     - pass, 8 s
+     - pass, 15 s
+   * - add ``request_q`` delayed by one ``clk_axi`` cycle to ``activity``
+     - one flop and one gate
+     - pass, 10 s
+     - pass, 22 s
+   * - gate ``start_request`` with the block's reset, so that the core
+       never sees a start taken at the edge that samples the reset
+     - one gate
+     - pass, 9 s
+     - fail, step 22, 21 s
+
+The third change answers the start OKAY, never runs it and then sets
+``DONE``, so the last port check fails. The second holds ``BUSY`` as well
+but costs a flop. On the proposed change ``make ack-busy-fix`` gives the
+following results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Run time
+   * - ``fix_ports``
+     - ``successful proof by k-induction``
+     - 8 s
+   * - ``fix_promise``
+     - ``successful proof by k-induction``
+     - 15 s
+   * - ``fix_reset_cover``
+     - all three reached, at steps 17, 18 and 20
+     - 11 s
+   * - ``fix_held``
+     - ``successful proof by k-induction``
+     - 8 s
+
+In the simulator, on the full tile RTL with the change and the sequence of
+Finding, the second ``START`` is answered SLVERR, ``core_ack`` never stands
+without ``core_busy``, and ``BUSY`` reads 1 until the operation ends, when
+``DONE`` is set as usual. The testbench's reset tests were not run on the
+change.

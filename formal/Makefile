@@ -51,6 +51,96 @@ faults: | $(BUILD)
 	  done; \
 	done
 
+# Acknowledge and busy proofs
+# Each proof runs under sby, pinned to SBY_JOBS, and under PROOF_LIMIT.
+SBY ?= sby
+SBY_JOBS ?= 2
+PROOF_LIMIT ?= 1800
+ACK_BUSY = $(BUILD)/ack_busy
+ACK_BUSY_FILES = ack_busy.sv ack_busy.sby lane_model.sv lane_rules.sv lane_rules.sby lane_check.sv cut_register.sv
+
+# Patch a copy of the RTL with the error interrupt ECO
+$(ACK_BUSY)/src/patched: ../eco/rtl.patch $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
+	@echo "ack_busy: patching a copy of the RTL"
+	@rm -rf $(ACK_BUSY)/src
+	@mkdir -p $(ACK_BUSY)/src
+	@cp -r ../rtl $(ACK_BUSY)/src/rtl
+	@cp -r ../tb/models $(ACK_BUSY)/src/models
+	@patch -s -p1 -d $(ACK_BUSY)/src < ../eco/rtl.patch
+	@touch $@
+
+# Break a copy so that an operation ends at the sequencer's first edge after the start
+$(ACK_BUSY)/early_end/patched: $(ACK_BUSY)/src/patched
+	@rm -rf $(@D)
+	@cp -r $(ACK_BUSY)/src $(@D)
+	@sed -i 's/assign operation_end = release_q && finish_q;/assign operation_end = (release_q \&\& finish_q) || start_q;/' \
+	  $(@D)/rtl/tile/trsv_level_seq.sv
+	@grep -q 'finish_q) || start_q;' $(@D)/rtl/tile/trsv_level_seq.sv || { echo "early_end: edit not applied"; exit 1; }
+	@touch $@
+
+# Break a copy so that a lane's gate stays open after the last barrier
+$(ACK_BUSY)/open_gate/patched: $(ACK_BUSY)/src/patched
+	@rm -rf $(@D)
+	@cp -r $(ACK_BUSY)/src $(@D)
+	@sed -i "/else if (release_level && release_finish) begin/{n;s/wait_start <= 1'b1;/wait_start <= 1'b0;/}" \
+	  $(@D)/rtl/lane/trsv_gather.sv
+	@! grep -q "wait_start <= 1'b1;" $(@D)/rtl/lane/trsv_gather.sv || { echo "open_gate: edit not applied"; exit 1; }
+	@touch $@
+
+# Keep the start request through an AXI reset in a copy, as proposed for the next release
+# This copy is a demonstration only. The RTL and the ECO stay as released.
+$(ACK_BUSY)/hold_request/patched: $(ACK_BUSY)/src/patched
+	@rm -rf $(@D)
+	@cp -r $(ACK_BUSY)/src $(@D)
+	@sed -i "/error_irq_enable_q <= 1'b0;/{n;s/request_q <= 1'b0;/request_q <= request_q \&\& !core_ack_q \&\& !core_reset_q;/}" \
+	  $(@D)/rtl/tile/trsv_axi_regs.sv
+	@grep -q "request_q <= request_q && !core_ack_q && !core_reset_q;" $(@D)/rtl/tile/trsv_axi_regs.sv || \
+	  { echo "hold_request: edit not applied"; exit 1; }
+	@touch $@
+
+# run_sby: run name, sby file, task, source folder, expected result (PASS or FAIL)
+define run_sby
+	@echo "$(1): running"; start=$$(date +%s); \
+	SOURCES=$(4) timeout $(PROOF_LIMIT) $(SBY) -j $(SBY_JOBS) -f -d $(ACK_BUSY)/$(1) $(2) $(3) > $(ACK_BUSY)/$(1).log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	grep -a -E "summary: +(failed assertion|reached cover|unreached cover)|successful proof|DONE" $(ACK_BUSY)/$(1).log | \
+	  sed -E 's/^.*\] /$(1): /; s/(failed assertion|reached cover statement) [^ ]+ at/\1 at/' | awk '!seen[$$0]++'; \
+	if grep -a -q "DONE ($(5)," $(ACK_BUSY)/$(1).log; then \
+	  echo "$(1): $(5) as expected, $$seconds s"; \
+	else \
+	  echo "$(1): FAILED, expected $(5), exit $$status after $$seconds s, see $(ACK_BUSY)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: ack-busy ack-busy-held ack-busy-ports ack-busy-fix
+
+# Lane rules, the tile with axi_rst_n held high, and both broken copies
+ack-busy-held: $(ACK_BUSY)/src/patched $(ACK_BUSY)/early_end/patched $(ACK_BUSY)/open_gate/patched $(ACK_BUSY_FILES)
+	$(call run_sby,lane_rules,lane_rules.sby,proof,$(ACK_BUSY)/src,PASS)
+	$(call run_sby,lane_cover,lane_rules.sby,cover,$(ACK_BUSY)/src,PASS)
+	$(call run_sby,lane_open_gate,lane_rules.sby,proof,$(ACK_BUSY)/open_gate,FAIL)
+	$(call run_sby,ack_busy_held,ack_busy.sby,held,$(ACK_BUSY)/src,PASS)
+	$(call run_sby,ack_busy_cover,ack_busy.sby,cover,$(ACK_BUSY)/src,PASS)
+	$(call run_sby,ack_busy_early_end,ack_busy.sby,held,$(ACK_BUSY)/early_end,FAIL)
+
+# The tile under every input that the ports allow, AXI resets included
+# Both proofs fail on the released RTL, so run both and then report the fault.
+ack-busy-ports: $(ACK_BUSY)/src/patched $(ACK_BUSY_FILES)
+	-$(call run_sby,ack_busy_ports,ack_busy.sby,ports,$(ACK_BUSY)/src,PASS)
+	-$(call run_sby,ack_busy_promise,ack_busy.sby,promise,$(ACK_BUSY)/src,PASS)
+	@grep -a -q "DONE (PASS," $(ACK_BUSY)/ack_busy_ports.log && grep -a -q "DONE (PASS," $(ACK_BUSY)/ack_busy_promise.log || \
+	  { echo "ack-busy-ports: FAILED, an AXI reset breaks BUSY, DONE and the start refusal"; exit 1; }
+	@echo "ack-busy-ports: passed"
+
+ack-busy: ack-busy-held ack-busy-ports
+
+# The ports proofs, a cover of the reset race and the held proof on the proposed fix
+ack-busy-fix: $(ACK_BUSY)/hold_request/patched $(ACK_BUSY_FILES)
+	$(call run_sby,fix_ports,ack_busy.sby,ports,$(ACK_BUSY)/hold_request,PASS)
+	$(call run_sby,fix_promise,ack_busy.sby,promise,$(ACK_BUSY)/hold_request,PASS)
+	$(call run_sby,fix_reset_cover,ack_busy.sby,reset_cover,$(ACK_BUSY)/hold_request,PASS)
+	$(call run_sby,fix_held,ack_busy.sby,held,$(ACK_BUSY)/hold_request,PASS)
+
 clean:
 	rm -rf $(BUILD)
 

@@ -50,6 +50,9 @@ step eco_function bash -c "make eco-sources && signoff run signoff/trsv_tile_eco
 # Count levels past bit 18 of LEVEL_COUNT on the patched RTL, and see the bit's mutant fail
 step eco_level_count make eco-level-count
 
+# Prove the start handshake with axi_rst_n held high, and see both broken copies fail
+step formal_ack_busy make -C formal ack-busy-held
+
 # Synthesize the patched RTL and prove the netlist equal to it
 step eco_equivalence make eco-synth eco-lec-synth
 
