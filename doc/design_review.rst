@@ -16,7 +16,8 @@ release 1.2's error interrupt, in which a reviewer who had no part in the
 change worked its cases on the patched RTL, in small simulations of the
 AXI4-Lite block and the core's control. Rows 44 to 46 came from the
 testbench's edge checks of the interrupt, which were written after
-release 1.2's commit.
+release 1.2's commit, and row 47 from the proof of the start handshake
+(*Norham-TRSV protocol models*, Acknowledge and busy).
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -433,11 +434,11 @@ where the test runs and fails.
      - medium
      - ``make eco-regression`` passes only when every run passes but the
        listed one, which must fail with exactly the listed messages.
-     - ``make eco-regression``. In the release run ``release_1_2`` ten
-       runs gave the expected result, ``regs`` with exactly the two listed
-       messages, and ``budgets`` was stopped by hand at cycle 38,598 of
-       about 54,000 without a verdict, so the check failed.
-     - missed
+     - ``make eco-regression``. On the build of the release run
+       ``release_1_2`` every run gave the expected result, ``regs`` with
+       exactly the two listed messages, in run ``release_1_2_regression``
+       (158 minutes).
+     - covered
    * - 37
      - The plan let the new flops join any chain that passes near them, and
        the scan shift check compares chain lengths with the stitch step's
@@ -516,19 +517,42 @@ where the test runs and fails.
      - ``+test=err_irq``, ten core resets
      - covered
    * - 46
-     - Two mutants of the AXI4-Lite block survive the patched testbench.
-       Bit 18 of ``LEVEL_COUNT`` needs 262,144 barriers in one operation,
-       about 2.1 million cycles, and more beats a lane than the testbench
-       holds. ``core_ack_q`` in ``BUSY`` is redundant, because the core
-       never raises its acknowledge without its busy flag, and an
-       operation ends at least 9 cycles after the take, 3 after the
-       acknowledge falls.
+     - Two mutants of the AXI4-Lite block survive the patched testbench's
+       listed runs. Bit 18 of ``LEVEL_COUNT`` needs 262,144 barriers in
+       one operation, about 2.1 million cycles, and more beats a lane than
+       the stored streams hold. ``core_ack_q`` in ``BUSY`` was taken to be
+       redundant, because the core never raises its acknowledge without
+       its busy flag. The proof of that invariant fails (row 47), and the
+       mutant then behaves as the RTL does in every run of the testbench.
      - low
-     - None in the design. A simulation of every run and of twenty
-       shortest operations never saw the acknowledge without busy, which
-       is an argument and not a proof.
-     - no test, and no proof of the redundancy
+     - None in the design. The ``level_count`` run generates 266,240 empty
+       barriers a lane and checks ``LEVEL_COUNT`` exactly. On the design
+       of row 47's fix, the invariant is proved under every input, which
+       makes the second mutant redundant.
+     - ``make eco-level-count`` (outside sign-off's list, in CI): the RTL
+       passes and the bit 18 mutant fails. ``make -C formal ack-busy-fix``
+       on a copy with row 47's fix.
      - open
+   * - 47
+     - A one-cycle AXI reset sampled at the edge W that takes a ``START``
+       write clears the block's request before it sees the core's
+       acknowledge, while the core still takes the start. ``BUSY`` reads
+       0 and ``DONE`` 1 from W+3 while the operation runs, and a second
+       ``START`` is answered OKAY and taken while the core is busy. The
+       interface promises that ``BUSY`` shows the core's activity after
+       an AXI reset, and that a start while busy is refused. The fault
+       dates from release 1.0.
+     - medium
+     - Proposed for the next release, not made: the AXI reset keeps the
+       request until the core's acknowledge or a core reset clears it
+       (``request_q <= request_q && !core_ack_q && !core_reset_q`` in the
+       reset branch), no flop and at most one gate. On a copy with it,
+       the start handshake and the port promise are proved under every
+       input and the ``axi_reset_start`` run passes.
+     - ``make eco-axi-reset-start`` fails on the patched RTL (20 failed
+       checks, in the two trials whose reset is sampled at W) and on release 1.1's
+       RTL alike. ``make -C formal ack-busy-ports`` fails.
+     - missed
 
 The first review also left two budgets to be measured, because the plan's
 figures could neither confirm nor refute them. The static drop split of

@@ -113,6 +113,15 @@ its loads. An AXI reset alone leaves a running operation to finish with
 its latched configuration. ``STATUS.DONE`` then reads 0 until that
 operation ends and is set as usual.
 
+Release 1.2, like every release before it, breaks that rule in one case
+(*Design review*, row 47). If ``axi_rst_n`` is first sampled low at the
+edge that takes a write of 1 to ``START``, the core still runs the start,
+but ``BUSY`` reads 0 and ``DONE`` 1 from the third edge after it, and a
+second ``START`` is answered OKAY and taken while the core is busy. Do
+not write ``START`` while the AXI reset may be asserted. If your system
+can reset the AXI4-Lite port on its own, gate ``START`` writes with that
+reset or assert ``rst_n`` with it.
+
 Port timing
 -----------
 

@@ -181,3 +181,49 @@ The twelve runs took 13.9 s of simulation together, line and branch
 coverage stayed at 100%, and sign-off's draw of mutants was caught 30 of
 30 and 20 of 20. The two hand-drawn survivors of the AXI4-Lite block stay
 (*Design review*, row 46).
+
+The AXI4-Lite block's survivors
+-------------------------------
+
+Run ``eco_block_survivors`` took up both survivors on the patched RTL,
+after release 1.2's commit.
+
+The ``level_count`` run gives every lane 266,240 empty barriers, made as
+they are offered, so that ``LEVEL_COUNT`` passes 2^18 in one operation.
+It needs 2,130,024 cycles, about 10 s in the simulator, and stands
+outside sign-off's list of runs::
+
+   level count on the patched RTL: PASS, bench pass wanted, BENCH PASS, LEVEL_COUNT 266240 of 266240, 2130024 cycles, 11 s wall, exit 0
+   level count on the mutant: PASS, bench fail on LEVEL_COUNT wanted, BENCH FAIL, LEVEL_COUNT 4096 of 266240, 2130024 cycles, 10 s wall, exit 0
+
+The twelve listed runs gave the same output before and after, and
+sign-off's ``lock``, ``design``, ``bench`` and ``coverage`` checks passed
+on the new patch (coverage 100%).
+
+For ``core_ack_q``, the equivalence checker could not compare the mutant
+with the tile (``tools/formal_excerpts.log``), so the invariant behind
+the redundancy was put to SymbiYosys (*Norham-TRSV protocol models*,
+Acknowledge and busy). With ``axi_rst_n`` held high it is proved by
+k-induction. With every input that the ports allow it fails, and the
+counterexample is a fault of the block (*Design review*, row 47). The
+``axi_reset_start`` run shows it at the ports, and the release 1.1 RTL
+gives the same 20 failures::
+
+   AXI reset at a start on the patched RTL: FAIL, BENCH FAIL, 1527 checks passed, 20 failed, 10 trials, 10 taken, 0 dropped
+     FAIL axi reset start 4 (reset at W+0, phase 0): START at W+3 answered 00, expected SLVERR, start at W taken
+     FAIL axi reset start 5 (reset at W+0, phase 1): STATUS 00000002 read at W+3, expected BUSY=1 DONE=0, start at W taken
+
+The ``core_ack_q`` mutant gives the same output as the RTL in every run,
+this one included. On a scratch copy with the proposed fix, the run
+passes (1,547 checks) and both proofs hold under every input:
+
+=====================  =============================  =============================
+Proof                  Patched RTL                    Copy with the fix
+=====================  =============================  =============================
+``held``               successful proof, 10 s         successful proof, 8 s
+``ports``              ``DONE (FAIL, rc=2)``, 8 s     ``DONE (PASS, rc=0)``, 8 s
+``promise``            ``DONE (FAIL, rc=2)``, 58 s    ``DONE (PASS, rc=0)``, 20 s
+=====================  =============================  =============================
+
+The fix is not made, because it changes the signed-off ECO tile, which
+would then need its sign-off and regression again.

@@ -117,27 +117,94 @@ regression needs a run alone. Its peak memory, about 30 GB while all
 eleven runs were building and starting, ended the first tile release run
 below.
 
+Regression run alone
+--------------------
+
+Run ``release_1_2_regression`` ran ``make eco-regression`` again on the
+same build of ``ce5de82``, in its own session, with the six-hour limit of
+the later commit given on make's command line
+(``ECO_RUN_SECONDS=21600``). Its eleven runs built and started alone. The
+tile's release run below started 41 minutes in, once the batch had fallen
+to three runs, and short simulations and proofs of the later commits ran
+beside it on two threads::
+
+   run            result   wanted   ended, s  verdict
+   spmv           PASS     PASS         3625  ok
+   solve          PASS     PASS         1353  ok
+   solve6         PASS     PASS         1145  ok
+   backpressure   PASS     PASS          797  ok
+   core_reset     PASS     PASS          962  ok
+   axi_reset      PASS     PASS          648  ok
+   malformed      PASS     PASS          778  ok
+   regs           FAIL     FAIL          519  ok
+   fp_special     PASS     PASS          364  ok
+   budgets        PASS     PASS         9455  ok
+   ordering       PASS     PASS         2296  ok
+   ECO REGRESSION PASS: 11 runs as expected
+   batch: exit 0, 9456 s wall
+
+``budgets`` ended with ``28659 passed, 0 failed`` after 158 minutes, 13
+to 20 minutes for each of its last SpMV operations. ``regs`` failed with
+exactly the two listed ``CTRL`` messages. With this run, every step of
+``make signoff`` on ``ce5de82`` has passed on the same build, the
+regression in a session of its own.
+
 Release bars
 ------------
 
-``signoff run --release`` on this build, with its own ``--out``::
+``signoff run --release`` on this build, with its own ``--out``. The
+lane's ran in the first session::
 
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS trsv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The tile's release run did not finish. The first, started beside the
-solve power step, was ended by the out-of-memory killer when the
-regression started, after 28 checks had passed (all but ``drc``,
-``levels``, ``goals``, ``faults`` and ``record``). The second, started
-during the regression at a low priority, was stopped by hand at the
-six-hour mark in its DRC, which had run 180 of its 465 windows, after 27
-checks had passed and none had failed. The ECO tile's release bars are
-therefore not met on record.
+The ECO tile's first two release runs did not finish. The first, started
+beside the solve power step, was ended by the out-of-memory killer when
+the regression started, after 28 checks had passed. The second was
+stopped by hand in its DRC at the first session's six-hour mark, after 27
+had passed and none had failed. The third (run
+``release_1_2_tile_release``) ran beside the regression's last three runs
+and finished in 94 minutes, at most 17.8 GB for its largest process::
+
+   PASS  frozen       7 of 7 items passed, 543 s
+   PASS  slack        36 of 36 items passed, 1077 s
+   PASS  gatesim      24 of 24 items passed, 1338 s
+   PASS  mutants      2 of 2 items passed, 3572 s
+   PASS  drc          3 of 3 items passed, 5638 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS trsv_tile_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures equal those of the whole run above (setup 0.054862 ns, hold
+0.006862 ns, 25 cells added, 7 removed, 84 nets rerouted, 0 moved or
+resized).
+
+Flat hold against release 1.1
+-----------------------------
+
+Run ``flat_1_1_on_release_1_2`` extracted release 1.1's tile on the same
+build (``signoff run signoff/trsv_tile.toml --only parasitics``) and ran
+``make flat-timing`` on it into a folder of its own. It gave hold +6.24
+ps, so the ECO tile's +4.92 ps is the ECO's. The eight worst hold
+endpoints are the same registers in both reports, the nonzero stations'
+``skid_data`` inputs behind ``nz_data``, each with the same required time
+and an arrival 1.33 to 1.34 ps earlier on the ECO tile::
+
+   release 1.1  g_nz[3].g_station[0].u_station.skid_data[57]  432.37  438.62  6.24
+   ECO          g_nz[3].g_station[0].u_station.skid_data[57]  432.36  437.28  4.92
+
+These paths start at tile inputs, whose input delays the flat timing
+script gives against a reference register's clock pin, the register
+nearest the mean clock arrival. That choice differs between the two
+extractions (``u_xbar.response_data[48]`` in release 1.1,
+``g_rs[3].g_station[1].u_station.head_data[8]`` on the ECO tile), which
+moves every input path by the same amount. The paths' own wiring was not
+compared.
 
 Not done
 --------
 
-* The regression's ``budgets`` run has no verdict (above).
-* ``signoff run --release`` on the ECO tile did not finish (above).
-* Release 1.1's flat timing was not run again on this build, so the flat
-  hold of +4.9 ps against release 1.1's +6 ps is not traced.
+* The whole ``make signoff`` ran in two sessions on one build: the
+  regression's verdict and the ECO tile's release bars come from the
+  second.
