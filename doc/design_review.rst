@@ -543,8 +543,9 @@ where the test runs and fails.
        an AXI reset, and that a start while busy is refused. The fault
        dates from release 1.0.
      - medium
-     - Proposed for the next release, not made: the AXI reset keeps the
-       request until the core's acknowledge or a core reset clears it
+     - Proposed for a later release, not made, because release 1.2 must
+       behave as release 1.1 with ``ERR_IRQ_EN`` at 0: the AXI reset keeps
+       the request until the core's acknowledge or a core reset clears it
        (``request_q <= request_q && !core_ack_q && !core_reset_q`` in the
        reset branch), no flop and at most one gate. On a copy with it,
        the start handshake and the port promise are proved under every

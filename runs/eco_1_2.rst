@@ -225,5 +225,6 @@ Proof                  Patched RTL                    Copy with the fix
 ``promise``            ``DONE (FAIL, rc=2)``, 58 s    ``DONE (PASS, rc=0)``, 20 s
 =====================  =============================  =============================
 
-The fix is not made, because it changes the signed-off ECO tile, which
-would then need its sign-off and regression again.
+The fix is not made. Release 1.2 must behave exactly as release 1.1 with
+``ERR_IRQ_EN`` at 0, which the ECO's second equivalence proof holds, and
+the fix changes that behaviour, so it needs a release of its own.
