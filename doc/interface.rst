@@ -66,10 +66,13 @@ AXI reset alone (``axi_rst_n`` low)
    The AXI4-Lite port accepts nothing (``axi_awready``, ``axi_wready``,
    ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low), and its
    registers return to their reset values. A running operation goes on
-   with the configuration that it latched at its start and ends normally.
-   After the AXI reset ends, ``STATUS.BUSY`` shows the core's activity and
-   ``STATUS.DONE`` is 0 until the running operation ends, when it is set
-   as usual. A core reset clears ``BUSY`` and never sets ``DONE``.
+   with the configuration that it latched at its start and ends normally,
+   and so does a start that the block took before the reset and the core
+   has not yet taken. After the AXI reset ends, ``STATUS.BUSY`` shows the
+   core's activity and ``STATUS.DONE`` is 0 until the running operation
+   ends, when it is set as usual. A core reset clears ``BUSY`` and never
+   sets ``DONE``. Registers, AXI reset and a start, gives each case edge
+   by edge.
 
 Tile ports
 ----------
@@ -483,6 +486,57 @@ next operation that the stations take early.
 operation, seen through one register on each clock (Interrupt gives when). ``NNZ_COUNT``,
 ``RESULT_COUNT``, ``CYCLE_COUNT`` and ``LEVEL_COUNT`` are the core's
 counters, equally late, and stop at their maximum.
+
+AXI reset and a start
+~~~~~~~~~~~~~~~~~~~~~
+
+This section holds from release 1.3. Count ``clk_axi`` edges from E, the
+edge that first samples ``axi_rst_n`` low, to H, the first edge after E
+that samples it high. A pulse of one cycle has H = E+1. The block
+registers ``axi_rst_n`` once, so its registers take their reset values at
+the edges E+1 to H, and it works normally again from H+1. W is the edge
+that takes a write of 1 to ``START``, at which ``axi_bvalid`` rises with
+the response.
+
+* Writes that are never taken. ``axi_awready``, ``axi_wready`` and
+  ``axi_arready`` are low between E and H, so no write or read completes at
+  the edges E+1 to H. A write half taken at or before E whose other half
+  was not also taken by E is discarded at E+1, with the write response or
+  read data that is still waiting: send such a ``START`` again after the
+  reset, both halves. ``axi_bvalid`` rises at E for a write taken at E and
+  falls at E+1 whether or not ``axi_bready`` was high.
+* A ``START`` taken at W = E or earlier with OKAY. The block holds the start
+  as a request until the core takes it, and the AXI reset does not clear
+  that request, however long it lasts. Only the core's acknowledgement or
+  a core reset clears it, as outside the AXI reset. The core therefore
+  runs the start exactly once, whether the reset falls before, at or after
+  the edge at which the core takes it.
+* From H+1. ``STATUS.BUSY`` reads 1 while the core holds or runs that
+  start, and ``STATUS.DONE`` reads 0 (the reset cleared it). ``DONE`` is
+  set at the edge at which ``BUSY`` falls, if that edge is H+1 or later.
+  An operation whose ``BUSY`` would have fallen at an edge up to H leaves
+  ``BUSY`` and ``DONE`` both at 0, and its end is not reported. A write of 1
+  to ``START`` while ``BUSY`` reads 1 is answered SLVERR, sets
+  ``ERROR.START_REFUSED`` and does not start the core.
+* ``irq``. The reset clears ``CTRL.IRQ_EN``, ``CTRL.ERR_IRQ_EN``, ``DONE``,
+  ``START_REFUSED`` and ``irq`` at E+1, so ``irq`` is low from E+1 and stays
+  low until a write from H+1 on sets an enable, as under Interrupt.
+* A ``START`` answered SLVERR at W = E, because ``BUSY`` or ``CORE_RESET``
+  read 1, leaves ``START_REFUSED`` set for one cycle only. The reset clears
+  it at E+1.
+* With a core reset. A core reset that the block sees (``CORE_RESET`` reads
+  1) at any edge before the core has taken the request clears the request,
+  inside the AXI reset as outside it, and the start is discarded with no
+  ``DONE`` (Start and status). ``BUSY`` reads 0 while ``CORE_RESET`` reads 1.
+* Scan shift and power-up. The AXI reset keeps the request register's
+  value, so after power-up or scan shift the request is not defined until
+  the block has seen a core reset. Apply both resets, as the
+  integration notes ask at power-up. An AXI reset alone after scan shift
+  can leave a request that the core then takes.
+
+Before release 1.3 the AXI reset cleared the request at E+1. A ``START``
+taken at W = E then ran in the core while ``BUSY`` read 0 and ``DONE`` read
+1, and a second ``START`` was taken while the core was busy.
 
 Interrupt
 ~~~~~~~~~

@@ -298,7 +298,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach name [lsearch -all -inline $eco_cells eco_*] {
+foreach name [lsearch -all -inline $eco_cells eco*_*] {
   report_checks -through [get_pins -of_objects [get_cells $name]] -path_delay min_max -format end
 }
 report_checks -path_delay max -group_path_count 5 -format end

@@ -338,6 +338,7 @@ def main():
     parser.add_argument("--port-buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--inserted-outputs", default="scan_out",
                         help="outputs that the layout adds, which are not compared")
+    parser.add_argument("--prefix", default="eco", help="name prefix of new cells and nets, one for each ECO")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -451,7 +452,7 @@ def main():
         if net in resolved:
             return resolved[net]
         if net in register_outputs:
-            name = f"eco_net_{len(new_nets)}"
+            name = f"{arguments.prefix}_net_{len(new_nets)}"
             new_nets.append(name)
             resolved[net] = ("new", name)
             return resolved[net]
@@ -466,9 +467,9 @@ def main():
         if complement in by_signature:
             source = choose(by_signature[complement])
             reused[source] = net
-            output = f"eco_net_{len(new_nets)}"
+            output = f"{arguments.prefix}_net_{len(new_nets)}"
             new_nets.append(output)
-            new_cells.append({"name": f"eco_{len(new_cells)}", "cell": arguments.inverter,
+            new_cells.append({"name": f"{arguments.prefix}_{len(new_cells)}", "cell": arguments.inverter,
                               "pins": {"A": start_net(source), "Y": ("new", output)}})
             resolved[net] = ("new", output)
             return resolved[net]
@@ -476,12 +477,12 @@ def main():
             raise SystemExit(f"eco patch: net {net} of the new netlist has no driver and no match")
         instance, _ = driver
         cell, pins = new.instances[instance]
-        copy = {"name": f"eco_{len(new_cells)}", "cell": cell, "pins": {}, "from": instance}
+        copy = {"name": f"{arguments.prefix}_{len(new_cells)}", "cell": cell, "pins": {}, "from": instance}
         new_cells.append(copy)
         for pin, nets in pins.items():
             if cells[cell]["pins"].get(pin, ("input",))[0] == "output":
                 if nets[0] == net:
-                    output = f"eco_net_{len(new_nets)}"
+                    output = f"{arguments.prefix}_net_{len(new_nets)}"
                     new_nets.append(output)
                     copy["pins"][pin] = ("new", output)
                     resolved[net] = ("new", output)
@@ -515,11 +516,11 @@ def main():
         return cells_added + len(touched - set(reused))
 
     def add_cell(cell, pins, origin):
-        output = f"eco_net_{len(new_nets)}"
+        output = f"{arguments.prefix}_net_{len(new_nets)}"
         new_nets.append(output)
         pins = dict(pins)
         pins["Y"] = ("new", output)
-        new_cells.append({"name": f"eco_{len(new_cells)}", "cell": cell, "pins": pins, "from": origin})
+        new_cells.append({"name": f"{arguments.prefix}_{len(new_cells)}", "cell": cell, "pins": pins, "from": origin})
         for kind, net in pins.values():
             if kind == "old":
                 reused.setdefault(net, origin)

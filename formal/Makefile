@@ -59,14 +59,26 @@ PROOF_LIMIT ?= 1800
 ACK_BUSY = $(BUILD)/ack_busy
 ACK_BUSY_FILES = ack_busy.sv ack_busy.sby lane_model.sv lane_rules.sv lane_rules.sby lane_check.sv cut_register.sv
 
-# Patch a copy of the RTL with the error interrupt ECO
-$(ACK_BUSY)/src/patched: ../eco/rtl.patch $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
+# Patch a copy of the RTL with both ECOs, as release 1.3 has it
+RTL_PATCHES = ../eco/1_2/rtl.patch ../eco/1_3/rtl.patch
+
+$(ACK_BUSY)/src/patched: $(RTL_PATCHES) $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
 	@echo "ack_busy: patching a copy of the RTL"
 	@rm -rf $(ACK_BUSY)/src
 	@mkdir -p $(ACK_BUSY)/src
 	@cp -r ../rtl $(ACK_BUSY)/src/rtl
 	@cp -r ../tb/models $(ACK_BUSY)/src/models
-	@patch -s -p1 -d $(ACK_BUSY)/src < ../eco/rtl.patch
+	@for patch in $(RTL_PATCHES); do patch -s -p1 -d $(ACK_BUSY)/src < $$patch || exit 1; done
+	@touch $@
+
+# Patch another copy with release 1.2's ECO alone, which drops a start through an AXI reset
+$(ACK_BUSY)/release_1_2/patched: ../eco/1_2/rtl.patch $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
+	@echo "ack_busy: patching a copy of the RTL as release 1.2"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r ../rtl $(@D)/rtl
+	@cp -r ../tb/models $(@D)/models
+	@patch -s -p1 -d $(@D) < ../eco/1_2/rtl.patch
 	@touch $@
 
 # Break a copy so that an operation ends at the sequencer's first edge after the start
@@ -87,17 +99,6 @@ $(ACK_BUSY)/open_gate/patched: $(ACK_BUSY)/src/patched
 	@! grep -q "wait_start <= 1'b1;" $(@D)/rtl/lane/trsv_gather.sv || { echo "open_gate: edit not applied"; exit 1; }
 	@touch $@
 
-# Keep the start request through an AXI reset in a copy, as proposed for the next release
-# This copy is a demonstration only. The RTL and the ECO stay as released.
-$(ACK_BUSY)/hold_request/patched: $(ACK_BUSY)/src/patched
-	@rm -rf $(@D)
-	@cp -r $(ACK_BUSY)/src $(@D)
-	@sed -i "/error_irq_enable_q <= 1'b0;/{n;s/request_q <= 1'b0;/request_q <= request_q \&\& !core_ack_q \&\& !core_reset_q;/}" \
-	  $(@D)/rtl/tile/trsv_axi_regs.sv
-	@grep -q "request_q <= request_q && !core_ack_q && !core_reset_q;" $(@D)/rtl/tile/trsv_axi_regs.sv || \
-	  { echo "hold_request: edit not applied"; exit 1; }
-	@touch $@
-
 # run_sby: run name, sby file, task, source folder, expected result (PASS or FAIL)
 define run_sby
 	@echo "$(1): running"; start=$$(date +%s); \
@@ -112,7 +113,7 @@ define run_sby
 	fi
 endef
 
-.PHONY: ack-busy ack-busy-held ack-busy-ports ack-busy-fix
+.PHONY: ack-busy ack-busy-held ack-busy-ports
 
 # Lane rules, the tile with axi_rst_n held high, and both broken copies
 ack-busy-held: $(ACK_BUSY)/src/patched $(ACK_BUSY)/early_end/patched $(ACK_BUSY)/open_gate/patched $(ACK_BUSY_FILES)
@@ -123,23 +124,15 @@ ack-busy-held: $(ACK_BUSY)/src/patched $(ACK_BUSY)/early_end/patched $(ACK_BUSY)
 	$(call run_sby,ack_busy_cover,ack_busy.sby,cover,$(ACK_BUSY)/src,PASS)
 	$(call run_sby,ack_busy_early_end,ack_busy.sby,held,$(ACK_BUSY)/early_end,FAIL)
 
-# The tile under every input that the ports allow, AXI resets included
-# Both proofs fail on the released RTL, so run both and then report the fault.
-ack-busy-ports: $(ACK_BUSY)/src/patched $(ACK_BUSY_FILES)
-	-$(call run_sby,ack_busy_ports,ack_busy.sby,ports,$(ACK_BUSY)/src,PASS)
-	-$(call run_sby,ack_busy_promise,ack_busy.sby,promise,$(ACK_BUSY)/src,PASS)
-	@grep -a -q "DONE (PASS," $(ACK_BUSY)/ack_busy_ports.log && grep -a -q "DONE (PASS," $(ACK_BUSY)/ack_busy_promise.log || \
-	  { echo "ack-busy-ports: FAILED, an AXI reset breaks BUSY, DONE and the start refusal"; exit 1; }
-	@echo "ack-busy-ports: passed"
+# The tile under every input that the ports allow, AXI resets included, and release 1.2's RTL failing both
+ack-busy-ports: $(ACK_BUSY)/src/patched $(ACK_BUSY)/release_1_2/patched $(ACK_BUSY_FILES)
+	$(call run_sby,ack_busy_ports,ack_busy.sby,ports,$(ACK_BUSY)/src,PASS)
+	$(call run_sby,ack_busy_promise,ack_busy.sby,promise,$(ACK_BUSY)/src,PASS)
+	$(call run_sby,ack_busy_reset_cover,ack_busy.sby,reset_cover,$(ACK_BUSY)/src,PASS)
+	$(call run_sby,release_1_2_ports,ack_busy.sby,ports,$(ACK_BUSY)/release_1_2,FAIL)
+	$(call run_sby,release_1_2_promise,ack_busy.sby,promise,$(ACK_BUSY)/release_1_2,FAIL)
 
 ack-busy: ack-busy-held ack-busy-ports
-
-# The ports proofs, a cover of the reset race and the held proof on the proposed fix
-ack-busy-fix: $(ACK_BUSY)/hold_request/patched $(ACK_BUSY_FILES)
-	$(call run_sby,fix_ports,ack_busy.sby,ports,$(ACK_BUSY)/hold_request,PASS)
-	$(call run_sby,fix_promise,ack_busy.sby,promise,$(ACK_BUSY)/hold_request,PASS)
-	$(call run_sby,fix_reset_cover,ack_busy.sby,reset_cover,$(ACK_BUSY)/hold_request,PASS)
-	$(call run_sby,fix_held,ack_busy.sby,held,$(ACK_BUSY)/hold_request,PASS)
 
 clean:
 	rm -rf $(BUILD)
