@@ -1,15 +1,17 @@
-# Error interrupt ECO checks
+# ECO checks
 
 # These rules read the built layouts as they stand and never start a layout or synthesis run, so
-# a missing input fails them.
-ECO_CHECK_NETLIST = $(ECO)/final/$(TILE_TOP).v
-ECO_RELEASE_NETLIST = $(TILE)/final/$(TILE_TOP).v
-ECO_HELD_REGISTER = u_axi_regs.error_irq_enable_q$$_DFFE_PP_
-ECO_TIE_HIGH = TIEHIx1_ASAP7_75t_R/H
-ECO_LEC = $(ECO)/lec
+# a missing input fails them. They check release 1.3's ECO tile, against release 1.2's.
+ECO_CHECK_SRC = $(ECO2_SRC)
+ECO_CHECK_RTL = $(ECO2_TILE_RTL)
+ECO_CHECK_RTL_PATCHES = $(filter %/rtl.patch,$(ECO2_PATCHES))
+ECO_CHECK_SYNTH = $(ECO2)/synth
+ECO_CHECK_NETLIST = $(ECO2)/final/$(TILE_TOP).v
+ECO_RELEASE_NETLIST = $(ECO)/final/$(TILE_TOP).v
+ECO_LEC = $(ECO2)/lec
 ECO_LEC_BUDGET = 600
 
-# eco_equivalence_job: golden files, candidate files, coarse cells, hints
+# eco_equivalence_job: golden files, candidate files, coarse cells, hints, held inputs
 define eco_equivalence_job
 input_paths:
   - $(1)
@@ -22,7 +24,7 @@ golden_x: free
 coarse_cells: $(3)
 clock: ['clk', 'clk_axi']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0$(if $(5),$(comma) $(5))}
 $(if $(4),hints: ['$(4)'])
 threads: $(NUM_THREADS)
 budget_wall_s: $(ECO_LEC_BUDGET)
@@ -50,39 +52,39 @@ ECO_LEC_RTL = $(ECO_LEC)/rtl
 eco-lec-rtl: MACRO_LIBS = $(TILE_LANE_SLOW)
 eco-lec-rtl:
 	@echo "== ECO equivalence, patched RTL against the ECO netlist"
-	@ls $(ECO_TILE_RTL) $(ECO_CHECK_NETLIST) $(TILE_LANE_SLOW) $(ECO)/synth/stages/hints.lec > /dev/null
+	@ls $(ECO_CHECK_RTL) $(ECO_CHECK_NETLIST) $(TILE_LANE_SLOW) $(ECO_CHECK_SYNTH)/stages/hints.lec > /dev/null
 
 # Check that the patched copies are those of the current RTL and patch
 	@rm -rf $(ECO_LEC_RTL)/source $(ECO_LEC_RTL)/in $(ECO_LEC_RTL)/result.txt
 	@mkdir -p $(ECO_LEC_RTL)/source $(ECO_LEC_RTL)/in
 	@cp -r rtl $(ECO_LEC_RTL)/source/
-	@patch -s -p1 -d $(ECO_LEC_RTL)/source < eco/rtl.patch
-	@for file in $(TILE_RTL); do cmp $(ECO_LEC_RTL)/source/$$file $(ECO_SRC)/$$file || \
-	  { echo "$(ECO_SRC)/$$file is not the patched $$file: run make eco-sources"; exit 1; }; done
+	@for patch in $(ECO_CHECK_RTL_PATCHES); do patch -s -p1 -d $(ECO_LEC_RTL)/source < $$patch || exit 1; done
+	@for file in $(TILE_RTL); do cmp $(ECO_LEC_RTL)/source/$$file $(ECO_CHECK_SRC)/$$file || \
+	  { echo "$(ECO_CHECK_SRC)/$$file is not the patched $$file: run make eco2-sources"; exit 1; }; done
 
 	$(shell mkdir -p $(ECO_LEC_RTL))$(file > $(ECO_LEC_RTL)/job.yaml,$(call eco_equivalence_job,['in/reference.v'$(comma) 'in/reference.v.boxes'],['in/netlist.v'$(comma) 'in/reference.v.boxes'],true,in/stages))
-	@$(call run_reference,$(TILE_TOP),$(ECO_LEC_RTL)/in/reference.v,$(ECO_TILE_RTL)) > $(ECO_LEC_RTL)/reference.log 2>&1 \
+	@$(call run_reference,$(TILE_TOP),$(ECO_LEC_RTL)/in/reference.v,$(ECO_CHECK_RTL)) > $(ECO_LEC_RTL)/reference.log 2>&1 \
 	  || { cat $(ECO_LEC_RTL)/reference.log; exit 1; }
 	@python3 eco/netlist_copy.py $(ECO_CHECK_NETLIST) -o $(ECO_LEC_RTL)/in/netlist.v --drop-port scan_out
-	@cp -r $(ECO)/synth/stages $(ECO_LEC_RTL)/in/stages
+	@cp -r $(ECO_CHECK_SYNTH)/stages $(ECO_LEC_RTL)/in/stages
 	$(call eco_proof,$(ECO_LEC_RTL),ECO equivalence to the patched RTL)
 
-# Release 1.1 against the ECO netlist with ERR_IRQ_EN held at 0
-# The checker holds top inputs alone, so the new register's QN is opened in a copy of the
-# netlist and its net tied high, which stands for the register at 0.
+# Release 1.2 against the ECO netlist with axi_rst_n held high
+# The checker holds the port alone. It compares the registers' next states, and the AXI block's
+# reset register takes the port at the next edge, so the proof covers every state in which that
+# register holds 1, which is every state after the first edge with axi_rst_n high.
 ECO_LEC_RELEASE = $(ECO_LEC)/release
 
 .PHONY: eco-lec-release
 eco-lec-release:
-	@echo "== ECO equivalence, release 1.1 against the ECO netlist with ERR_IRQ_EN at 0"
+	@echo "== ECO equivalence, release 1.2 against the ECO netlist with axi_rst_n held high"
 	@ls $(ECO_CHECK_NETLIST) $(ECO_RELEASE_NETLIST) $(TILE_LANE_SLOW) > /dev/null
 	@rm -rf $(ECO_LEC_RELEASE)/in $(ECO_LEC_RELEASE)/result.txt
 	@mkdir -p $(ECO_LEC_RELEASE)/in
-	$(shell mkdir -p $(ECO_LEC_RELEASE))$(file > $(ECO_LEC_RELEASE)/job.yaml,$(call eco_equivalence_job,in/release.v,in/netlist.v,false,))
+	$(shell mkdir -p $(ECO_LEC_RELEASE))$(file > $(ECO_LEC_RELEASE)/job.yaml,$(call eco_equivalence_job,in/release.v,in/netlist.v,false,,axi_rst_n: 1))
 	@python3 eco/netlist_copy.py $(ECO_RELEASE_NETLIST) -o $(ECO_LEC_RELEASE)/in/release.v --drop-port scan_out
-	@python3 eco/netlist_copy.py $(ECO_CHECK_NETLIST) -o $(ECO_LEC_RELEASE)/in/netlist.v --drop-port scan_out \
-	  --tie '$(ECO_HELD_REGISTER)' QN $(ECO_TIE_HIGH)
-	$(call eco_proof,$(ECO_LEC_RELEASE),ECO equivalence to release 1.1)
+	@python3 eco/netlist_copy.py $(ECO_CHECK_NETLIST) -o $(ECO_LEC_RELEASE)/in/netlist.v --drop-port scan_out
+	$(call eco_proof,$(ECO_LEC_RELEASE),ECO equivalence to release 1.2 with axi_rst_n high)
 
 # Both proofs, one after the other, each reported whatever the other gives
 .PHONY: eco-equivalence
@@ -94,77 +96,99 @@ eco-equivalence:
 	  cat $(ECO_LEC_RTL)/result.txt $(ECO_LEC_RELEASE)/result.txt 2>/dev/null; \
 	  exit $$status
 
-# Release 1.1's testbench on the ECO netlist
-# Every run of the bench goes in one batch, in parallel within the thread limit. The tile's and
-# lanes' scan flops have no reset, and their X reaches res_data and scan_out during reset, which
-# the testbench checks, so the whole tile starts from random two-state values.
-ECO_REGRESSION = $(ECO)/regression
-ECO_EXPECTED = eco/regression_expected.txt
+# Release 1.2's testbench on release 1.3
+# Release 1.2's patched testbench, as built under build/eco/src from its patches, runs unchanged,
+# every run on the patched RTL and the runs below on the ECO netlist. The tile's and lanes' scan
+# flops have no reset, and their X reaches res_data and scan_out during reset, which the testbench
+# checks, so at gate level the whole tile starts from random two-state values.
+ECO_REGRESSION = $(ECO2)/regression
+ECO_EXPECTED = eco/1_3/regression_expected.txt
+ECO_REGRESSION_BENCH = $(ECO_SRC)/tb/trsv_tile_tb.sv
 ECO_LANE_NETLIST = $(LANE_VIEWS)/$(LANE_TOP).v
 ECO_TESTS = $(shell python3 -c 'import json; print(*(arg.removeprefix("+test=") for arg in \
-  json.load(open("designs/trsv_tile.json"))["bench"]["plusargs"]))')
+  json.load(open("designs/trsv_tile_eco.json"))["bench"]["plusargs"]))')
 
-# A row that runs longer than this ends with no verdict, and so fails. budgets runs on one thread
-# and ends near cycle 54,000. Beside other jobs it reached cycle 34,788 after 45 minutes in one run
-# and after about 110 in another, where each of its last SpMV operations (3,800 cycles) took 10 to
-# 15 minutes.
-ECO_RUN_SECONDS = 21600
+# Gate-level runs
+# Only runs that end within 20 minutes at gate level run on the netlist, so that make signoff ends
+# within its 300 minutes. spmv, ordering and budgets took 60, 38 and 158 minutes in run
+# release_1_2_regression, and run on the patched RTL alone, where the equivalence proof stands for
+# the netlist.
+ECO_GATE_TESTS = $(filter-out spmv ordering budgets,$(ECO_TESTS))
 
-# run_gate_batch: rows, output folder, file list, top, include folder, two-state scope
-define run_gate_batch
+# A row that runs longer than this ends with no verdict, and so fails.
+ECO_RUN_SECONDS = 3600
+
+# run_batch: rows, output folder, file list, top, include folder, gate-level options
+define run_batch
 	poppy batch --plain --lanes $(1) --out $(2) --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
-	  --timeout $(ECO_RUN_SECONDS) -nospecify -f $(3) --top $(4) --seed $(SIM_SEED) +incdir+$(5) --cache $(ECO_REGRESSION)/cache \
-	  --two-state=random:$(SIM_SEED) --two-state-scope $(6)
+	  --timeout $(ECO_RUN_SECONDS) -f $(3) --top $(4) --seed $(SIM_SEED) +incdir+$(5) --cache $(ECO_REGRESSION)/cache $(6)
 endef
 
-.PHONY: eco-regression eco-regression-check
-eco-regression: $(CELL_MODELS)
-	@echo "== ECO regression, release 1.1's testbench on the ECO netlist"
-	@ls $(ECO_CHECK_NETLIST) $(ECO_LANE_NETLIST) $(ECO_EXPECTED) > /dev/null
-	@rm -rf $(ECO_REGRESSION)/batch $(ECO_REGRESSION)/logs $(ECO_REGRESSION)/times.txt
-	@mkdir -p $(ECO_REGRESSION)/logs
-
-# Copy the netlist first, because the ECO flow may write it again during the runs
-	@python3 eco/netlist_copy.py $(ECO_CHECK_NETLIST) -o $(ECO_REGRESSION)/trsv_tile.v
-	@printf '%s\n' $(CELL_MODELS) $(BENCH_MODELS) $(ECO_LANE_NETLIST) $(ECO_REGRESSION)/trsv_tile.v \
-	  tb/trsv_tile_tb.sv > $(ECO_REGRESSION)/files.f
-	@printf '+test=%s\n' $(ECO_TESTS) > $(ECO_REGRESSION)/rows.txt
-
-# Run the batch, then take each row's output and its finish time from the start
-	@echo "runs: $(ECO_TESTS)"
+# eco_regression_run: name, file list lines, runs, gate-level options
+# Each row's output is copied with its finish time from the batch's start, then judged.
+define eco_regression_run
+	@rm -rf $(ECO_REGRESSION)/$(1)
+	@mkdir -p $(ECO_REGRESSION)/$(1)/logs
+	@printf '%s\n' $(2) > $(ECO_REGRESSION)/$(1)/files.f
+	@printf '+test=%s\n' $(3) > $(ECO_REGRESSION)/$(1)/rows.txt
+	@echo "runs: $(3)"
 	@start=$$(date +%s); status=0; \
-	  $(call run_gate_batch,$(ECO_REGRESSION)/rows.txt,$(ECO_REGRESSION)/batch,$(ECO_REGRESSION)/files.f,trsv_tile_tb,tb,trsv_tile_tb.dut) \
-	    > $(ECO_REGRESSION)/batch.log 2>&1 || status=$$?; \
-	  cat $(ECO_REGRESSION)/batch.log; \
-	  row=0; for test in $(ECO_TESTS); do \
-	    output=$(ECO_REGRESSION)/batch/rows/$$row/stdout; \
+	  $(call run_batch,$(ECO_REGRESSION)/$(1)/rows.txt,$(ECO_REGRESSION)/$(1)/batch,$(ECO_REGRESSION)/$(1)/files.f,trsv_tile_tb,$(ECO_SRC)/tb,$(4)) \
+	    > $(ECO_REGRESSION)/$(1)/batch.log 2>&1 || status=$$?; \
+	  cat $(ECO_REGRESSION)/$(1)/batch.log; \
+	  row=0; for test in $(3); do \
+	    output=$(ECO_REGRESSION)/$(1)/batch/rows/$$row/stdout; \
 	    if [ -f $$output ]; then \
-	      cp $$output $(ECO_REGRESSION)/logs/$$test.log; \
-	      echo "$$test $$(( $$(stat -c %Y $$output) - start ))" >> $(ECO_REGRESSION)/times.txt; \
+	      cp $$output $(ECO_REGRESSION)/$(1)/logs/$$test.log; \
+	      echo "$$test $$(( $$(stat -c %Y $$output) - start ))" >> $(ECO_REGRESSION)/$(1)/times.txt; \
 	    fi; \
 	    row=$$(( row + 1 )); \
 	  done; \
-	  echo "batch: exit $$status, $$(( $$(date +%s) - start )) s wall" | tee $(ECO_REGRESSION)/batch_status.txt
-	@$(MAKE) --no-print-directory eco-regression-check
-	@grep -q 'exit 0,' $(ECO_REGRESSION)/batch_status.txt || { echo "the simulator's batch failed"; exit 1; }
+	  echo "batch: exit $$status, $$(( $$(date +%s) - start )) s wall" | tee $(ECO_REGRESSION)/$(1)/batch_status.txt
+	@python3 eco/regression_check.py --expected $(ECO_EXPECTED) --logs $(ECO_REGRESSION)/$(1)/logs \
+	  --times $(ECO_REGRESSION)/$(1)/times.txt $(3) 2>&1 | tee $(ECO_REGRESSION)/$(1)/verdict.txt; \
+	  verdict=$${PIPESTATUS[0]}; \
+	  grep -q 'exit 0,' $(ECO_REGRESSION)/$(1)/batch_status.txt || { echo "the simulator's batch failed"; exit 1; }; \
+	  exit $$verdict
+endef
 
-# Judge the runs of the last batch against the expected failures
-eco-regression-check:
-	@python3 eco/regression_check.py --expected $(ECO_EXPECTED) --logs $(ECO_REGRESSION)/logs \
-	  --times $(ECO_REGRESSION)/times.txt $(ECO_TESTS) 2>&1 | tee $(ECO_REGRESSION)/verdict.txt
+.PHONY: eco-regression eco-regression-rtl eco-regression-gate
+eco-regression:
+	@status=0; \
+	  $(MAKE) --no-print-directory eco-regression-rtl || status=1; \
+	  $(MAKE) --no-print-directory eco-regression-gate || status=1; \
+	  echo "== ECO regression results"; \
+	  tail -n 1 $(ECO_REGRESSION)/rtl/verdict.txt $(ECO_REGRESSION)/gate/verdict.txt; \
+	  exit $$status
+
+eco-regression-rtl: eco-sources eco2-sources
+	@echo "== ECO regression, release 1.2's testbench on the patched RTL"
+	@ls $(ECO_REGRESSION_BENCH) $(ECO_EXPECTED) > /dev/null
+	$(call eco_regression_run,rtl,$(patsubst %,$(ECO_CHECK_SRC)/%,$(BENCH_MODELS)) \
+	  $(addprefix $(ECO_CHECK_SRC)/rtl/,$(ECO_CHECK_FILES)) $(ECO_REGRESSION_BENCH),$(ECO_TESTS),)
+
+eco-regression-gate: eco-sources $(CELL_MODELS)
+	@echo "== ECO regression, release 1.2's testbench on the ECO netlist"
+	@ls $(ECO_CHECK_NETLIST) $(ECO_LANE_NETLIST) $(ECO_REGRESSION_BENCH) $(ECO_EXPECTED) > /dev/null
+
+# Copy the netlist first, because a layout run may write it again during the runs
+	@mkdir -p $(ECO_REGRESSION)
+	@python3 eco/netlist_copy.py $(ECO_CHECK_NETLIST) -o $(ECO_REGRESSION)/trsv_tile.v
+	$(call eco_regression_run,gate,$(CELL_MODELS) $(BENCH_MODELS) $(ECO_LANE_NETLIST) $(ECO_REGRESSION)/trsv_tile.v \
+	  $(ECO_REGRESSION_BENCH),$(ECO_GATE_TESTS),-nospecify --two-state=random:$(SIM_SEED) --two-state-scope trsv_tile_tb.dut)
 
 # Patched RTL against the ECO's synthesized netlist, which CI can reach without a layout
 .PHONY: eco-lec-synth
 eco-lec-synth:
-	@$(MAKE) --no-print-directory eco-lec-rtl ECO_CHECK_NETLIST=$(ECO)/synth/$(TILE_TOP).v ECO_LEC_RTL=$(ECO_LEC)/synth
+	@$(MAKE) --no-print-directory eco-lec-rtl ECO_CHECK_NETLIST=$(ECO_CHECK_SYNTH)/$(TILE_TOP).v ECO_LEC_RTL=$(ECO_LEC)/synth
 
 # Long run of LEVEL_COUNT on the patched RTL and on a mutant
 # Bit 18 of LEVEL_COUNT first rises at the 262,144th barrier released in one operation, about 2.1
 # million cycles, so the level_count run stands outside sign-off's list of runs. It must pass on the
 # patched RTL and fail on a copy with bit 18 of level_count_q held at 0 (Design review, row 46).
-ECO_LEVEL_COUNT = $(ECO)/level_count
-ECO_LEVEL_COUNT_BENCH = $(patsubst %,$(ECO_SRC)/%,$(BENCH_MODELS))
-ECO_LEVEL_COUNT_RTL = $(patsubst rtl/%,%,$(CHECK_COMMON_RTL) $(CHECK_LANE_RTL) $(CHECK_TILE_RTL))
+ECO_LEVEL_COUNT = $(ECO2)/level_count
+ECO_LEVEL_COUNT_BENCH = $(patsubst %,$(ECO_CHECK_SRC)/%,$(BENCH_MODELS))
+ECO_CHECK_FILES = $(patsubst rtl/%,%,$(CHECK_COMMON_RTL) $(CHECK_LANE_RTL) $(CHECK_TILE_RTL))
 ECO_LEVEL_COUNT_MUTATION = s/level_count_q <= level_count;/level_count_q <= {level_count[31:19], 1\x27b0, level_count[17:0]};/
 
 # The run takes about 15 s alone. A run that reaches this limit fails.
@@ -172,10 +196,10 @@ ECO_LEVEL_COUNT_SECONDS = 600
 
 # eco_level_count_run: name, RTL folder, wanted result (pass or fail), title
 define eco_level_count_run
-	@printf '%s\n' $(ECO_LEVEL_COUNT_BENCH) $(addprefix $(2)/,$(ECO_LEVEL_COUNT_RTL)) $(ECO_SRC)/tb/trsv_tile_tb.sv \
+	@printf '%s\n' $(ECO_LEVEL_COUNT_BENCH) $(addprefix $(2)/,$(ECO_CHECK_FILES)) $(ECO_CHECK_SRC)/tb/trsv_tile_tb.sv \
 	  +test=level_count > $(ECO_LEVEL_COUNT)/$(1).f
 	@start=$$(date +%s); \
-	  timeout $(ECO_LEVEL_COUNT_SECONDS) $(call run_simulator,$(ECO_LEVEL_COUNT)/$(1).f,trsv_tile_tb,$(ECO_SRC)/tb) 2>&1 \
+	  timeout $(ECO_LEVEL_COUNT_SECONDS) $(call run_simulator,$(ECO_LEVEL_COUNT)/$(1).f,trsv_tile_tb,$(ECO_CHECK_SRC)/tb) 2>&1 \
 	    | tee $(ECO_LEVEL_COUNT)/$(1).log; \
 	  status=$${PIPESTATUS[0]}; \
 	  python3 eco/level_count_check.py $(ECO_LEVEL_COUNT)/$(1).log --name '$(4)' --want $(3) --status $$status \
@@ -184,51 +208,54 @@ define eco_level_count_run
 endef
 
 .PHONY: eco-level-count
-eco-level-count: eco-sources eco/level_count_check.py
+eco-level-count: eco2-sources eco/level_count_check.py
 	@echo "== ECO level count, patched RTL and LEVEL_COUNT bit 18 mutant"
 	@rm -rf $(ECO_LEVEL_COUNT)
 	@mkdir -p $(ECO_LEVEL_COUNT)/mutant
 
 # Hold bit 18 of level_count_q at 0 in a copy of the patched RTL
-	@cp -r $(ECO_SRC)/rtl $(ECO_LEVEL_COUNT)/mutant/rtl
+	@cp -r $(ECO_CHECK_SRC)/rtl $(ECO_LEVEL_COUNT)/mutant/rtl
 	@sed -i -e '$(ECO_LEVEL_COUNT_MUTATION)' $(ECO_LEVEL_COUNT)/mutant/rtl/tile/trsv_axi_regs.sv
-	@diff $(ECO_SRC)/rtl/tile/trsv_axi_regs.sv $(ECO_LEVEL_COUNT)/mutant/rtl/tile/trsv_axi_regs.sv \
+	@diff $(ECO_CHECK_SRC)/rtl/tile/trsv_axi_regs.sv $(ECO_LEVEL_COUNT)/mutant/rtl/tile/trsv_axi_regs.sv \
 	  | tee $(ECO_LEVEL_COUNT)/mutant/change.diff; \
 	  [ $$(grep -c '^>' $(ECO_LEVEL_COUNT)/mutant/change.diff) -eq 1 ] || \
 	    { echo "level count mutant: the change did not apply to exactly one line of trsv_axi_regs.sv"; exit 1; }
 
 # Run both, then judge them together
-	$(call eco_level_count_run,rtl,$(ECO_SRC)/rtl,pass,level count on the patched RTL)
+	$(call eco_level_count_run,rtl,$(ECO_CHECK_SRC)/rtl,pass,level count on the patched RTL)
 	$(call eco_level_count_run,mutant,$(ECO_LEVEL_COUNT)/mutant/rtl,fail,level count on the mutant)
 	@echo "== ECO level count verdicts"
 	@cat $(ECO_LEVEL_COUNT)/rtl.txt $(ECO_LEVEL_COUNT)/mutant.txt
 	@grep -q ': PASS,' $(ECO_LEVEL_COUNT)/rtl.txt && grep -q ': PASS,' $(ECO_LEVEL_COUNT)/mutant.txt
 
-# AXI reset at a start on the patched RTL
-# The axi_reset_start run stands outside sign-off's list of runs. It passes only if the bench passes,
-# so it fails on release 1.2's RTL, where a START accepted at the edge that samples axi_rst_n low leaves
-# BUSY clear and DONE set while the core runs.
-ECO_RESET_START = $(ECO)/axi_reset_start
+# AXI reset at a start on the patched RTL and on release 1.2's
+# The axi_reset_start run must pass on the patched RTL and fail on release 1.2's RTL, where a START
+# accepted at the edge that samples axi_rst_n low leaves BUSY clear and DONE set while the core runs.
+ECO_RESET_START = $(ECO2)/axi_reset_start
 
 # The run takes a few seconds alone. A run that reaches this limit fails.
 ECO_RESET_START_SECONDS = 300
 
+# eco_reset_start_run: name, RTL folder, wanted result (pass or fail), title
+define eco_reset_start_run
+	@printf '%s\n' $(ECO_LEVEL_COUNT_BENCH) $(addprefix $(2)/,$(ECO_CHECK_FILES)) $(ECO_CHECK_SRC)/tb/trsv_tile_tb.sv \
+	  +test=axi_reset_start > $(ECO_RESET_START)/$(1).f
+	@start=$$(date +%s); \
+	  timeout $(ECO_RESET_START_SECONDS) $(call run_simulator,$(ECO_RESET_START)/$(1).f,trsv_tile_tb,$(ECO_CHECK_SRC)/tb) 2>&1 \
+	    | tee $(ECO_RESET_START)/$(1).log; \
+	  status=$${PIPESTATUS[0]}; \
+	  python3 eco/axi_reset_start_check.py $(ECO_RESET_START)/$(1).log --name '$(4)' --want $(3) --status $$status \
+	    --seconds $$(( $$(date +%s) - start )) > $(ECO_RESET_START)/$(1).txt; \
+	  cat $(ECO_RESET_START)/$(1).txt
+endef
+
 .PHONY: eco-axi-reset-start
-eco-axi-reset-start: eco-sources eco/axi_reset_start_check.py
-	@echo "== ECO AXI reset at a start, patched RTL"
+eco-axi-reset-start: eco-sources eco2-sources eco/axi_reset_start_check.py
+	@echo "== ECO AXI reset at a start, patched RTL and release 1.2's RTL"
 	@rm -rf $(ECO_RESET_START)
 	@mkdir -p $(ECO_RESET_START)
-	@printf '%s\n' $(ECO_LEVEL_COUNT_BENCH) $(addprefix $(ECO_SRC)/rtl/,$(ECO_LEVEL_COUNT_RTL)) \
-	  $(ECO_SRC)/tb/trsv_tile_tb.sv +test=axi_reset_start > $(ECO_RESET_START)/rtl.f
-
-# Run, then judge the log, the exit status and the time limit
-	@start=$$(date +%s); \
-	  timeout $(ECO_RESET_START_SECONDS) $(call run_simulator,$(ECO_RESET_START)/rtl.f,trsv_tile_tb,$(ECO_SRC)/tb) 2>&1 \
-	    | tee $(ECO_RESET_START)/rtl.log; \
-	  status=$${PIPESTATUS[0]}; \
-	  python3 eco/axi_reset_start_check.py $(ECO_RESET_START)/rtl.log --name 'AXI reset at a start on the patched RTL' \
-	    --status $$status --seconds $$(( $$(date +%s) - start )) > $(ECO_RESET_START)/verdict.txt; \
-	  verdict=$$?; \
-	  echo "== ECO AXI reset at a start verdict"; \
-	  cat $(ECO_RESET_START)/verdict.txt; \
-	  exit $$verdict
+	$(call eco_reset_start_run,rtl,$(ECO_CHECK_SRC)/rtl,pass,AXI reset at a start on the patched RTL)
+	$(call eco_reset_start_run,release_1_2,$(ECO_SRC)/rtl,fail,AXI reset at a start on release 1.2's RTL)
+	@echo "== ECO AXI reset at a start verdicts"
+	@cat $(ECO_RESET_START)/rtl.txt $(ECO_RESET_START)/release_1_2.txt
+	@grep -q ': PASS,' $(ECO_RESET_START)/rtl.txt && grep -q ': PASS,' $(ECO_RESET_START)/release_1_2.txt
