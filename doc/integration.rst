@@ -111,7 +111,10 @@ samples it high. A core reset alone discards every beat and result in
 flight, so the producer must send the interrupted operation again from
 its loads. An AXI reset alone leaves a running operation to finish with
 its latched configuration. ``STATUS.DONE`` then reads 0 until that
-operation ends and is set as usual.
+operation ends and is set as usual, and it stays 0 for an operation that
+ends while the AXI reset is in effect. After scan shift, apply both resets
+as at power-up. Reset the AXI master and interconnect with ``axi_rst_n``,
+so that no half of a write is left to pair with the next write.
 
 Release 1.2, like every release before it, breaks that rule in one case
 (*Design review*, row 47). If ``axi_rst_n`` is first sampled low at the
@@ -120,7 +123,9 @@ but ``BUSY`` reads 0 and ``DONE`` 1 from the third edge after it, and a
 second ``START`` is answered OKAY and taken while the core is busy. Do
 not write ``START`` while the AXI reset may be asserted. If your system
 can reset the AXI4-Lite port on its own, gate ``START`` writes with that
-reset or assert ``rst_n`` with it.
+reset or assert ``rst_n`` with it. Release 1.3 removes the fault
+(*Norham-TRSV interface*, Registers, AXI reset and a start), and this
+note stands until release 1.3 is signed off.
 
 Port timing
 -----------

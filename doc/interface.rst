@@ -70,8 +70,9 @@ AXI reset alone (``axi_rst_n`` low)
    and so does a start that the block took before the reset and the core
    has not yet taken. After the AXI reset ends, ``STATUS.BUSY`` shows the
    core's activity and ``STATUS.DONE`` is 0 until the running operation
-   ends, when it is set as usual. A core reset clears ``BUSY`` and never
-   sets ``DONE``. Registers, AXI reset and a start, gives each case edge
+   ends, when it is set as usual. An operation that ends while the AXI
+   reset is in effect leaves ``DONE`` at 0. A core reset clears ``BUSY``
+   and never sets ``DONE``. Registers, AXI reset and a start, gives each case edge
    by edge.
 
 Tile ports
@@ -502,9 +503,17 @@ the response.
   ``axi_arready`` are low between E and H, so no write or read completes at
   the edges E+1 to H. A write half taken at or before E whose other half
   was not also taken by E is discarded at E+1, with the write response or
-  read data that is still waiting: send such a ``START`` again after the
-  reset, both halves. ``axi_bvalid`` rises at E for a write taken at E and
-  falls at E+1 whether or not ``axi_bready`` was high.
+  read data that is still waiting. The AXI master and the interconnect
+  must be reset with ``axi_rst_n``, so that no lone half of a write is sent
+  after the reset, because the block would pair it with the other half of
+  the next write. Send such a ``START`` again after the reset, both halves.
+  ``axi_bvalid`` rises at E for a write taken at E and falls at E+1 whether
+  or not ``axi_bready`` was high, so a master that is reset with the block
+  may never see the response of a ``START`` taken at E. To tell whether
+  that start ran, read ``CYCLE_COUNT`` and ``LEVEL_COUNT`` after the reset:
+  the core clears them when it takes a start, and the AXI reset keeps
+  them. Do not write ``START`` again only because its response was lost,
+  since a second start runs the next operation's beats.
 * A ``START`` taken at W = E or earlier with OKAY. The block holds the start
   as a request until the core takes it, and the AXI reset does not clear
   that request, however long it lasts. Only the core's acknowledgement or
@@ -523,16 +532,18 @@ the response.
   low until a write from H+1 on sets an enable, as under Interrupt.
 * A ``START`` answered SLVERR at W = E, because ``BUSY`` or ``CORE_RESET``
   read 1, leaves ``START_REFUSED`` set for one cycle only. The reset clears
-  it at E+1.
+  it at E+1, so it never reads 1 and ``irq`` does not rise for it.
 * With a core reset. A core reset that the block sees (``CORE_RESET`` reads
   1) at any edge before the core has taken the request clears the request,
   inside the AXI reset as outside it, and the start is discarded with no
   ``DONE`` (Start and status). ``BUSY`` reads 0 while ``CORE_RESET`` reads 1.
 * Scan shift and power-up. The AXI reset keeps the request register's
   value, so after power-up or scan shift the request is not defined until
-  the block has seen a core reset. Apply both resets, as the
-  integration notes ask at power-up. An AXI reset alone after scan shift
-  can leave a request that the core then takes.
+  the block has seen a core reset. Apply both resets after scan shift, as
+  at power-up. An AXI reset alone after scan shift can leave a request that
+  the core then takes. Release 1.2's core could take such a request too,
+  before its AXI reset cleared it, since both resets act after the first
+  edges.
 
 Before release 1.3 the AXI reset cleared the request at E+1. A ``START``
 taken at W = E then ran in the core while ``BUSY`` read 0 and ``DONE`` read
