@@ -202,7 +202,7 @@ define eco_level_count_run
 	  timeout $(ECO_LEVEL_COUNT_SECONDS) $(call run_simulator,$(ECO_LEVEL_COUNT)/$(1).f,trsv_tile_tb,$(ECO_CHECK_SRC)/tb) 2>&1 \
 	    | tee $(ECO_LEVEL_COUNT)/$(1).log; \
 	  status=$${PIPESTATUS[0]}; \
-	  python3 eco/level_count_check.py $(ECO_LEVEL_COUNT)/$(1).log --name '$(4)' --want $(3) --status $$status \
+	  python3 eco/level_count_check.py $(ECO_LEVEL_COUNT)/$(1).log --name "$(4)" --want $(3) --status $$status \
 	    --seconds $$(( $$(date +%s) - start )) > $(ECO_LEVEL_COUNT)/$(1).txt; \
 	  cat $(ECO_LEVEL_COUNT)/$(1).txt
 endef
@@ -244,7 +244,7 @@ define eco_reset_start_run
 	  timeout $(ECO_RESET_START_SECONDS) $(call run_simulator,$(ECO_RESET_START)/$(1).f,trsv_tile_tb,$(ECO_CHECK_SRC)/tb) 2>&1 \
 	    | tee $(ECO_RESET_START)/$(1).log; \
 	  status=$${PIPESTATUS[0]}; \
-	  python3 eco/axi_reset_start_check.py $(ECO_RESET_START)/$(1).log --name '$(4)' --want $(3) --status $$status \
+	  python3 eco/axi_reset_start_check.py $(ECO_RESET_START)/$(1).log --name "$(4)" --want $(3) --status $$status \
 	    --seconds $$(( $$(date +%s) - start )) > $(ECO_RESET_START)/$(1).txt; \
 	  cat $(ECO_RESET_START)/$(1).txt
 endef
