@@ -259,5 +259,13 @@ record:
 threads:
 	@echo $(NUM_THREADS)
 
+# Latest release's tile
+# The project's checks, the tile's views and the hand-off read release 1.3's ECO tile, its sign-off
+# run and its configuration.
+RELEASE_TILE = build/eco2
+RELEASE_FINAL = $(RELEASE_TILE)/final
+RELEASE_SIGNOFF_TILE = build/signoff/trsv_tile_eco2
+RELEASE_TILE_CONFIG = signoff/trsv_tile_eco2.toml
+
 # Other parts of the build
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard flow/*/*.mk scripts/*.mk tb/*.mk eco/*.mk)

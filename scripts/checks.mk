@@ -2,8 +2,8 @@
 
 CHECKS = build/checks
 FLAT ?= build/flat
-CHECK_LANE_STAGE ?= $(LANE_LAST)
-CHECK_TILE_STAGE ?= $(TILE)/9_detail_place
+CHECK_LANE_STAGE ?= $(LANE_FINAL)/$(LANE_TOP)
+CHECK_TILE_STAGE ?= $(RELEASE_FINAL)/$(TILE_TOP)
 
 CHECK_COMMON_RTL = rtl/common/trsv_pkg.sv $(filter-out rtl/common/trsv_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 CHECK_LANE_RTL = $(sort $(wildcard rtl/lane/*.sv))
@@ -72,7 +72,7 @@ scan-lane: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v tb/scan_shi
 	@$(call run_gate_simulator,$(CHECKS)/scan_lane/files.f,trsv_scan_shift_tb,$(CHECKS)/scan_lane) 2>&1 \
 	  | tee $(CHECKS)/scan_lane/shift.log
 
-SCAN_TILE_STITCH_LOG ?= $(TILE)/logs/8_scan_stitch.log
+SCAN_TILE_STITCH_LOG ?= $(RELEASE_TILE)/logs/eco.log
 
 scan-tile: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v $(CHECKS)/tile/trsv_tile.v tb/scan_shift_tb.sv
 	@echo "== scan shift, tile"
@@ -90,7 +90,7 @@ scan-tile: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v $(CHECKS)/t
 # them the rule stops, unless FLAT_PLACED=1 asks for the placed databases with parasitics
 # estimated from the placement, which the reports then name.
 SIGNOFF_LANE ?= build/signoff/trsv_lane
-SIGNOFF_TILE ?= build/signoff/trsv_tile
+SIGNOFF_TILE ?= $(RELEASE_SIGNOFF_TILE)
 signoff_spef = $(if $(filter lane,$(1)),$(SIGNOFF_LANE),$(SIGNOFF_TILE))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 FLAT_ROUTED_FILES = $(SIGNOFF_LANE)/layout/final.v $(SIGNOFF_TILE)/layout/final.v \
   $(foreach level,lane tile,$(foreach corner,slow fast,$(call signoff_spef,$(level),$(corner))))
@@ -137,9 +137,9 @@ flat-timing: $(FLAT_REPORTS) scripts/port_budget.py signoff/trsv_lane.budget.tom
 # starts a layout run. A missing input fails the script. The tile's clock check is taken from the
 # log of the stage that gave the final layout.
 TARGETS_LANE_DEF ?= $(LANE_FINAL)/$(LANE_TOP).def
-TARGETS_TILE_DEF ?= $(TILE)/final/$(TILE_TOP).def
-TARGETS_TILE_LOG ?= $(TILE)/logs/13_eco.log
-TARGETS_TILE_REPORT ?= build/signoff/trsv_tile/report.json
+TARGETS_TILE_DEF ?= $(RELEASE_FINAL)/$(TILE_TOP).def
+TARGETS_TILE_LOG ?= $(RELEASE_TILE)/logs/eco.log
+TARGETS_TILE_REPORT ?= $(RELEASE_SIGNOFF_TILE)/report.json
 
 .PHONY: targets
 targets: scripts/targets.py scripts/vt_share.py
@@ -155,7 +155,7 @@ targets: scripts/targets.py scripts/vt_share.py
 # Sign-off's power check alone, on the layouts of the last whole runs. At the tile each lane still
 # counts with its own whole run's SpMV figure, so the tile's solve power takes the top's figure from
 # here and the lane's from the lane's run.
-POWER_TILE_CONFIG ?= signoff/trsv_tile.toml
+POWER_TILE_CONFIG ?= $(RELEASE_TILE_CONFIG)
 
 .PHONY: power-solve
 power-solve:

@@ -9,7 +9,7 @@ HANDOFF_LANE = $(addprefix $(LANE_VIEWS)/$(LANE_TOP),.lef .v _slow.lib _fast.lib
 
 # Tile layout, top netlist and parasitics, abstract and timing views
 # The final stage writes the SPEF beside the netlist, one file for both corners.
-HANDOFF_TILE = $(addprefix $(TILE_FINAL)/$(TILE_TOP),.gds .v .spef) \
+HANDOFF_TILE = $(addprefix $(RELEASE_FINAL)/$(TILE_TOP),.gds .v .spef) \
   constraints/trsv_tile_func.sdc constraints/trsv_tile_shift.sdc \
   $(TILE_ABSTRACT) $(TILE_LIBERTY) $(TILE_VIEW_SDC) $(TILE_LIBERTY_CHECK)
 
@@ -37,7 +37,7 @@ handoff:
 	@echo "== hand-off, lane"
 	$(MAKE) lane-views lane-gds
 	@echo "== hand-off, tile"
-	$(MAKE) tile-final tile-gds tile-gds-check
+	$(MAKE) tile-gds tile-gds-check eco-gds eco2-gds
 	@for file in $(HANDOFF_SIGNOFF_LANE) $(HANDOFF_SIGNOFF_TILE); do \
 	  test -s $$file || { echo "FAIL: handoff: no $$file, so flat timing would run on placement"; exit 1; }; \
 	done
@@ -55,5 +55,5 @@ handoff:
 	  --into timing $(HANDOFF_TIMING) \
 	  --routed $(FLAT_REPORTS) \
 	  --newer $(LANE_FINAL)/$(LANE_TOP).def $(HANDOFF_SIGNOFF_LANE) $(HANDOFF_SDC_LANE) \
-	  --newer $(TILE_FINAL)/$(TILE_TOP).def $(HANDOFF_SIGNOFF_TILE) $(TILE_FINAL)/$(TILE_TOP).spef \
+	  --newer $(RELEASE_FINAL)/$(TILE_TOP).def $(HANDOFF_SIGNOFF_TILE) $(RELEASE_FINAL)/$(TILE_TOP).spef \
 	    $(TILE_ABSTRACT) $(TILE_LIBERTY) $(HANDOFF_SDC_TILE)
