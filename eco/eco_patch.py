@@ -2,6 +2,7 @@
 # Functional patch from two netlists
 
 import argparse
+import itertools
 import gzip
 import hashlib
 import math
@@ -335,6 +336,7 @@ def main():
     parser.add_argument("--scan-cell", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
     parser.add_argument("--and-or", default="AO21x1_ASAP7_75t_R", help="cell of (A1 and A2) or B")
+    parser.add_argument("--and3-or", default="AO31x2_ASAP7_75t_R", help="cell of (A1 and A2 and A3) or B")
     parser.add_argument("--port-buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--inserted-outputs", default="scan_out",
                         help="outputs that the layout adds, which are not compared")
@@ -530,6 +532,47 @@ def main():
         candidates = by_signature.get(value.tobytes())
         return choose(candidates) if candidates else None
 
+    # Find a product of two or three start register outputs that covers the added term alone
+    # The old next state stays, and one AND-OR gate adds the product, which is exact when the new
+    # next state is the old one OR that product. Only register outputs are tried, so that the product
+    # reads the state and not logic that merely agrees with it on the random stimulus.
+    start_register_nets = sorted({nets[0] for instance, (cell, pins) in old.instances.items()
+                                  if cell in cells and cells[cell]["sequential"]
+                                  for pin, nets in pins.items()
+                                  if cells[cell]["pins"].get(pin, ("input",))[0] == "output"})
+
+    start_inverters = {}
+    for instance, (cell, pins) in sorted(old.instances.items()):
+        if re.match(r"INVx", cell) and "A" in pins and "Y" in pins:
+            start_inverters.setdefault(pins["A"][0], pins["Y"][0])
+
+    def product_mend(turn_on, wanted):
+        literals = []
+        for net in start_register_nets:
+            value = old_model.values.get(net)
+            if value is None:
+                continue
+            for inverted, literal in ((0, value), (1, ~value)):
+                if not (turn_on & ~literal).any():
+                    if inverted and net in start_inverters:
+                        literals.append((start_inverters[net], 0, literal))
+                    else:
+                        literals.append((net, inverted, literal))
+        best = None
+        for size in (2, 3):
+            for group in itertools.combinations(literals, size):
+                term = group[0][2]
+                for literal in group[1:]:
+                    term = term & literal[2]
+                if (term & ~wanted).any():
+                    continue
+                inverters = sum(literal[1] for literal in group)
+                if best is None or (size + inverters) < (len(best[0]) + best[1]):
+                    best = ([(literal[0], literal[1]) for literal in group], inverters)
+            if best:
+                return best
+        return None
+
     # Mend a changed register from its start logic where one more gate does it
     # The register's old next state stays and is merged with the new term, which is cheaper than a
     # fresh copy of the whole cone when the change adds a term to a wide function.
@@ -555,6 +598,22 @@ def main():
                             total = 2 + inverted + factor_inverted
                             if total < best[0]:
                                 best = (total, (register_net, inverted, choose(candidates), factor_inverted))
+        if best[1] is None and not turn_off.any():
+            product = product_mend(turn_on, wanted)
+            if product and len(product[0]) + product[1] + 1 < best[0]:
+                print(f"eco patch: {name}: a copy of its cone costs {full}, a mend by a product of start registers "
+                      f"{len(product[0]) + product[1] + 1}")
+                factors = []
+                for net, inverted in product[0]:
+                    factor = ("old", net)
+                    if inverted:
+                        factor = add_cell(arguments.inverter, {"A": factor}, f"mend of {name}")
+                    factors.append(factor)
+                reused.setdefault(start_net, name)
+                pins = {f"A{index + 1}": factor for index, factor in enumerate(factors)}
+                pins["B"] = ("old", start_net)
+                cell = arguments.and_or if len(factors) == 2 else arguments.and3_or
+                return add_cell(cell, pins, f"mend of {name}")
         print(f"eco patch: {name}: a copy of its cone costs {full}, a mend {best[0]}")
         if best[1] is None:
             return resolve(new_registers[name])

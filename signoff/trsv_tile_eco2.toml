@@ -127,13 +127,13 @@ names = ["axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wd
 reason = "the register map has writable bits only in byte lanes 0 and 1, at CTRL 2:0, START 0, STATUS 1 and ERROR 8"
 
 # Release 1.2's routed ECO tile, which this ECO starts from
-# The change adds no register, so the clock tree and the scan chains stay. It removes the two gates
-# of request_q's old next state that the new cone leaves unloaded.
+# The change adds no register and removes no cell, so the clock tree, the scan chains and every
+# start cell stay as they were.
 [frozen]
 start = "build/eco/final/trsv_tile.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["_47828_", "_47829_"]
-reason = "the AXI reset fix is an ECO on release 1.2's signed-off layout, with new gates in place of the two that request_q's old next state used"
+except = []
+reason = "the AXI reset fix is an ECO on release 1.2's signed-off layout that adds gates alone"
 
 # Size of the ECO
 [[goal]]
