@@ -11,8 +11,8 @@ TIMED_OUT = 124
 
 # Cases of the axi_reset_start run. The sweep has, for each reset of 1, 2, 3 and 8 cycles, the offsets
 # E - F from -(length + 1) to 4 with offset 0 twice (8 + 9 + 10 + 15 = 42 cases), then come 6 refused
-# STARTs, 4 core resets and 1 operation that ends in the reset.
-CASES = 53
+# STARTs, 6 core resets and 2 operations that end in the reset.
+CASES = 56
 GROUPS = 4
 
 # Marker of a case whose START is taken at E, the edge that first samples axi_rst_n low
