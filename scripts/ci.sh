@@ -3,60 +3,68 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 mkdir -p build/ci
+rm -f build/ci/*.result
+started_all=$SECONDS
 
-# Run one step and keep its log
+# Run one step and keep its log and verdict
 step() {
   local name=$1
   shift
   local started=$SECONDS
   echo "== $name: $*"
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo "PASS" > "build/ci/$name.result"
     echo "   PASS $name ($((SECONDS - started)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL" > "build/ci/$name.result"
     echo "   FAIL $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log" | sed 's/^/   | /'
   fi
 }
 
-# Check the RTL, bench, coverage and mutants at both levels
-step tile_function signoff run signoff/trsv_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function
-step lane_function signoff run signoff/trsv_lane.toml --only lock,design,bench --out build/ci/lane_function
+# Simulations and proofs
+# Two groups run side by side so that CI ends within 20 minutes. Neither writes the other's files.
+simulations() {
+  step tile_function signoff run signoff/trsv_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
+  step lane_function signoff run signoff/trsv_lane.toml -j 4 --only lock,design,bench --out build/ci/lane_function
+  step fpu_unit make fpu-unit
+  step four_state make four-state-rtl
+  step lane_ports make lane-ports-rtl lane-ports-mutant
+  step start_handshake make -C formal ack-busy-held ack-busy-ports
+}
 
-# Run the unit bench of the FP units
-step fpu_unit make fpu-unit
+# Layout, synthesis and release 1.3's checks
+layout() {
+  step lane_flow make lane-ci
+  step tile_early make tile-early
+  step eco_function bash -c "make eco-sources eco2-sources && signoff run signoff/trsv_tile_eco2.toml -j 4 --only lock,design,bench --out build/ci/eco_function"
+  step eco_level_count make eco-level-count
+  step eco_axi_reset_start make eco-axi-reset-start
+  step eco_equivalence make eco2-synth eco-lec-synth
+}
 
-# Run the four-state simulation from reset
-step four_state make four-state-rtl
+simulations > build/ci/simulations.out 2>&1 &
+first=$!
+layout > build/ci/layout.out 2>&1 &
+second=$!
+wait $first $second
+cat build/ci/simulations.out build/ci/layout.out
 
-# Hold the lane ports to the cycle budgets on the RTL, and see both late mutants fail
-step lane_ports make lane-ports-rtl lane-ports-mutant
-
-# Place the lane and check it
-step lane_flow make lane-ci
-
-# Check the tile's constraints on its synthesized netlist
-step tile_early make tile-early
-
-# Run the error interrupt ECO's patched testbench on the patched RTL
-step eco_function bash -c "make eco-sources && signoff run signoff/trsv_tile_eco.toml --only lock,design,bench --out build/ci/eco_function"
-
-# Count levels past bit 18 of LEVEL_COUNT on the patched RTL, and see the bit's mutant fail
-step eco_level_count make eco-level-count
-
-# Prove the start handshake with axi_rst_n held high, and see both broken copies fail
-step formal_ack_busy make -C formal ack-busy-held
-
-# Synthesize the patched RTL and prove the netlist equal to it
-step eco_equivalence make eco-synth eco-lec-synth
-
+# Count the verdicts, a step without one as failed
+names=(tile_function lane_function fpu_unit four_state lane_ports start_handshake
+  lane_flow tile_early eco_function eco_level_count eco_axi_reset_start eco_equivalence)
+passed=0
+failures=()
+for name in "${names[@]}"; do
+  if [ "$(cat "build/ci/$name.result" 2>/dev/null)" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failures+=("$name")
+  fi
+done
 echo
 echo "Failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "Took $(( (SECONDS - started_all) / 60 )) minutes"
+echo "$passed passed, ${#failures[@]} failed"
+[ "${#failures[@]}" -eq 0 ]

@@ -68,30 +68,30 @@ step lane_signoff signoff run signoff/trsv_lane.toml -j "$threads" "${record[@]}
 # Build release 1.1's tile to GDS with the lanes merged
 step tile_build make tile-gds tile-gds-check
 
-# Make the error interrupt ECO on it and stream the ECO tile
-step eco_build make eco-gds eco-routed-picture
+# Build release 1.2's ECO on it, which must be the layout of run release_1_2, and stream it
+step eco_build make eco-gds eco-def-check
 
-# Sign off the ECO tile
-step eco_signoff signoff run signoff/trsv_tile_eco.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile_eco
+# Make release 1.3's ECO on release 1.2's tile and stream it
+step eco2_build make eco2-gds eco2-routed-picture
 
-# Run the project's own checks on the routed lane and ECO tile
-eco=(TILE_FINAL=build/eco/final TILE_VIEWS=build/eco/views SIGNOFF_TILE=build/signoff/trsv_tile_eco
-  CHECK_LANE_STAGE=build/lane/final/trsv_lane CHECK_TILE_STAGE=build/eco/final/trsv_tile
-  SCAN_TILE_STITCH_LOG=build/eco/logs/eco.log TARGETS_TILE_DEF=build/eco/final/trsv_tile.def
-  TARGETS_TILE_LOG=build/eco/logs/eco.log TARGETS_TILE_REPORT=build/signoff/trsv_tile_eco/report.json
-  POWER_TILE_CONFIG=signoff/trsv_tile_eco.toml)
+# Sign off release 1.3's ECO tile
+step eco2_signoff signoff run signoff/trsv_tile_eco2.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile_eco2
+
+# Run the project's own checks on the routed lane and release 1.3's tile
 step eco_equivalence make eco-equivalence
 step eco_level_count make eco-level-count
-step flat_timing make "${eco[@]}" flat-timing
-step scan_shift make "${eco[@]}" scan-shift
-step four_state make "${eco[@]}" four-state
-step lane_ports make "${eco[@]}" lane-ports lane-ports-mutant
-step targets make "${eco[@]}" targets
-step power_solve make "${eco[@]}" power-solve
-step handoff make "${eco[@]}" handoff
+step eco_axi_reset_start make eco-axi-reset-start
+step start_handshake make -C formal ack-busy-ports
+step flat_timing make flat-timing
+step scan_shift make scan-shift
+step four_state make four-state
+step lane_ports make lane-ports lane-ports-mutant
+step targets make targets
+step power_solve make power-solve
+step handoff make handoff
 
-# Run release 1.1's testbench on the ECO netlist, last and alone
-# Its gate-level runs take over an hour and, beside a sign-off run, more memory than the machine has.
+# Run release 1.2's testbench on release 1.3, last and alone
+# Its gate-level runs take up to an hour each and, beside a sign-off run, more memory than the machine has.
 step eco_regression make eco-regression
 
 echo
