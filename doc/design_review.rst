@@ -17,7 +17,12 @@ change worked its cases on the patched RTL, in small simulations of the
 AXI4-Lite block and the core's control. Rows 44 to 46 came from the
 testbench's edge checks of the interrupt, which were written after
 release 1.2's commit, and row 47 from the proof of the start handshake
-(*Norham-TRSV protocol models*, Acknowledge and busy).
+(*Norham-TRSV protocol models*, Acknowledge and busy). Rows 48 to 56 are
+the findings of the review of release 1.3's fix of row 47, in which a
+reviewer who had no part in the fix, its interface text or its ECO plan
+worked their cases on the patched RTL in small simulations and proofs,
+and row 57 came from sign-off's equivalence check of the first ECO
+netlist.
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -530,9 +535,12 @@ where the test runs and fails.
        of row 47's fix, the invariant is proved under every input, which
        makes the second mutant redundant.
      - ``make eco-level-count`` (outside sign-off's list, in CI): the RTL
-       passes and the bit 18 mutant fails. ``make -C formal ack-busy-fix``
-       on a copy with row 47's fix.
-     - open
+       passes and the bit 18 mutant fails. On release 1.3's RTL, ``make -C
+       formal ack-busy-ports`` proves ``core_ack`` -> ``core_busy`` at every
+       ``clk`` edge under every input, AXI resets included, so the
+       ``core_ack_q`` term never changes ``activity`` and its mutant equals
+       the RTL in every state reached after a core reset.
+     - covered in release 1.3, open in release 1.2
    * - 47
      - A one-cycle AXI reset sampled at the edge W that takes a ``START``
        write clears the block's request before it sees the core's
@@ -543,17 +551,77 @@ where the test runs and fails.
        an AXI reset, and that a start while busy is refused. The fault
        dates from release 1.0.
      - medium
-     - Proposed for a later release, not made, because release 1.2 must
-       behave as release 1.1 with ``ERR_IRQ_EN`` at 0: the AXI reset keeps
-       the request until the core's acknowledge or a core reset clears it
-       (``request_q <= request_q && !core_ack_q && !core_reset_q`` in the
-       reset branch), no flop and at most one gate. On a copy with it,
-       the start handshake and the port promise are proved under every
-       input and the ``axi_reset_start`` run passes.
-     - ``make eco-axi-reset-start`` fails on the patched RTL (20 failed
-       checks, in the two trials whose reset is sampled at W) and on release 1.1's
-       RTL alike. ``make -C formal ack-busy-ports`` fails.
-     - missed
+     - Fixed in release 1.3 (*Norham-TRSV AXI reset ECO*): the AXI reset
+       keeps the request until the core's acknowledgement or a core reset
+       clears it (``request_q <= request_q && !core_ack_q && !core_reset_q``
+       in the reset branch), with no new register. The behaviour is given
+       in *Norham-TRSV interface*, Registers, AXI reset and a start.
+     - ``make eco-axi-reset-start``: 56 cases pass on release 1.3's RTL and
+       release 1.2's RTL fails the four whose ``START`` is taken at E. The
+       cases also run in sign-off's ``+test=axi_reset``. ``make -C formal
+       ack-busy-ports`` proves on release 1.3 and fails on release 1.2.
+       Release 1.3 is not yet signed off.
+     - covered in release 1.3, missed in release 1.2
+   * - 48
+     - The planned proof of the ECO tile against release 1.2 with ``axi_rst_n`` held at 1 cannot pass. The equivalence checker leaves registers free, so the AXI block's reset register takes either value whatever the pin holds, and the two releases differ at ``request_q`` while it reads 0.
+     - low
+     - The reset register's QN is opened in copies of both netlists and tied low, which stands for ``axi_rst_n`` high at every edge before the one compared.
+     - ``make eco-lec-release``: passes on the final ECO tile, and ended undecided (exit 2) on the first ECO netlist of row 57.
+     - covered
+   * - 49
+     - The make rule of ``axi_reset_start`` passed an option that the verdict script did not take and broke the shell on a title with an apostrophe, and the verdict accepted a ``START`` at E that was dropped.
+     - medium
+     - The script takes ``--want pass|fail`` and each case checks that the start runs exactly once, by its results and counters. The titles are quoted for the shell.
+     - ``make eco-axi-reset-start``, both verdicts, and its checker failing on wrong expectations and on a missing log, a time-out, a crash and a cut log
+     - covered
+   * - 50
+     - Release 1.3 was not yet in ``make signoff`` or CI, and CI's equivalence step built release 1.2's synthesis while reading release 1.3's.
+     - medium
+     - ``scripts/signoff.sh`` builds release 1.2's ECO and compares its DEF, builds and signs off release 1.3's ECO tile and runs the project's checks on it. CI runs release 1.3's bench, ``axi_reset_start``, ``ack-busy-ports`` and ``eco2-synth`` with ``eco-lec-synth``.
+     - CI and ``make signoff``
+     - open until the release run
+   * - 51
+     - Two mutants of the new line survived the first case set: without ``!core_reset_q`` a start taken at E of a long AXI reset runs after a core reset that should discard it, and without ``!core_ack_q`` an operation that ends inside a long AXI reset is taken again.
+     - medium
+     - None in the design. Cases 53 (a 30-cycle AXI reset over a core reset) and 55 (an operation ending inside a 35-cycle AXI reset) were added.
+     - ``+test=axi_reset_start`` and ``+test=axi_reset``: both mutants end BENCH FAIL, each in its own case
+     - covered
+   * - 52
+     - The design review, the protocol models' text, the integration notes and the README still described the fix as proposed and the fault as open.
+     - low
+     - Updated with the release 1.3 patch. The integration notes keep the erratum until release 1.3 is signed off.
+     - none, a text change
+     - covered
+   * - 53
+     - The interface's summary of an AXI reset and the integration notes said that ``DONE`` is set as usual when the running operation ends, which it is not for an operation that ends inside the reset.
+     - low
+     - Both now say that such an operation leaves ``DONE`` at 0, as *Norham-TRSV interface*, Registers, AXI reset and a start, gives it.
+     - ``+test=axi_reset``, cases 54 and 55
+     - covered
+   * - 54
+     - A master reset with the block never sees the response of a ``START`` taken at E, and if the operation ends inside the reset, ``BUSY`` and ``DONE`` both read 0, so software cannot tell whether it ran and may send it again.
+     - low
+     - The interface tells software to read ``CYCLE_COUNT`` and ``LEVEL_COUNT``, which the core clears when it takes a start and the AXI reset keeps, and not to repeat a ``START`` for a lost response.
+     - ``+test=axi_reset``, case 55 reads the counters
+     - covered
+   * - 55
+     - A lone half of a write sent after an AXI reset pairs with the other half of the next write.
+     - low
+     - The interface and the integration notes ask for the AXI master and interconnect to be reset with ``axi_rst_n``.
+     - none, a rule for the system
+     - covered
+   * - 56
+     - A ``START`` refused at E never shows ``START_REFUSED`` or ``irq``. The scan case was given as new, though release 1.2 also takes a stray scanned request before its AXI reset acts. With the AXI reset alone at power-up, ``request_q`` stays unknown where release 1.2 clears it.
+     - low
+     - The interface states all three and asks for both resets after scan shift, as at power-up.
+     - ``+test=axi_reset``, case 52 (a ``START`` refused at E because ``CORE_RESET`` reads 1)
+     - covered
+   * - 57
+     - The first ECO netlist of release 1.3 took a net of release 1.2's tile into ``request_q``'s new cone because it agreed with a net of the new synthesis on the generator's random stimulus. Sign-off's equivalence check found ``request_q``'s next state different from the synthesized netlist's, and the equivalence checker's proofs failed, though every gate-level run passed.
+     - medium
+     - The generator mends a changed register by ORing its old next state with a product of two or three start register outputs where that product is exactly the added term (here ``request_q`` AND NOT ``core_ack_q`` AND NOT ``core_reset_q``, one inverter and one AO31), and reuses no logic net there. The proofs are the guard against a wrong match.
+     - sign-off's ``equiv`` and ``make eco-equivalence`` on the final ECO tile
+     - covered
 
 The first review also left two budgets to be measured, because the plan's
 figures could neither confirm nor refute them. The static drop split of

@@ -259,7 +259,7 @@ on the patched RTL, and a second proof checks the start and status rules of
 holds while ``axi_rst_n`` stays high. With AXI resets allowed both proofs
 fail, because an AXI reset can drop a start that the core has already taken
 (see Finding). A change that keeps the start request through an AXI reset
-passes both proofs and is proposed for the next release (see Proposed fix).
+passes both proofs and is release 1.3's fix (see Fix in release 1.3).
 
 Design of the check
 ~~~~~~~~~~~~~~~~~~~
@@ -399,15 +399,16 @@ left out of both proofs.
 Running the check
 ~~~~~~~~~~~~~~~~~
 
-Run ``make ack-busy-held`` in ``formal/`` for the proofs that pass on the
-release. It patches a copy of the RTL with the ECO under
+Run ``make ack-busy-held`` in ``formal/`` for the proofs with
+``axi_rst_n`` held high. It patches a copy of the RTL with both ECOs under
 ``build/formal/ack_busy``, makes two broken copies from it, and runs the
 steps below with sby on two jobs (``SBY_JOBS``) and a limit of 30 minutes
 each (``PROOF_LIMIT``). A step passes only when sby ends with the result in
 the table, so a time-out or an unknown result fails. ``make ack-busy-ports``
-runs the two proofs with AXI resets. Both fail on the release, and the
-target then exits with an error, since the fault is open. ``make ack-busy``
-runs both targets.
+runs the two proofs with AXI resets and the reset cover on release 1.3's
+RTL, where they must pass, and the two proofs on a copy with release
+1.2's ECO alone, where they must fail. ``make ack-busy`` runs both
+targets.
 
 .. list-table::
    :header-rows: 1
@@ -451,16 +452,31 @@ runs both targets.
    * - ``ack_busy_ports``, k-induction at depth 32
      - ``ack-busy-ports``
      - pass
-     - ``DONE (FAIL, rc=2)``, a take while busy at step 23
-     - 10 s
+     - ``DONE (PASS, rc=0)``
+     - 12 s
    * - ``ack_busy_promise``, k-induction at depth 32
      - ``ack-busy-ports``
      - pass
+     - ``DONE (PASS, rc=0)``
+     - 27 s
+   * - ``ack_busy_reset_cover``
+     - ``ack-busy-ports``
+     - reached
+     - ``DONE (PASS, rc=0)``
+     - 18 s
+   * - ``release_1_2_ports``, on release 1.2's RTL
+     - ``ack-busy-ports``
+     - fail
+     - ``DONE (FAIL, rc=2)``, a take while busy at step 23
+     - 11 s
+   * - ``release_1_2_promise``, on release 1.2's RTL
+     - ``ack-busy-ports``
+     - fail
      - ``DONE (FAIL, rc=2)``, ``BUSY`` read as 0 at step 22
-     - 55 s
+     - 70 s
 
 Run times were taken with two jobs on the project's build machine, beside
-other jobs. ``make ack-busy`` takes about two minutes and fails at its last step.
+other jobs. ``make ack-busy-ports`` takes about two and a half minutes.
 
 The tile proofs are inductive only with about forty further assertions in
 ``ack_busy.sv``, which they prove with their checks. They count the
@@ -532,16 +548,17 @@ the mutant. The ``core_ack_q`` term is therefore not redundant, and
 the core's activity after an AXI reset ends, is not met at W+4. The RTL
 and the patch are unchanged.
 
-Proposed fix
-~~~~~~~~~~~~
+Fix in release 1.3
+~~~~~~~~~~~~~~~~~~
 
-For the next release, let the AXI reset clear ``request_q`` only as the
-running block does, when ``core_ack_q`` or ``core_reset_q`` is seen.
+Release 1.3 lets the AXI reset clear ``request_q`` only as the running
+block does, when ``core_ack_q`` or ``core_reset_q`` is seen
+(``eco/1_3/rtl.patch``).
 
 .. code-block:: diff
 
    --- rtl/tile/trsv_axi_regs.sv, patched with the ECO
-   +++ proposed
+   +++ release 1.3
    @@ -198,7 +198,7 @@
           mode_q <= 1'b0;
           irq_enable_q <= 1'b0;
@@ -562,12 +579,9 @@ then ``BUSY`` and the answer to ``START`` are unknown in any case, because
 ``core_busy_q``, ``core_ack_q``, ``core_reset_q`` and ``activity_q`` have no
 reset, so the change depends on no more than the rule that both resets
 are applied at power-up and after shift. The change adds no flop and at
-most one gate (the reset's AND moves to the set term of ``request_q``),
-within the ECO's limit of 50 cells, of which 25 are used.
-
-Run ``make ack-busy-fix`` to apply the change to a copy under
-``build/formal/ack_busy/hold_request`` and run the tile tasks on it. The
-target leaves ``rtl/`` and ``eco/`` as they are. Two other changes were
+most one gate in the design. The ECO adds one inverter and one AO31 that
+ORs the old next state with ``request_q`` AND NOT ``core_ack_q`` AND NOT
+``core_reset_q`` (*Norham-TRSV AXI reset ECO*). Two other changes were
 tried on scratch copies with the same proofs.
 
 .. list-table::
@@ -581,7 +595,7 @@ tried on scratch copies with the same proofs.
      -
      - fail, step 23, 10 s
      - fail, step 22, 55 s
-   * - keep ``request_q`` through the AXI reset (proposed)
+   * - keep ``request_q`` through the AXI reset (release 1.3)
      - no flop, at most one gate
      - pass, 8 s
      - pass, 15 s
@@ -597,27 +611,8 @@ tried on scratch copies with the same proofs.
 
 The third change answers the start OKAY, never runs it and then sets
 ``DONE``, so the last port check fails. The second holds ``BUSY`` as well
-but costs a flop. On the proposed change ``make ack-busy-fix`` gives the
-following results.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Result
-     - Run time
-   * - ``fix_ports``
-     - ``successful proof by k-induction``
-     - 8 s
-   * - ``fix_promise``
-     - ``successful proof by k-induction``
-     - 15 s
-   * - ``fix_reset_cover``
-     - all three reached, at steps 17, 18 and 20
-     - 11 s
-   * - ``fix_held``
-     - ``successful proof by k-induction``
-     - 8 s
+but costs a flop. The runs of release 1.3's RTL are in the table under
+Running the check.
 
 In the simulator, on the full tile RTL with the change and the sequence of
 Finding, the second ``START`` is answered SLVERR, ``core_ack`` never stands

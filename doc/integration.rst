@@ -384,4 +384,5 @@ What rests on estimates
 * The top's 21 mW and the bump sites are estimates, as given under Power.
 
 Measured figures, and every target still missed, are in the README, in
-``signoff/pending`` and in the table of runs in ``runs/``.
+*Norham-TRSV release notes*, in ``signoff/pending`` and in the table of
+runs in ``runs/``.

@@ -500,5 +500,5 @@ figures of each run.
 Open items
 ----------
 
-The open sign-off items stand in ``signoff/pending``, and the README
-lists the known weaknesses.
+The open sign-off items stand in ``signoff/pending``, and *Norham-TRSV
+release notes* lists the known weaknesses.

@@ -1,0 +1,416 @@
+Norham-TRSV release notes
+=========================
+
+Every release of Norham-TRSV is a commit of main from which ``make
+signoff`` builds the lane and the tile from a clean checkout and signs
+both off. Each figure below names the run that measured it, and the
+record of every run is kept in ``runs/``. The current release's targets
+table is in the README.
+
+Release 1.3
+-----------
+
+Release 1.3 removes the AXI reset fault of release 1.2 (*Design review*,
+row 47) with an ECO on release 1.2's routed tile (*Norham-TRSV AXI reset
+ECO*). It is in progress at the head of main and has not been signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 adds an interrupt on error. ``CTRL`` bit 2 (``ERR_IRQ_EN``)
+lets any bit of ``ERROR`` raise ``irq``, so that you can stop feeding the
+streams at the first malformed beat (*Norham-TRSV interface*, Interrupt).
+With the bit at 0 the tile behaves as release 1.1. Software written for
+release 1.1 must write 0 to that bit.
+
+The change is a functional ECO on release 1.1's routed tile
+(*Norham-TRSV error interrupt ECO*). The RTL, testbench, test cases,
+constraints and layout scripts of release 1.1 are not edited, and ``make``
+still builds release 1.1's tile. The RTL and testbench changes are kept as
+patches (in ``eco/1_2/`` since release 1.3 began), which ``make`` applies
+to copies. The ECO stage synthesizes the patched RTL, copies the changed
+registers' cones into the routed database and removes the gates that they
+replace. It then places and routes the new cells with every other cell
+locked, repairs hold on the new paths and writes the layout. By
+sign-off's frozen check the ECO adds 25 cells (two scan flops, 17 gates
+and six hold buffers), removes seven and reroutes 84 nets. No start cell
+moved, and the lanes, the clock tree, the ports and the pins are those of
+release 1.1, apart from the two new ``clk_axi`` sinks. The change was
+reviewed before it was built, and the findings are given in *Design
+review*, rows 30 to 43.
+
+Sign-off
+~~~~~~~~
+
+Release 1.2 is commit ``ce5de82``. ``make signoff`` ran once, in a build
+folder of its own, from a clean checkout of that commit (run
+``release_1_2``). Other jobs shared the machine during the run, as its
+record lists, and nothing interrupted it until its last step. It built
+release 1.1's lane and tile, whose DEFs came out byte for byte as in runs
+``record_1_1`` and ``release_1_1``, made the ECO on that tile, and signed
+off the lane and the ECO tile with the record compared. They gave
+``SIGNOFF PASS trsv_lane: 29 passed`` (record 20 of 20) and ``SIGNOFF
+PASS trsv_tile_eco: 31 passed`` (record 28 of 28), with setup +54.9 ps
+and hold +6.9 ps as in release 1.1. The ECO's equivalence proofs, flat
+timing, scan shift, four-state, lane port, targets, solve power and
+hand-off steps passed on the ECO tile, and the hand-off's 41 files take
+the tile from the ECO.
+
+The last step, ``make eco-regression`` (release 1.1's testbench on the ECO
+netlist), was stopped by hand with ``budgets`` unfinished. It ran again
+on the same build in the next session (run ``release_1_2_regression``)
+and gave ``ECO REGRESSION PASS: 11 runs as expected`` in 158 minutes, with
+``regs`` failing on exactly the two listed ``CTRL`` messages. ``signoff
+run --release`` on that build gave ``SIGNOFF PASS trsv_lane: 29 passed``
+and, in the second session, ``SIGNOFF PASS trsv_tile_eco: 31 passed``
+with record 28 of 28 (run ``release_1_2_tile_release``).
+``signoff/pending`` is empty and ``signoff lock`` passes. Release 1.1
+(commit ``6693f1d``) is the ECO's start, and it still builds from its own
+commit.
+
+The flat hold of the ECO tile (+4.9 ps) is 1.3 ps below release 1.1's
+tile on the same build (+6.2 ps, run ``flat_1_1_on_release_1_2``). The
+cause is given under Known weaknesses.
+
+Known fault
+~~~~~~~~~~~
+
+Release 1.2 has one known fault, which release 1.0 already had (*Design
+review*, row 47). An AXI reset of one cycle, sampled at the edge that
+takes a ``START`` write, lets ``BUSY`` read 0 and ``DONE`` 1 while the
+core runs that start, and a second ``START`` is then accepted while the
+core is busy. Avoid a ``START`` write while ``axi_rst_n`` may fall
+(*Norham-TRSV integration notes*, Resets). A one-line fix is proved on a
+copy of the RTL. It is not made in release 1.2, because release 1.2 must
+behave exactly as release 1.1 with ``ERR_IRQ_EN`` at 0.
+
+After the release
+~~~~~~~~~~~~~~~~~
+
+Later commits add the patched testbench's edge checks of the interrupt
+(*Design review*, rows 30 to 46). Those checks found two figures of the
+interface that were wrong, and the commits correct them. ``irq`` falls at
+the fifth edge after a start where bit 7 alone was set, and a start in a
+core reset is dropped up to P6 or P5. The testbench at those commits
+passed sign-off's bench, coverage, gate-level and mutants checks on a
+build of the ECO tile in the working tree (run ``eco_bench_edges``), but
+it is not the testbench of release 1.2's sign-off run.
+
+Further commits add two runs that stand outside sign-off's list.
+``level_count`` reaches bit 18 of ``LEVEL_COUNT`` in 2.1 million cycles
+(``make eco-level-count``, in CI). ``axi_reset_start`` shows the fault
+above and fails (``make eco-axi-reset-start``). They also add the proofs
+of the start handshake (``make -C formal ack-busy-held``, in CI), which
+found the fault. CI (``.ci/run`` with an empty ``HOME``, on a clean clone
+of commit ``b80522c``) passed its 11 steps in 23 minutes of steps.
+
+Release 1.1
+-----------
+
+Release 1.1 recovers cells and power in the top. The lane, its views, its
+port budget, the RTL and the testbench are those of release 1.0.1.
+
+* The spine's clock is an H-tree. A root and a repeater bring the clock
+  to the middle of the four columns, and two arms of equal length and
+  four equal legs take it to a tap at each column (*Norham-TRSV
+  floorplan*, Clocks). The taps lie 7.2 ps apart at the slow corner
+  (204.1 ps in release 1.0.1), and the top's registers 39.3 ps (226.1
+  ps). A chain of buffers brings ``clk_axi``'s registers to ``clk``'s.
+  The plan was reviewed before it was built, and the findings are given
+  in *Design review*, rows 20 to 29, and in the run record *Tile: H-tree
+  clock of release 1.1*.
+* The router's buffering for crosstalk, which no limit asks for and which
+  put 18,453 buffers on the spine's nets at global route, is off. Hold is
+  repaired before routing only where it is missed, and on the routed
+  layout to 4 ps with the kit's delay cells. The top therefore takes
+  2,800 hold buffers instead of 11,164 (run record *Tile: repair and hold
+  buffers of the top*).
+* ``make targets`` holds the release's targets for the top, and the
+  flow's clock check reports the taps, the spread and ``clk_axi``'s
+  offset. ``make tile-repair-classes``, ``tile-hold-buffers``,
+  ``tile-hold-classes`` and ``tile-clock-measure`` give the analyses that
+  decided the flow's settings.
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 is commit ``6693f1d``. ``make signoff`` ran once, alone and
+uninterrupted, from a clean checkout of that commit (run
+``release_1_1``). All twelve steps passed in 96 minutes on eight threads,
+43 of them in the tile's sign-off. The machine's memory in use peaked at
+26.8 GB during the tile's sign-off (17.1 GB during the lane's). Started
+beside other whole runs on a 47 GB machine, the tile's sign-off was once
+ended by the out-of-memory killer, which is why ``make signoff`` must run
+alone.
+
+The whole sign-off runs, with the record compared, gave ``SIGNOFF PASS
+trsv_lane: 29 passed`` (record 20 of 20) and ``SIGNOFF PASS trsv_tile: 30
+passed`` (record 23 of 23). The project's flat timing, scan shift,
+four-state, lane port, targets, solve power and hand-off steps passed.
+The record of run ``release_1_1`` holds the log. ``runs/signoff.csv``
+holds the tile's new figures, which ``make record`` wrote on the same
+layout (run ``record_1_1``). The lane's rows did not change.
+``signoff/pending`` is empty, ``signoff lock`` passes, and CI (``.ci/run``
+with an empty ``HOME``, on a clean clone of commit ``6693f1d``) passed its
+7 steps. The commits that followed on main, up to the start of release
+1.2, added records and documents only.
+
+Targets of the top
+~~~~~~~~~~~~~~~~~~
+
+Every figure of release 1.1 in the two tables below comes from run
+``release_1_1`` of commit ``6693f1d``, from the whole sign-off runs of
+both levels within it, flat timing and the project's own checks. Run
+``record_1_1`` gave the same layout and figures. Release 1.0.1's figures
+were measured the same way on its own routed tile (runs
+``tile_clock_before`` and ``release_1_0_1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Target
+     - Release 1.1
+     - Status
+   * - top ``clk`` registers, earliest to latest latency, SS, routed
+     - 226.1 ps (348.7 to 574.8 ps)
+     - at most 60 ps
+     - 39.3 ps (538.1 to 577.5 ps)
+     - met
+   * - the four column taps against each other, SS and FF
+     - 204.1 and 156.6 ps, not balanced
+     - within 20 ps
+     - 7.2 and 6.1 ps
+     - met
+   * - hold buffers in the top (``scripts/cell_count.py``)
+     - 11,164
+     - at most 3,000
+     - 2,800
+     - met
+   * - top placed cells, every kind counted
+     - 68,903
+     - at most 45,000
+     - 42,934
+     - met
+   * - top's own power on SpMV, TT, sign-off's power check
+     - 27.10 mW, 3.72 mW of it in the clock tree
+     - at least 15% lower
+     - 22.69 mW, 3.68 mW in the clock tree, 16.3% lower
+     - met
+
+The issue that set these targets gave 168.5 ps for the first figure, from
+an earlier run that *Norham-TRSV floorplan* quoted in release 1.0.1.
+Release 1.0.1's own layout, measured by the same clock check as release
+1.1's, spreads over 226.1 ps. ``make targets`` holds all five and fails
+four of them on release 1.0.1's build.
+
+Targets of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Measured in run ``release_1_1``
+     - Status
+   * - core clock 850 MHz (1.176 ns), setup at SS with 35 ps uncertainty
+     - lane +115 ps, tile +55 ps, flat +52 ps worst setup slack
+     - met
+   * - hold at SS and FF with 8 ps uncertainty
+     - lane +9.5 ps, tile +6.9 ps, flat +6 ps worst hold slack
+     - met
+   * - AXI4-Lite 425 MHz divided from the core, scan shift 100 MHz
+     - timed in every mode and corner by sign-off, 36 of 36 slack items
+       at each level
+     - met
+   * - port registers within 58.8 ps of the mean clock arrival
+     - tile 25.1 ps, lane 10.1 ps (SS)
+     - met
+   * - every lane port within its budget, no flat violation
+     - every port bit of the eight lanes within its budget in both modes
+       and corners, worst ``gs_data`` 0.511 ns against 0.745 ns
+     - met
+   * - SpMV at least 6 nonzeros a cycle (0.75 a lane)
+     - 6.696 (tile bench)
+     - met
+   * - solve at least 4 nonzeros a cycle at 64-row levels, also at six a
+       row
+     - 4.425 at eight a row, 4.034 at six a row (0.504 a lane)
+     - met
+   * - gather round trip at most 11 cycles, level release exactly 8
+     - 9 and 8, by the exact port figures in the testbench's RTL and
+       gate-level runs, and at every lane's ports on every level by the
+       lane port check on the RTL and both netlists
+     - met
+   * - the testbench catches the drawn mutants (26 of 30, 14 of 20 in
+       control)
+     - lane 30 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, no
+       survivor
+     - met
+   * - static IR drop at most 2.5% a rail (lane 1.0%, top 1.5%)
+     - lane 0.57%, top 0.84%, 1.41% in all
+     - met
+   * - SLVT at most 32% of cells at each level
+     - lane 0.67%, tile top 12.7%
+     - met
+   * - lane about twice as wide as deep, 53% starting utilization
+     - 197.856 x 88.560 um (2.23), 53.6%
+     - met
+   * - channels between lanes at most 12 um, tile ports at the west end
+     - 10.368 um, every signal pin on the west edge
+     - met
+   * - about 223,000 cells and 32 SRAMs
+     - 8 x 28,737 lane cells and 42,934 top cells, 272,830 in all (taps
+       and fill aside), and 32 SRAMs, where synthesis gave 206,925
+     - over the plan by the buffers of layout (*Norham-TRSV
+       specification*, Lane count)
+   * - power, SpMV and solve, typical corner
+     - tile 322.8 mW on SpMV, 37.5 mW a lane (25.8 mW SRAMs), top 22.7 mW,
+       and on the solve lane 34.8 mW, top 16.3 mW
+     - estimate (SRAM figures assumed)
+   * - sign-off at both levels
+     - ``SIGNOFF PASS`` at both levels, record compared, in one ``make
+       signoff``
+     - signed off
+
+Releases 1.0.1 and 1.0
+----------------------
+
+Release 1.0.1 is commit ``60ab5e0``, and it still builds from that commit
+with ``make signoff`` (run record *Release 1.0.1*). Release 1.0 is commit
+``69b819a`` (run record *Release 1.0*).
+
+The RTL was frozen at commit ``f482ad6`` ("Arm the RTL assertions only
+after eight cycles of reset"). One change followed, for the failing goal
+``solve6_nnz_per_lane_cycle`` (0.489 a lane against 0.5). Commit
+``14b2ef7`` shortens the tail of a solve level in the lane, as the run
+record *Lane: the tail of a solve level* describes. The outlines of the
+lane and the tile are derived in *Norham-TRSV specification*, Sizes.
+
+Known weaknesses
+----------------
+
+The weaknesses below hold for release 1.2. Open sign-off items, if any,
+are listed in ``signoff/pending``.
+
+Open faults
+~~~~~~~~~~~
+
+* A START written at the edge that first samples an AXI reset breaks
+  ``BUSY``, ``DONE`` and the refusal of a second start (*Design review*,
+  row 47). ``make eco-axi-reset-start`` and ``make -C formal
+  ack-busy-ports`` fail on it, and stay out of CI until the fix is made.
+* Two mutants of the AXI4-Lite block, drawn by hand, survive the patched
+  testbench's listed runs (*Design review*, row 46). Bit 18 of
+  ``LEVEL_COUNT`` needs about 2.1 million cycles, so the ``level_count``
+  run that catches it stands outside sign-off. ``core_ack_q`` in ``BUSY``
+  is not redundant, because of row 47's fault, and no run tells it from
+  the RTL. With row 47's fix the proof makes it redundant. Sign-off's own
+  draw catches 30 of 30 and 20 of 20.
+
+ECO and its checks
+~~~~~~~~~~~~~~~~~~
+
+* Release 1.1's testbench on the ECO netlist (``make eco-regression``)
+  takes about 160 minutes at gate level and about 30 GB of memory while
+  its runs build, so it runs last and alone in ``make signoff``. Its
+  verdict on release 1.2 came from a second session on the release run's
+  build (run ``release_1_2_regression``).
+* The ECO's patch script finds changed logic by random simulation, not by
+  proof. The equivalence proofs of the result stand behind it. Its attempt
+  to mend a changed register with one gate found nothing here, so both
+  changed cones were copied whole.
+* No check holds the fill that the ECO clears to its windows, because
+  sign-off leaves fill out of the frozen comparison.
+* With the ECO tile's variables, ``make`` reads two rules for the files in
+  ``build/eco/final`` and warns that it overrides release 1.1's with the
+  ECO's, which it then uses. A plain ``make handoff`` or ``make
+  flat-timing`` reads release 1.1's tile.
+* Flat timing on the ECO tile meets hold with 4.9 ps to spare, at the
+  fast corner on a station's ``nz_data`` input in the spine. Release
+  1.1's tile gives +6.2 ps on the same build and the same endpoints. The
+  input delays are set against a register nearest the mean clock
+  arrival, and that register differs between the two extractions, which
+  moves every input path by 1.3 ps (run ``flat_1_1_on_release_1_2``).
+
+Verification
+~~~~~~~~~~~~
+
+* The proof of the start handshake runs on lane models. Their barrier
+  rule is proved on the lane RTL with the accumulator, finisher, x store
+  and gated registers cut to free values, and the proof needs about 45
+  helper assertions (*Norham-TRSV protocol models*, Acknowledge and
+  busy).
+* The testbench cannot watch the lane ports, because the sign-off command
+  fails a bench that names anything inside the design. The release gap
+  and the round trip are asserted there by the lane port check, which
+  runs outside sign-off. The testbench's bound on a lane behind a busy
+  bank, 16 cycles behind its control lane, is a margin of its own rather
+  than a figure of the specification (5 on the RTL, 46 or more on every
+  mutant of its kind that was tried).
+* In four-state simulation of the netlists, ``scan_out`` is unknown until
+  the last flop of its chain is first written, because scan flops have no
+  reset. The testbench's reset check, which includes ``scan_out``, then
+  fails at gate level in the lane port check, which therefore requires
+  only a verdict of the testbench there. Sign-off's gate-level runs start
+  from known random states and pass. The interface states the exception.
+* Release 1.2's sign-off ran the patched testbench of commit ``ce5de82``,
+  which did not test the interrupt's edge counts after a start or a core
+  reset, a reset pulse of one cycle, or a lane error that a core reset
+  cuts short. Later commits add those checks (*Design review*, rows 30,
+  31, 33, 34 and 41), and they found two figures of the interface that
+  release 1.2's text gave wrongly (rows 44 and 45).
+* The scan bench shifts every chain and checks a capture step's timing,
+  but compares no captured values.
+* The DRC deck runs on a sample of 10 um windows (465 of the tile's
+  2,324), and the SRAMs are black boxes in DRC and LVS.
+
+Performance
+~~~~~~~~~~~
+
+* The solve at six nonzeros a row meets its goal with little margin
+  (0.504 a lane against 0.5), and terms held in the reorder buffer behind
+  a late response still cost about two cycles a level.
+
+Layout and timing
+~~~~~~~~~~~~~~~~~
+
+* No step analyses crosstalk. The router's buffering for it is off, and
+  sign-off has no such check, so the spine's long parallel buses carry
+  whatever coupling their routes give.
+* Placement still adds about 11,300 repeaters, most of them on the outer
+  lanes' 330 um gather legs and the far lanes' result streams, and the
+  spine's east third holds repeaters almost alone. Moving the far lanes'
+  stations east was not tried, and estimating wires on M4 did not pay
+  (run record *Tile: repair and hold buffers of the top*).
+* Sign-off's extraction makes the H-tree's trunk about 25 ps slower than
+  the flow's. The ``clk_axi`` chain follows the flow, so in sign-off's
+  figures ``clk_axi``'s registers come 20 ps after ``clk``'s at the slow
+  corner and 51 ps before them at the fast one. The ECO repairs hold to
+  4 ps on the flow's extraction, and sign-off's worst hold is 6.9 ps, on
+  input ports, whose hold paths get no credit for the clock path that the
+  reference register shares.
+* The trunk's rule of twice the width is assigned but not drawn, because
+  the router tapers the trunk's M6 wires to the default width.
+* The tile's layout stages time the lanes by their budget view, which
+  takes the lane's mean clock arrival from the flow's own extraction, up
+  to 14 ps from sign-off's. The view keeps 10 ps in hand on every maximum
+  and none on the minimums.
+
+Hand-off
+~~~~~~~~
+
+* The tile's Liberty views carry the timer's figures, which on some
+  AXI4-Lite inputs are up to 15 ps (hold) and 8 ps (setup) more
+  pessimistic than OpenROAD on the same routed tile. Their
+  clock-to-output arcs leave out the 5% derates, and they must be timed
+  with propagated clocks (*Norham-TRSV integration notes*, Hand-off
+  views).
+* The resolved constraints name registers whose names hold brackets and
+  ``$``. They were read by OpenROAD only.
+* The SRAMs have a typical view alone, and their power is their Liberty
+  figure plus the specification's assumed 3 mW and 5 mW. The bump sites
+  are those assumed in *Norham-TRSV integration notes*.
+* The per-port table of the hand-off names the lane instance of each
+  port's worst maximum only.
