@@ -70,10 +70,13 @@ eco-lec-rtl:
 	$(call eco_proof,$(ECO_LEC_RTL),ECO equivalence to the patched RTL)
 
 # Release 1.2 against the ECO netlist with axi_rst_n held high
-# The checker holds the port alone. It compares the registers' next states, and the AXI block's
-# reset register takes the port at the next edge, so the proof covers every state in which that
-# register holds 1, which is every state after the first edge with axi_rst_n high.
+# The checker holds ports alone and leaves every register free, so with the port held the reset
+# register still takes either value, and the proof with axi_rst_n: 1 ends undecided on request_q.
+# The reset register's QN is therefore opened in copies of both netlists and its net tied low,
+# which stands for axi_rst_n high at every edge before the one compared.
 ECO_LEC_RELEASE = $(ECO_LEC)/release
+ECO_RESET_REGISTER = axi_rst_q$$_DFF_P_
+ECO_TIE_LOW = TIELOx1_ASAP7_75t_R/L
 
 .PHONY: eco-lec-release
 eco-lec-release:
@@ -82,8 +85,10 @@ eco-lec-release:
 	@rm -rf $(ECO_LEC_RELEASE)/in $(ECO_LEC_RELEASE)/result.txt
 	@mkdir -p $(ECO_LEC_RELEASE)/in
 	$(shell mkdir -p $(ECO_LEC_RELEASE))$(file > $(ECO_LEC_RELEASE)/job.yaml,$(call eco_equivalence_job,in/release.v,in/netlist.v,false,,axi_rst_n: 1))
-	@python3 eco/netlist_copy.py $(ECO_RELEASE_NETLIST) -o $(ECO_LEC_RELEASE)/in/release.v --drop-port scan_out
-	@python3 eco/netlist_copy.py $(ECO_CHECK_NETLIST) -o $(ECO_LEC_RELEASE)/in/netlist.v --drop-port scan_out
+	@python3 eco/netlist_copy.py $(ECO_RELEASE_NETLIST) -o $(ECO_LEC_RELEASE)/in/release.v --drop-port scan_out \
+	  --tie '$(ECO_RESET_REGISTER)' QN $(ECO_TIE_LOW)
+	@python3 eco/netlist_copy.py $(ECO_CHECK_NETLIST) -o $(ECO_LEC_RELEASE)/in/netlist.v --drop-port scan_out \
+	  --tie '$(ECO_RESET_REGISTER)' QN $(ECO_TIE_LOW)
 	$(call eco_proof,$(ECO_LEC_RELEASE),ECO equivalence to release 1.2 with axi_rst_n high)
 
 # Both proofs, one after the other, each reported whatever the other gives
