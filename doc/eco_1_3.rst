@@ -69,9 +69,11 @@ start database and the patches as its inputs:
    register, and find the registers whose next state differs:
    ``u_axi_regs.request_q`` alone is expected.
 3. Bring in the new next state with the fewest cells: one AND-OR gate that
-   ORs the old next state with a term that the layout already holds, or
-   the copied cone where no such net exists. No flop, no clock sink and no
-   scan change.
+   ORs the old next state with a product of start register outputs that
+   equals the added term, or the copied cone where no such product exists.
+   For ``request_q`` this is one inverter and one AO31 (``request_q`` AND
+   NOT ``core_ack_q`` AND NOT ``core_reset_q``, ORed with the old next
+   state). No flop, no clock sink and no scan change.
 4. Remove gates that the change leaves without a load, place the new cells
    at the centre of their connections, legalize with every other cell
    locked, repair hold on the touched nets alone, route them
@@ -93,8 +95,11 @@ Equivalence
 Sign-off proves the ECO netlist equal to the synthesized netlist and to
 the patched RTL. The equivalence checker proves the ECO netlist equal to
 the patched RTL, with scan held off. A second proof compares the ECO
-netlist with release 1.2's ECO netlist with the AXI reset held inactive,
-where the checker allows it (see the release record for what it allowed).
+netlist with release 1.2's ECO netlist with the AXI reset inactive. The
+checker leaves registers free, so holding the ``axi_rst_n`` port alone
+leaves the AXI block's reset register free and the proof undecided. The
+register's QN is therefore tied low in copies of both netlists, which
+stands for ``axi_rst_n`` high at every edge before the one compared.
 
 Tests
 -----

@@ -31,10 +31,9 @@ simulations() {
   step fpu_unit make fpu-unit
   step four_state make four-state-rtl
   step lane_ports make lane-ports-rtl lane-ports-mutant
-  step start_handshake make -C formal ack-busy-held ack-busy-ports
 }
 
-# Layout, synthesis and release 1.3's checks
+# Layout, synthesis and release 1.3's checks and proofs
 layout() {
   step lane_flow make lane-ci
   step tile_early make tile-early
@@ -42,6 +41,7 @@ layout() {
   step eco_level_count make eco-level-count
   step eco_axi_reset_start make eco-axi-reset-start
   step eco_equivalence make eco2-synth eco-lec-synth
+  step start_handshake make -C formal ack-busy-held ack-busy-ports
 }
 
 simulations > build/ci/simulations.out 2>&1 &
