@@ -98,6 +98,21 @@ left out the bench and the layout checks. The ECO goals themselves read
 ``eco_cells_added=3 eco_cells_removed=0 eco_nets_rerouted=7
 eco_cells_moved=0 eco_cells_resized=0``.
 
+Release 1.2's testbench
+-----------------------
+
+Release 1.2's patched testbench at ``ce5de82`` ran unchanged on release
+1.3's patched RTL (``make eco-regression-rtl``, run ``eco_1_3_regression_rtl``),
+all twelve runs in one batch in 10 s, with no difference::
+
+   ECO REGRESSION PASS: 12 runs as expected
+
+Its gate-level part (``make eco-regression-gate``) runs the nine runs
+that ended within 20 minutes in run ``release_1_2_regression`` on the ECO
+netlist. ``spmv``, ``ordering`` and ``budgets`` run on the RTL alone, so
+that ``make signoff`` fits its 300 minutes, and the equivalence proofs
+stand for the netlist there.
+
 Not run yet
 -----------
 

@@ -75,3 +75,4 @@ release_1_2,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_2
 release_1_2,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_2
 release_1_2_tile_release,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_2
 eco_1_3_dev,tile,eco,0.055,0.000,0.007,,,,eco_1_3
+eco_1_3_regression_rtl,tile,rtl,,,,,,,eco_1_3
