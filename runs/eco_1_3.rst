@@ -90,8 +90,8 @@ Results
 
 The sign-off figures come from ``signoff run signoff/trsv_tile_eco2.toml
 --only equiv,frozen,goals`` (run ``eco_1_3_equiv``) and ``--only
-parasitics,slack,clocks`` (run ``eco_1_3_slack``, whose clocks check had
-not ended when this record was written). Worst setup and hold equal release
+parasitics,slack,clocks`` (run ``eco_1_3_slack``, with clocks 16 of 16
+passed). Worst setup and hold equal release
 1.2's to the picosecond, since no path through the new cells is critical. Its goals check
 reported the four bench and area goals as not measured, because that run
 left out the bench and the layout checks. The ECO goals themselves read
@@ -117,7 +117,7 @@ Not run yet
 -----------
 
 No whole sign-off run of the ECO tile has been made, so drc, lvs, the
-gate-level runs of sign-off's list, the mutants, the clock checks, the record and the release bars are open
+gate-level runs of sign-off's list, the mutants, the record and the release bars are open
 for release 1.3, as are flat timing, ``make signoff``, the regression of release 1.2's
 testbench and the hand-off views from this tile. The ``[frozen]`` table
 has no exception, because the final netlist removes no cell.
