@@ -76,3 +76,4 @@ release_1_2,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_2
 release_1_2_tile_release,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_2
 eco_1_3_dev,tile,eco,0.055,0.000,0.007,,,,eco_1_3
 eco_1_3_regression_rtl,tile,rtl,,,,,,,eco_1_3
+eco_1_3_regression_gate,tile,eco,,,,,,,eco_1_3
