@@ -64,3 +64,29 @@ trsv_tile_eco,spmv_nnz_per_lane_cycle,0.837
 trsv_tile_eco,synth_cells,27106
 trsv_tile_eco,timed_endpoints,42544
 trsv_tile_eco,wire_length_um,1.16561e+06
+trsv_tile_eco2,bench_lanes,8
+trsv_tile_eco2,bench_level_gap_cycles,33
+trsv_tile_eco2,bench_single_latency_cycles,30
+trsv_tile_eco2,bench_solve6_nnz_per_cycle,4.034
+trsv_tile_eco2,bench_solve_nnz_per_cycle,4.425
+trsv_tile_eco2,bench_spmv_nnz_per_cycle,6.696
+trsv_tile_eco2,cell_area_um2,6096.58
+trsv_tile_eco2,core_area_um2,76396.4
+trsv_tile_eco2,die_area_um2,223859
+trsv_tile_eco2,eco_cells_added,3
+trsv_tile_eco2,eco_cells_moved,0
+trsv_tile_eco2,eco_cells_removed,0
+trsv_tile_eco2,eco_cells_resized,0
+trsv_tile_eco2,eco_nets_rerouted,7
+trsv_tile_eco2,excepted_endpoints,0
+trsv_tile_eco2,exceptions,1
+trsv_tile_eco2,hold_slack_ns,0.006862
+trsv_tile_eco2,period_ns,1.176
+trsv_tile_eco2,power_mw,322.797
+trsv_tile_eco2,setup_slack_ns,0.054862
+trsv_tile_eco2,solve6_nnz_per_lane_cycle,0.50425
+trsv_tile_eco2,solve_nnz_per_lane_cycle,0.553125
+trsv_tile_eco2,spmv_nnz_per_lane_cycle,0.837
+trsv_tile_eco2,synth_cells,27208
+trsv_tile_eco2,timed_endpoints,42544
+trsv_tile_eco2,wire_length_um,1.16561e+06
