@@ -3,8 +3,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Compare with runs/signoff.csv, or write the figures there with --record
-record=()
+# Sign off under the release bars (nothing may be open) and compare with
+# runs/signoff.csv, or write the figures there with --record
+record=(--release)
 if [ "${1:-}" = "--record" ]; then
   record=(--record)
 elif [ $# -gt 0 ]; then
@@ -18,7 +19,11 @@ failures=()
 threads=$(make --no-print-directory -s threads)
 started_all=$SECONDS
 mkdir -p build/release
-echo "== $threads threads, sign-off ${record[*]:-compares with runs/signoff.csv}"
+if [ "${record[*]}" = "--record" ]; then
+  echo "== $threads threads, sign-off --record writes runs/signoff.csv"
+else
+  echo "== $threads threads, sign-off --release compares with runs/signoff.csv"
+fi
 
 # Sample the memory in use while a step runs, in GB
 watch_memory() {
