@@ -157,10 +157,16 @@ targets: scripts/targets.py scripts/vt_share.py
 # here and the lane's from the lane's run.
 POWER_TILE_CONFIG ?= $(RELEASE_TILE_CONFIG)
 
-.PHONY: power-solve
+# The two runs are independent and use about one core and a half each, so they run side by side.
+.PHONY: power-solve power-solve-lane power-solve-tile
 power-solve:
 	@echo "== power of the solve workload"
+	@$(MAKE) --no-print-directory -j 2 -O power-solve-lane power-solve-tile
+
+power-solve-lane:
 	signoff run signoff/trsv_lane.toml -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
 	  --out build/signoff/trsv_lane.solve_power
+
+power-solve-tile:
 	signoff run $(POWER_TILE_CONFIG) -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
 	  --out build/signoff/$(basename $(notdir $(POWER_TILE_CONFIG))).solve_power

@@ -1,6 +1,9 @@
 # Hand-off to chip integration
 
 HANDOFF = build/handoff
+# The views' checks and the constraints' runs are sessions of one or two threads each, which
+# make runs side by side, four at a time, with the output of each kept together.
+HANDOFF_JOBS = 4
 
 # Lane views and layout
 HANDOFF_LANE = $(addprefix $(LANE_VIEWS)/$(LANE_TOP),.lef .v _slow.lib _fast.lib _typical.lib \
@@ -42,9 +45,9 @@ handoff:
 	  test -s $$file || { echo "FAIL: handoff: no $$file, so flat timing would run on placement"; exit 1; }; \
 	done
 	@echo "== hand-off, tile abstract and timing views"
-	$(MAKE) tile-abstract tile-liberty tile-liberty-check
+	$(MAKE) -j $(HANDOFF_JOBS) -O tile-abstract tile-liberty tile-liberty-check
 	@echo "== hand-off, constraints with resolved reference pins"
-	$(MAKE) handoff-sdc handoff-sdc-check handoff-sdc-missing-pin
+	$(MAKE) -j $(HANDOFF_JOBS) -O handoff-sdc handoff-sdc-check handoff-sdc-missing-pin
 	@echo "== hand-off, flat timing"
 	$(MAKE) flat-timing
 	@echo "== hand-off, files"
