@@ -128,11 +128,115 @@ gives for the gate-level list, and stays in it. ``spmv``, ``ordering`` and ``bud
 that ``make signoff`` fits its 300 minutes, and the equivalence proofs
 stand for the netlist there.
 
+Whole sign-off run and the record
+---------------------------------
+
+Run ``eco_1_3_record`` ran ``signoff run signoff/trsv_tile_eco2.toml -j 8
+--record`` on the build of the runs above, whose committed files were
+those of ``82d3eb2``, alone on the machine. It took 110 minutes (1:50:28),
+and its largest process held 21.1 GB. DRC was the last check to end::
+
+   PASS  frozen       6 of 6 items passed, 547 s
+   PASS  equiv        6 of 6 items passed, 775 s
+   PASS  bench        16 of 16 items passed, 803 s
+   PASS  slack        36 of 36 items passed, 1048 s
+   PASS  lvs          7 of 7 items passed, 1534 s
+   PASS  power        4 of 4 items passed, 2312 s
+   PASS  clocks       16 of 16 items passed, 3102 s
+   PASS  gatesim      24 of 24 items passed, 3207 s
+   PASS  mutants      2 of 2 items passed, 4411 s
+   PASS  drc          3 of 3 items passed, 6609 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail trsv_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL trsv_tile_eco2 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Every check but ``levels`` passed. That build had no whole run of the
+lane, which the tile's ``levels`` check reads, and for the same reason
+its power check counted the lanes at nothing, so the run wrote
+``power_mw`` as 22.69 mW, the top alone. The lane's whole run on the
+same build (run ``eco_1_3_lane``, 27.5 minutes) then passed with its
+record compared::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS trsv_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``signoff run signoff/trsv_tile_eco2.toml --record --only
+power,levels`` (run ``eco_1_3_power_record``, 18 minutes) renewed the
+power figure with each lane at the 37.51 mW of its own run::
+
+   PASS  power        4 of 4 items passed, 1087 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       1 figures were written to runs/signoff.csv, not compared
+   figures: power_mw=322.8
+
+The recorded figures are those of release 1.2's ECO tile but for
+``synth_cells`` (27,208 against 27,106: the fix's logic synthesised
+from the patched RTL), ``cell_area_um2`` (6,096.6 against 6,096.2 um2)
+and the ECO's own counts (3 cells added, 0 removed, 7 nets rerouted).
+Setup +54.9 ps, hold +6.9 ps, 322.8 mW and the bench's rates are release
+1.2's. ``make signoff`` runs the lane's sign-off before the tile's, so
+the release run does not meet the ``levels`` failure above.
+
+Project checks on the ECO tile
+------------------------------
+
+Run ``eco_1_3_checks`` ran the project's checks of ``scripts/signoff.sh``
+on the same build, after the runs above and alone, one after the other,
+with the working tree of ``194b1b4``::
+
+   eco_equivalence   pass    21 s   the ECO netlist equals the patched RTL (15 s) and, with
+                                    the AXI reset register held inactive, release 1.2's (3 s)
+   eco_level_count   pass    33 s   LEVEL_COUNT 266240 of 266240; the mutant reads 4096
+   eco_axi_reset_start pass   5 s   patched RTL: 56 cases, 2946 checks, 0 failed; release
+                                    1.2's RTL fails cases 2, 3, 11 and 12, as wanted
+   start_handshake   pass   173 s   ack-busy-ports proves; the release 1.2 copies fail
+   flat_timing       pass   211 s   0 failures in 4 reports; func setup +51.9 ps (SS),
+                                    hold +4.92 ps (FF, a station's nz_data input)
+   scan_shift        pass    71 s   37 passed; chain 35 206 flops
+   four_state        pass    15 s   24 passed
+   lane_ports        pass   583 s   every run and both mutants as wanted
+   targets           pass    19 s   22 targets met: 42,955 top cells, 2,806 hold buffers,
+                                    spread 39.4 ps, taps 7.2 and 6.1 ps, top 22.69 mW
+   power_solve       pass  2113 s   lane 34.8 mW, ECO tile 316.4 mW with each lane at its
+                                    SpMV figure
+   handoff           pass  3810 s   41 files from the lane and the ECO tile, tile Liberty
+                                    check 9 comparisons within bounds, resolved constraints
+                                    checked, the lane copy without its reference register
+                                    failing as it must
+
+Every figure is release 1.2's (run ``release_1_2``), but for the one
+more top cell and hold buffer that the ECO adds. Flat hold stays at +4.92
+ps on the same eight station endpoints.
+
+Time of make signoff
+--------------------
+
+Measured alone on this build, the steps add up to about 314 minutes once
+the builds are counted at release 1.2's times scaled to this machine
+(the lane's sign-off took 27.5 minutes here against 20 in run
+``release_1_2``): over the 300 minutes that the issue allows. Most of the
+hand-off and the solve power are sessions that use one core or two, one
+after the other. Two changes run them side by side, and neither changes
+a figure:
+
+* ``make power-solve`` runs the lane's and the tile's power runs together
+  (``make -j 2``): 1,057 s against 2,113 s, with the same 34.8 and 316.4
+  mW (run ``eco_1_3_power_par``).
+* ``make handoff`` runs the tile views' Liberty check, now one make
+  target for each of its twelve readings, and the 24 runs of the
+  resolved constraints four at a time (``HANDOFF_JOBS``): 1,127 s against
+  3,810 s, and all 40 hand-off files but the manifest byte for byte those
+  of the sequential run (run ``eco_1_3_handoff_par``). The check on the
+  lane without its reference register still fails as it must.
+
+That brings the estimate to about 260 minutes. The release run measures
+it.
+
 Not run yet
 -----------
 
-No whole sign-off run of the ECO tile has been made, so drc, lvs, the
-gate-level runs of sign-off's list, the mutants, the record and the release bars are open
-for release 1.3, as are flat timing, ``make signoff``, the regression of release 1.2's
-testbench and the hand-off views from this tile. The ``[frozen]`` table
-has no exception, because the final netlist removes no cell.
+``make signoff`` from a clean checkout (the release run) and CI on these
+commits. The ``[frozen]`` table has no exception, because the final
+netlist removes no cell.

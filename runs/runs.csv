@@ -77,3 +77,9 @@ release_1_2_tile_release,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_2
 eco_1_3_dev,tile,eco,0.055,0.000,0.007,,,,eco_1_3
 eco_1_3_regression_rtl,tile,rtl,,,,,,,eco_1_3
 eco_1_3_regression_gate,tile,eco,,,,,,,eco_1_3
+eco_1_3_record,tile,eco,0.055,0.000,0.007,0,0,6097,eco_1_3
+eco_1_3_lane,lane,13_eco,0.115,0.000,0.0095,0,0,5106,eco_1_3
+eco_1_3_power_record,tile,eco,,,,,,,eco_1_3
+eco_1_3_checks,tile,eco,0.052,0.000,0.0049,,,,eco_1_3
+eco_1_3_power_par,tile,eco,,,,,,,eco_1_3
+eco_1_3_handoff_par,tile,eco,,,,,,,eco_1_3
