@@ -285,12 +285,10 @@ its SHA-256.
 
 In release 1.2 the tile's files come from the ECO tile (``build/eco/final``
 and the ECO tile's sign-off run), and the lane's are those of release
-1.1, which the ECO does not change. ``make signoff`` runs the hand-off so.
-A plain ``make handoff`` takes release 1.1's tile instead. To run it alone
-on the ECO tile, give ``make`` the variables that ``scripts/signoff.sh``
-sets for the ECO tile's checks (``TILE_FINAL=build/eco/final``,
-``TILE_VIEWS=build/eco/views``,
-``SIGNOFF_TILE=build/signoff/trsv_tile_eco`` and the rest of its list).
+1.1, which the ECO does not change; build them from commit ``ce5de82``.
+At the head of main, ``make handoff`` and ``make signoff`` take the
+latest release's tile (``RELEASE_TILE``), release 1.3's ECO tile in
+``build/eco2/final``, which is not signed off yet.
 
 Run the whole sign-off of both levels (``make signoff``) first, because
 the tile's views, the resolved constraints and flat timing read the
