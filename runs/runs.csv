@@ -83,3 +83,5 @@ eco_1_3_power_record,tile,eco,,,,,,,eco_1_3
 eco_1_3_checks,tile,eco,0.052,0.000,0.0049,,,,eco_1_3
 eco_1_3_power_par,tile,eco,,,,,,,eco_1_3
 eco_1_3_handoff_par,tile,eco,,,,,,,eco_1_3
+release_1_3,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_3
+release_1_3,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_3
