@@ -560,7 +560,7 @@ where the test runs and fails.
        release 1.2's RTL fails the four whose ``START`` is taken at E. The
        cases also run in sign-off's ``+test=axi_reset``. ``make -C formal
        ack-busy-ports`` proves on release 1.3 and fails on release 1.2.
-       Release 1.3 is not yet signed off.
+       Both passed in release 1.3's release run (``release_1_3``).
      - covered in release 1.3, missed in release 1.2
    * - 48
      - The planned proof of the ECO tile against release 1.2 with ``axi_rst_n`` held at 1 cannot pass. The equivalence checker leaves registers free, so the AXI block's reset register takes either value whatever the pin holds, and the two releases differ at ``request_q`` while it reads 0.
@@ -578,8 +578,8 @@ where the test runs and fails.
      - Release 1.3 was not yet in ``make signoff`` or CI, and CI's equivalence step built release 1.2's synthesis while reading release 1.3's.
      - medium
      - ``scripts/signoff.sh`` builds release 1.2's ECO and compares its DEF, builds and signs off release 1.3's ECO tile and runs the project's checks on it. CI runs release 1.3's bench, ``axi_reset_start``, ``ack-busy-ports`` and ``eco2-synth`` with ``eco-lec-synth``.
-     - CI and ``make signoff``
-     - open until the release run
+     - CI, and ``make signoff`` in run ``release_1_3``
+     - covered
    * - 51
      - Two mutants of the new line survived the first case set: without ``!core_reset_q`` a start taken at E of a long AXI reset runs after a core reset that should discard it, and without ``!core_ack_q`` an operation that ends inside a long AXI reset is taken again.
      - medium
@@ -589,7 +589,7 @@ where the test runs and fails.
    * - 52
      - The design review, the protocol models' text, the integration notes and the README still described the fix as proposed and the fault as open.
      - low
-     - Updated with the release 1.3 patch. The integration notes keep the erratum until release 1.3 is signed off.
+     - Updated with the release 1.3 patch. The integration notes kept the erratum until release 1.3 was signed off in run ``release_1_3``, and then dropped it.
      - none, a text change
      - covered
    * - 53

@@ -2,7 +2,7 @@ Norham-TRSV AXI reset ECO
 =========================
 
 Release 1.3 removes one functional fault from the tile that release 1.2
-signed off (*Norham-TRSV design review*, row 47). An AXI reset sampled at
+signed off (*Design review*, row 47). An AXI reset sampled at
 the edge that takes a ``START`` write cleared the AXI4-Lite block's start
 request before the block saw the core's acknowledgement, while the core
 still took the start. ``BUSY`` then read 0 and ``DONE`` 1 while the
@@ -80,9 +80,9 @@ start database and the patches as its inputs:
    incrementally and fill again.
 
 Neither level has spare cells, so this is a base-layer ECO. A metal-only
-version would have needed a spare AO21 (or an AND and an OR) and an
-inverter within reach of ``request_q``, placed before release 1.0's
-routing.
+version would have needed, within reach of ``request_q``, a spare AO31 (or
+a three-input AND and an OR), an inverter and a buffer for the hold
+repair, all placed before release 1.0's routing.
 
 Sign-off reads the result with ``signoff/trsv_tile_eco2.toml``, which
 includes the tile's locked limits, names this ECO's patched RTL, bench and

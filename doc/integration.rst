@@ -10,13 +10,16 @@ M9, so no chip wiring may cross it on M1 to M9. The ports, stream formats
 and registers are given in *Norham-TRSV interface*, and the design in
 *Norham-TRSV specification*.
 
-These notes describe release 1.2, which is release 1.1's routed tile with
-one functional ECO (*Norham-TRSV error interrupt ECO*). ``irq`` is now
-raised on done or on error. Set ``CTRL.ERR_IRQ_EN`` for the error
-interrupt, and write 0 to ``CTRL`` bit 2 from software written for release
-1.1, which ignored it (*Norham-TRSV interface*, Interrupt). ``irq`` is a
-register on ``clk_axi`` and toggles during scan shift and capture, so hold
-it off at the chip level in test modes.
+These notes describe release 1.3, which is release 1.1's routed tile with
+two functional ECOs: release 1.2's error interrupt (*Norham-TRSV error
+interrupt ECO*) and release 1.3's fix of an AXI reset at a start
+(*Norham-TRSV AXI reset ECO*). The ports, the register map and the views'
+pins are those of release 1.2. ``irq`` is raised on done or on error.
+Set ``CTRL.ERR_IRQ_EN`` for the error interrupt, and write 0 to ``CTRL``
+bit 2 from software written for release 1.1, which ignored it
+(*Norham-TRSV interface*, Interrupt). ``irq`` is a register on
+``clk_axi`` and toggles during scan shift and capture, so hold it off at
+the chip level in test modes.
 
 Clocks
 ------
@@ -46,8 +49,8 @@ registers, not from the pins. Balance the chip's clock tree against the
 ``clk`` figure below, and deliver ``clk_axi`` aligned with ``clk`` at the
 pins rather than balanced against its own registers. Inside the tile a
 chain of buffers delays ``clk_axi`` toward ``clk``'s registers, so the
-``clk_axi`` registers take their edge 20.2 ps after the ``clk`` registers
-at the slow corner, 23.6 ps before them at the typical corner and 51.1 ps
+``clk_axi`` registers take their edge 20.3 ps after the ``clk`` registers
+at the slow corner, 23.6 ps before them at the typical corner and 51.0 ps
 before them at the fast corner, and the AXI4-Lite budgets count from that
 edge.
 
@@ -55,18 +58,19 @@ edge.
 Figure                                           slow (SS)     typical (TT)  fast (FF)
 ===============================================  ============  ============  ============
 ``clk`` pin to the mean of the top's registers   586.4 ps      464.6 ps      394.9 ps
-``clk_axi`` pin to the mean of its registers     606.6 ps      441.0 ps      343.8 ps
+``clk_axi`` pin to the mean of its registers     606.7 ps      441.0 ps      343.9 ps
 lane ``clk`` pin to the mean of its flops        193.9 ps      143.4 ps      115.1 ps
 ===============================================  ============  ============  ============
 
-The tile's figures come from sign-off's extraction of the ECO tile in the
-release run ``release_1_2`` and the lane's from its clock tree check on its views'
-parasitics. The spine's clock is an H-tree, so the top's registers spread
+The tile's figures come from sign-off's extraction of release 1.3's ECO
+tile in the release run ``release_1_3``, and the lane's from its clock tree
+check on its views' parasitics. The spine's clock is an H-tree, so the top's registers spread
 over 39.3 ps at the slow corner and 16.9 ps at the fast one in the flow's
 extraction (*Norham-TRSV floorplan*, Clocks), and sign-off puts the port
-registers within 25.1 ps of the mean. The ECO's two new ``clk_axi``
+registers within 25.1 ps of the mean. Release 1.2's two new ``clk_axi``
 sinks moved that clock's mean by 0.2 ps at most from release 1.1's
-figures. Release 1.0.1's figures were 486.1
+figures, and release 1.3's ECO, which adds no clock sink, by less than
+0.1 ps from release 1.2's. Release 1.0.1's figures were 486.1
 and 308.4 ps, with its ``clk_axi`` registers 283 ps ahead at the slow
 corner.
 
@@ -116,16 +120,13 @@ ends while the AXI reset is in effect. After scan shift, apply both resets
 as at power-up. Reset the AXI master and interconnect with ``axi_rst_n``,
 so that no half of a write is left to pair with the next write.
 
-Release 1.2, like every release before it, breaks that rule in one case
-(*Design review*, row 47). If ``axi_rst_n`` is first sampled low at the
-edge that takes a write of 1 to ``START``, the core still runs the start,
-but ``BUSY`` reads 0 and ``DONE`` 1 from the third edge after it, and a
-second ``START`` is answered OKAY and taken while the core is busy. Do
-not write ``START`` while the AXI reset may be asserted. If your system
-can reset the AXI4-Lite port on its own, gate ``START`` writes with that
-reset or assert ``rst_n`` with it. Release 1.3 removes the fault
-(*Norham-TRSV interface*, Registers, AXI reset and a start), and this
-note stands until release 1.3 is signed off.
+A ``START`` that the block takes at or before the edge that first
+samples ``axi_rst_n`` low runs exactly once, and from the end of the
+reset ``BUSY`` reads 1 while it runs and a second ``START`` is refused
+(*Norham-TRSV interface*, Registers, AXI reset and a start). ``START``
+writes therefore need no gating against the AXI reset. Releases 1.0 to
+1.2 lack this and need such gating (*Norham-TRSV release notes*, Release
+1.2).
 
 Port timing
 -----------
@@ -181,11 +182,11 @@ Functional mode holds ``scan_en`` at 0. In shift mode ``scan_en`` is free,
 so that the enable tree and the capture paths are timed against the shift
 clock.
 
-In the release run ``release_1_2`` the ECO tile's own sign-off met setup
-with 55 ps and hold with 7 ps to spare, as release 1.1's did. Timed flat
-with every lane linked in, the tile met setup with 52 ps and hold with
-4.9 ps to spare (6 ps in release 1.1), and every lane port lay within its
-budget.
+In the release run ``release_1_3`` the ECO tile's own sign-off met setup
+with 55 ps and hold with 7 ps to spare, as releases 1.1 and 1.2 did.
+Timed flat with every lane linked in, the tile met setup with 52 ps and
+hold with 4.9 ps to spare, as release 1.2 did (6 ps in release 1.1), and
+every lane port lay within its budget.
 
 Scan
 ----
@@ -246,11 +247,10 @@ tile, eight lanes and the top          322.8            294.7
 =====================================  ===============  ===============
 
 Both rails carry the tile's current, about 460 mA at 0.7 V on SpMV. The
-figures come from sign-off's power check on the ECO tile in the release
-run ``release_1_2``, which gave release 1.1's figures, the top's clock
-tree on the solve aside, which was not read again (release 1.0.1's top
-drew 27.1 and 18.9 mW), on the
-bench's SpMV and solve workloads. In the tile's own run each lane counts
+figures come from sign-off's power check on release 1.3's ECO tile and
+the lane in the release run ``release_1_3``, on the bench's SpMV and solve
+workloads, and give release 1.2's totals (release 1.0.1's top drew 27.1
+and 18.9 mW). In the tile's own run each lane counts
 with the lane's SpMV figure, so the solve's tile total is the top's solve
 figure with eight times the lane's. Leakage is 0.5 mW a lane and
 0.1 mW in the top. The SRAM figures rest on the specification's
@@ -263,7 +263,7 @@ lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
 Level    Share       ``VDD``               ``VSS``               Run
 =======  ==========  ====================  ====================  ==========================
 lane     1.0%        0.57%                 0.53%                 ``lane_release_1_0``
-top      1.5%        0.78%                 0.84%                 ``release_1_2``
+top      1.5%        0.78%                 0.84%                 ``release_1_3``
 =======  ==========  ====================  ====================  ==========================
 
 The lane's worst drop lies at its x-store SRAMs and the top's in the
@@ -283,12 +283,13 @@ with the port budget table. Last, it copies the files and writes
 ``MANIFEST.txt``, which gives each file, the build file it came from and
 its SHA-256.
 
-In release 1.2 the tile's files come from the ECO tile (``build/eco/final``
-and the ECO tile's sign-off run), and the lane's are those of release
-1.1, which the ECO does not change; build them from commit ``ce5de82``.
-At the head of main, ``make handoff`` and ``make signoff`` take the
-latest release's tile (``RELEASE_TILE``), release 1.3's ECO tile in
-``build/eco2/final``, which is not signed off yet.
+In release 1.3 the tile's files come from release 1.3's ECO tile
+(``build/eco2/final`` and its sign-off run), and the lane's are those of
+release 1.1, which neither ECO changes. ``make handoff`` and ``make
+signoff`` take the latest release's tile (``RELEASE_TILE`` in the
+``Makefile``). In the release run ``release_1_3`` the hand-off wrote
+41 files, and the tile's Liberty check found none of its 2,196 figures a
+comparison out of bounds. Release 1.2's views build from commit ``ce5de82``.
 
 Run the whole sign-off of both levels (``make signoff``) first, because
 the tile's views, the resolved constraints and flat timing read the

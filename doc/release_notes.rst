@@ -10,9 +10,85 @@ table is in the README.
 Release 1.3
 -----------
 
-Release 1.3 removes the AXI reset fault of release 1.2 (*Design review*,
-row 47) with an ECO on release 1.2's routed tile (*Norham-TRSV AXI reset
-ECO*). It is in progress at the head of main and has not been signed off.
+Release 1.3 removes the AXI reset fault of releases 1.0 to 1.2 (*Design
+review*, row 47). Before it, an AXI reset of one cycle sampled at the edge
+that takes a ``START`` write cleared the AXI4-Lite block's request before
+the block saw the core's acknowledgement, while the core still ran the
+start. ``BUSY`` then read 0 and ``DONE`` 1 while the operation ran, and a
+second ``START`` was answered OKAY and taken while the core was busy. In
+release 1.3 the AXI reset keeps a request that the core has not yet
+acknowledged, until the acknowledgement or a core reset clears it. From
+the end of the reset ``BUSY`` reads 1 and ``DONE`` 0 while that start
+runs, and a second ``START`` is answered SLVERR and sets
+``ERROR.START_REFUSED`` (*Norham-TRSV interface*, Registers, AXI reset and
+a start). Software, the register map and the ports are those of release
+1.2, and the chip no longer needs to keep ``START`` writes away from the
+AXI reset.
+
+The change is one line of the AXI4-Lite block's reset branch, with no new
+register, made as a base-layer ECO on release 1.2's routed tile
+(*Norham-TRSV AXI reset ECO*). Release 1.1's RTL, testbench, constraints
+and flow, and release 1.2's patches and ECO configuration, are not
+edited. ``eco/1_2/`` and ``eco/1_3/`` hold the two ECOs' patches, and one
+ECO stage builds both from its start database and its patches. The ECO
+adds an inverter, an AO31 and a hold buffer, reroutes 7 nets and removes,
+moves and resizes no cell. The lanes, the clock tree, the ports and the
+pins are those of release 1.2, and sign-off's frozen check lists no
+exception. The fix, its interface text and the ECO plan were reviewed
+before the ECO was built, and the findings are *Design review*, rows 47
+to 57.
+
+Sign-off
+~~~~~~~~
+
+Release 1.3 is commit ``b18e354``. ``make signoff`` ran once from a clean
+checkout of that commit, in a build folder of its own, alone on the
+machine and uninterrupted (run ``release_1_3``). It built release 1.1's
+lane and tile, release 1.2's ECO and release 1.3's ECO, each layout byte
+for byte as before, and signed off the lane and release 1.3's ECO tile
+under the release bars with the record compared: ``SIGNOFF PASS
+trsv_lane: 29 passed`` (record 20 of 20) and ``SIGNOFF PASS
+trsv_tile_eco2: 31 passed`` (record 28 of 28), with setup +54.9 ps and
+hold +6.9 ps as in release 1.2. The ECO's equivalence proofs, the
+``level_count`` and AXI reset runs, the start handshake proofs, flat
+timing (+51.9 and +4.9 ps), scan shift, four-state, lane port, targets
+(22 met), solve power and hand-off steps passed on the ECO tile, and so
+did the regression of release 1.2's testbench. All 19 steps took 228
+minutes, within the 300 that the release allows. ``signoff/pending`` is
+empty and ``signoff lock`` passes.
+
+Releases 1.1 (commit ``6693f1d``) and 1.2 (commit ``ce5de82``) still
+build from their own commits.
+
+Checks of the fix
+~~~~~~~~~~~~~~~~~
+
+* ``make eco-axi-reset-start`` runs 56 AXI reset cases, pulses of one and
+  of several cycles at each offset around a ``START``, an AXI reset over a
+  core reset, a ``START`` refused while busy, ``ERR_IRQ_EN`` set and
+  clear, and an access in the first cycle after each reset. All pass on
+  release 1.3's patched RTL, and release 1.2's RTL fails the four cases
+  whose ``START`` is taken at the first edge of the reset. The cases also
+  run at gate level in sign-off's ``+test=axi_reset``.
+* ``make -C formal ack-busy-ports`` proves at every ``clk`` edge, under
+  every input and every AXI reset, that the core never acknowledges a
+  start without its busy flag. It fails on release 1.2. The proof makes
+  the ``core_ack_q`` term of ``BUSY`` redundant, so the mutant of row 46
+  that drops it equals the RTL in every state reached after a core reset.
+* ``make eco-equivalence`` proves the ECO netlist equal to the patched
+  RTL, and equal to release 1.2's ECO tile with the AXI block's reset
+  register held inactive, which stands for ``axi_rst_n`` high (*Design
+  review*, row 48).
+* Release 1.2's testbench, as patched at commit ``ce5de82``, runs
+  unchanged on release 1.3: its 12 runs on the patched RTL and 9 at gate
+  level on the ECO netlist, and every run passes, so there is no
+  difference to list. ``spmv``, ``ordering`` and ``budgets``, which took
+  60, 38 and 158 minutes at gate level in run ``release_1_2_regression``,
+  run on the patched RTL only, where the equivalence proof stands for the
+  netlist. ``solve`` stays at gate level though it takes about 22 minutes
+  there.
+* CI runs release 1.3's testbench, the AXI reset cases, both sets of start
+  handshake proofs and the proof of the ECO's synthesized netlist.
 
 Release 1.2
 -----------
@@ -79,10 +155,11 @@ Release 1.2 has one known fault, which release 1.0 already had (*Design
 review*, row 47). An AXI reset of one cycle, sampled at the edge that
 takes a ``START`` write, lets ``BUSY`` read 0 and ``DONE`` 1 while the
 core runs that start, and a second ``START`` is then accepted while the
-core is busy. Avoid a ``START`` write while ``axi_rst_n`` may fall
-(*Norham-TRSV integration notes*, Resets). A one-line fix is proved on a
-copy of the RTL. It is not made in release 1.2, because release 1.2 must
-behave exactly as release 1.1 with ``ERR_IRQ_EN`` at 0.
+core is busy. With release 1.2, avoid a ``START`` write while
+``axi_rst_n`` may fall, as release 1.2's *Norham-TRSV integration notes*
+(commit ``ce5de82``), Resets, ask. The fix was not made in release 1.2,
+because release 1.2 must behave exactly as release 1.1 with
+``ERR_IRQ_EN`` at 0. Release 1.3 makes it.
 
 After the release
 ~~~~~~~~~~~~~~~~~
@@ -291,42 +368,48 @@ lane and the tile are derived in *Norham-TRSV specification*, Sizes.
 Known weaknesses
 ----------------
 
-The weaknesses below hold for release 1.2. Open sign-off items, if any,
+The weaknesses below hold for release 1.3. Open sign-off items, if any,
 are listed in ``signoff/pending``.
 
-Open faults
-~~~~~~~~~~~
+AXI reset and mutants
+~~~~~~~~~~~~~~~~~~~~~
 
-* A START written at the edge that first samples an AXI reset breaks
-  ``BUSY``, ``DONE`` and the refusal of a second start (*Design review*,
-  row 47). ``make eco-axi-reset-start`` and ``make -C formal
-  ack-busy-ports`` fail on it, and stay out of CI until the fix is made.
-* Two mutants of the AXI4-Lite block, drawn by hand, survive the patched
+* Release 1.3 has no known fault. Releases 1.0 to 1.2 keep row 47's fault
+  (release 1.2, Known fault).
+* A master that is reset with the block may lose the response of a
+  ``START`` taken at the reset's first edge, and an operation that ends
+  inside the reset leaves ``BUSY`` and ``DONE`` both at 0. Software reads
+  ``CYCLE_COUNT`` and ``LEVEL_COUNT`` to tell whether the start ran
+  (*Design review*, row 54).
+* Two mutants of the AXI4-Lite block, drawn by hand, survive the
   testbench's listed runs (*Design review*, row 46). Bit 18 of
   ``LEVEL_COUNT`` needs about 2.1 million cycles, so the ``level_count``
-  run that catches it stands outside sign-off. ``core_ack_q`` in ``BUSY``
-  is not redundant, because of row 47's fault, and no run tells it from
-  the RTL. With row 47's fix the proof makes it redundant. Sign-off's own
-  draw catches 30 of 30 and 20 of 20.
+  run that catches it stands outside sign-off's list, in CI and ``make
+  signoff``. The ``core_ack_q`` term of ``BUSY`` is redundant in release
+  1.3 by the proof of ``make -C formal ack-busy-ports``, so no run can
+  tell its mutant from the RTL. Sign-off's own draw catches 30 of 30 and
+  20 of 20.
 
 ECO and its checks
 ~~~~~~~~~~~~~~~~~~
 
-* Release 1.1's testbench on the ECO netlist (``make eco-regression``)
-  takes about 160 minutes at gate level and about 30 GB of memory while
-  its runs build, so it runs last and alone in ``make signoff``. Its
-  verdict on release 1.2 came from a second session on the release run's
-  build (run ``release_1_2_regression``).
+* The regression of release 1.2's testbench on release 1.3 runs
+  ``spmv``, ``ordering`` and ``budgets`` on the patched RTL only, because
+  they take 60, 38 and 158 minutes at gate level (run
+  ``release_1_2_regression``). The equivalence proof stands for the
+  netlist there. ``solve`` takes about 22 minutes at gate level and
+  stays in the gate-level list, over the 20 minutes that the list
+  otherwise keeps to.
 * The ECO's patch script finds changed logic by random simulation, not by
-  proof. The equivalence proofs of the result stand behind it. Its attempt
-  to mend a changed register with one gate found nothing here, so both
-  changed cones were copied whole.
+  proof, and only the equivalence proofs of the result stand behind it.
+  In release 1.3's first ECO netlist it reused a net of release 1.2's
+  tile that matched only on its random stimulus, and sign-off's
+  equivalence check and the proofs failed while every gate-level run
+  passed (*Design review*, row 57). It now reuses no logic net where it
+  mends a register with one AND-OR gate. In release 1.2 that mend found
+  nothing, and both changed cones were copied whole.
 * No check holds the fill that the ECO clears to its windows, because
   sign-off leaves fill out of the frozen comparison.
-* With the ECO tile's variables, ``make`` reads two rules for the files in
-  ``build/eco/final`` and warns that it overrides release 1.1's with the
-  ECO's, which it then uses. A plain ``make handoff`` or ``make
-  flat-timing`` reads release 1.1's tile.
 * Flat timing on the ECO tile meets hold with 4.9 ps to spare, at the
   fast corner on a station's ``nz_data`` input in the spine. Release
   1.1's tile gives +6.2 ps on the same build and the same endpoints. The
@@ -358,9 +441,10 @@ Verification
 * Release 1.2's sign-off ran the patched testbench of commit ``ce5de82``,
   which did not test the interrupt's edge counts after a start or a core
   reset, a reset pulse of one cycle, or a lane error that a core reset
-  cuts short. Later commits add those checks (*Design review*, rows 30,
-  31, 33, 34 and 41), and they found two figures of the interface that
-  release 1.2's text gave wrongly (rows 44 and 45).
+  cuts short. Release 1.3's testbench patch carries those checks
+  (*Design review*, rows 30, 31, 33, 34 and 41), and they found two
+  figures of the interface that release 1.2's text gave wrongly (rows 44
+  and 45). Release 1.2's own sign-off has not been run with them.
 * The scan bench shifts every chain and checks a capture step's timing,
   but compares no captured values.
 * The DRC deck runs on a sample of 10 um windows (465 of the tile's

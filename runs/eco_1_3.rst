@@ -98,6 +98,12 @@ left out the bench and the layout checks. The ECO goals themselves read
 ``eco_cells_added=3 eco_cells_removed=0 eco_nets_rerouted=7
 eco_cells_moved=0 eco_cells_resized=0``.
 
+Neither level has spare cells, so the ECO places new base-layer cells. A
+metal-only version would have needed a spare AO31 (or a three-input AND
+and an OR), an inverter and a buffer for the hold repair within reach of
+``request_q``, placed before release 1.0's routing (*Norham-TRSV AXI reset
+ECO*, How the ECO is built).
+
 Release 1.2's testbench
 -----------------------
 
