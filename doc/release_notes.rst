@@ -85,10 +85,13 @@ Checks of the fix
   difference to list. ``spmv``, ``ordering`` and ``budgets``, which took
   60, 38 and 158 minutes at gate level in run ``release_1_2_regression``,
   run on the patched RTL only, where the equivalence proof stands for the
-  netlist. ``solve`` stays at gate level though it takes about 22 minutes
-  there.
+  netlist. ``solve`` stays at gate level though it takes more than 20
+  minutes there (1,241 s in run ``release_1_3``).
 * CI runs release 1.3's testbench, the AXI reset cases, both sets of start
-  handshake proofs and the proof of the ECO's synthesized netlist.
+  handshake proofs and the proof of the ECO's synthesized netlist. Its
+  steps run in three groups side by side since commit ``be223a9``, on a
+  clean clone of which ``.ci/run`` with an empty ``HOME`` passed 13 of 13
+  steps in 766 s. On ``50f35d9``, with two groups, it had taken 1,184 s.
 
 Release 1.2
 -----------
@@ -397,8 +400,9 @@ ECO and its checks
   ``spmv``, ``ordering`` and ``budgets`` on the patched RTL only, because
   they take 60, 38 and 158 minutes at gate level (run
   ``release_1_2_regression``). The equivalence proof stands for the
-  netlist there. ``solve`` takes about 22 minutes at gate level and
-  stays in the gate-level list, over the 20 minutes that the list
+  netlist there. ``solve`` takes 21 to 22 minutes at gate level (1,241 s
+  in run ``release_1_3``, 22.4 minutes in run ``eco_1_3_regression_gate``)
+  and stays in the gate-level list, over the 20 minutes that the list
   otherwise keeps to.
 * The ECO's patch script finds changed logic by random simulation, not by
   proof, and only the equivalence proofs of the result stand behind it.

@@ -240,10 +240,14 @@ a figure:
 That brings the estimate to about 260 minutes. The release run measures
 it.
 
-Not run yet
------------
+Release run and CI
+------------------
 
-``make signoff`` from a clean checkout (the release run). CI (``.ci/run``
-with an empty HOME) passed 12 of 12 on a clean clone of ``50f35d9`` in
-1,184 s, 16 s under its 20 minutes. The ``[frozen]`` table has no exception, because the final
-netlist removes no cell.
+The release run (``make signoff`` from a clean checkout of ``b18e354``,
+run ``release_1_3``, run record *Release 1.3*) took 228 minutes against
+the estimate of about 260, and passed all 19 steps. CI (``.ci/run`` with
+an empty HOME) passed 12 of 12 on a clean clone of ``50f35d9`` in 1,184
+s, and CI's own run on landing took 1,237 s, over its 20 minutes. With
+its steps in three groups (commit ``be223a9``) it passed 13 of 13 on a
+clean clone in 766 s. The ``[frozen]`` table has no exception, because
+the final netlist removes no cell.
