@@ -247,6 +247,33 @@ def solve_levels(rng, first_row, level_count, per_row, level_rows=64):
     return levels, coefficients
 
 
+def solve_levels_uniform(rng, level_count, per_row, lane_rows=GROUP):
+    """Levels of lane_rows rows in each lane, drawn at random from the lane's unused rows, each row
+    gathering per_row distinct columns drawn uniformly at random over the x of the levels before it."""
+    levels = []
+    coefficients = {}
+    done = []
+    unused = [list(range(UNKNOWNS // LANES)) for _ in range(LANES)]
+    for number in range(level_count):
+        level = []
+        for lane in range(LANES):
+            for local in rng.sample(unused[lane], lane_rows):
+                unused[lane].remove(local)
+                row = global_row(lane, local)
+                coefficients[row] = (
+                    double(rng.getrandbits(1), rng.randint(-1, 0), rng.getrandbits(52)),
+                    double(rng.getrandbits(1), rng.randint(-5, -4), rng.getrandbits(52)),
+                )
+                terms = []
+                if number > 0:
+                    terms = [(column, double(rng.getrandbits(1), rng.randint(-4, -2), rng.getrandbits(52)))
+                             for column in rng.sample(done, per_row)]
+                level.append((row, terms))
+        done += [row for row, _ in level]
+        levels.append(level)
+    return levels, coefficients
+
+
 def random_x(rng, rows, low=-10, high=10):
     return {row: random_double(rng, low, high) for row in rows}
 
@@ -651,8 +678,8 @@ def case_spmv():
 def case_solve(name, per_row, seed):
     rng = random.Random(seed)
     case = Case(name)
-    levels, coefficients = solve_levels(rng, 0, SOLVE_LEVELS, per_row)
-    case.add(SOLVE, solve_streams(levels, coefficients), f"{SOLVE_LEVELS} levels x 64 rows x {per_row}")
+    levels, coefficients = solve_levels_uniform(rng, SOLVE_LEVELS, per_row)
+    case.add(SOLVE, solve_streams(levels, coefficients), f"{SOLVE_LEVELS} levels x 64 random rows x {per_row}")
     return case
 
 
