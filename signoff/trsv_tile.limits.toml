@@ -88,6 +88,12 @@ figure = "solve_nnz_per_lane_cycle"
 value = "bench_solve_nnz_per_cycle / bench_lanes"
 min = 0.5
 
+# and at six nonzeros a row, the bound that the interface states
+[[goal]]
+figure = "solve6_nnz_per_lane_cycle"
+value = "bench_solve6_nnz_per_cycle / bench_lanes"
+min = 0.5
+
 # outline from the lane outline, 10.368 um channels and the 95.04 um spine,
 # 822.528 x 272.16 um, fixed at RTL freeze
 [[goal]]

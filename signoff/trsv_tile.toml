@@ -107,12 +107,6 @@ sources.VSS = [
   ["M9", 789.750, 236.080],
 ]
 
-# throughput at six nonzeros a row, the bound that the specification derives
-[[goal]]
-figure = "solve6_nnz_per_lane_cycle"
-value = "bench_solve6_nnz_per_cycle / bench_lanes"
-min = 0.5
-
 [[coverage.exclude]]
 module = "trsv_control"
 text = ["return sum[32] ? '1 : sum[31:0];"]
