@@ -37,7 +37,9 @@ module trsv_xstore
     .armed (assert_armed)
   );
 
-  localparam int WRITE_DEPTH = 4;
+  localparam int WRITE_DEPTH = 8;
+  localparam int POINTER_BITS = $clog2(WRITE_DEPTH);
+  localparam int COUNT_BITS = $clog2(WRITE_DEPTH + 1);
 
   // Register the read requests
   logic [1:0]  read_valid;
@@ -66,12 +68,12 @@ module trsv_xstore
     logic        push;
     logic [71:0] push_word;
     logic [71:0] entry [WRITE_DEPTH];
-    logic [1:0]  write_pointer;
-    logic [1:0]  read_pointer;
-    logic [2:0]  count;
-    logic [2:0]  count_next;
-    logic [2:0]  outstanding;
-    logic [2:0]  outstanding_next;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [COUNT_BITS-1:0]   count;
+    logic [COUNT_BITS-1:0]   count_next;
+    logic [COUNT_BITS-1:0]   outstanding;
+    logic [COUNT_BITS-1:0]   outstanding_next;
     logic        write_go;
     logic        write_direct;
     logic [71:0] head_word;
@@ -81,7 +83,7 @@ module trsv_xstore
     // An x from the finisher that finds the queue empty and no read in the bank takes the SRAM in
     // its own cycle and is never queued. The last x of a level then completes the barrier a cycle
     // sooner.
-    assign write_direct = x_write_valid && x_write_row[0] == b && count == 3'd0 && !read_valid[b];
+    assign write_direct = x_write_valid && x_write_row[0] == b && count == '0 && !read_valid[b];
 
     assign push = ((x_write_valid && x_write_row[0] == b) || (load_valid && load_row[0] == b)) &&
                   !write_direct;
@@ -101,16 +103,16 @@ module trsv_xstore
     // A granted read always wins, so the round trip keeps its fixed latency. The crossbar leaves the
     // bank free at least one cycle in four while gs_write_wait is set.
     assign head_word = entry[read_pointer];
-    assign write_go = count != 3'd0 && !read_valid[b];
+    assign write_go = count != '0 && !read_valid[b];
     assign write_word = write_direct ? {x_write_row[8:1], x_write_data} : head_word;
 
     // Count queued and reserved writes
     // A finisher write is counted from its closing term's issue, so the queue always has room when
     // the x arrives from the multiplier, which cannot wait.
-    assign count_next = count + {2'd0, push} - {2'd0, write_go};
-    assign outstanding_next = outstanding + {2'd0, reserve_valid && reserve_bank == b} +
-                              {2'd0, load_valid && load_row[0] == b} - {2'd0, write_go} -
-                              {2'd0, write_direct};
+    assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(write_go);
+    assign outstanding_next = outstanding + COUNT_BITS'(reserve_valid && reserve_bank == b) +
+                              COUNT_BITS'(load_valid && load_row[0] == b) - COUNT_BITS'(write_go) -
+                              COUNT_BITS'(write_direct);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -121,16 +123,16 @@ module trsv_xstore
         write_space[b] <= 1'b0;
         gs_write_wait[b] <= 1'b0;
       end else begin
-        write_pointer <= write_pointer + {1'b0, push};
-        read_pointer <= read_pointer + {1'b0, write_go};
+        write_pointer <= write_pointer + POINTER_BITS'(push);
+        read_pointer <= read_pointer + POINTER_BITS'(write_go);
         count <= count_next;
         outstanding <= outstanding_next;
-        write_space[b] <= outstanding_next < 3'(WRITE_DEPTH);
-        gs_write_wait[b] <= count_next != 3'd0;
+        write_space[b] <= outstanding_next < COUNT_BITS'(WRITE_DEPTH);
+        gs_write_wait[b] <= count_next != '0;
       end
     end
 
-    assign queue_empty_next[b] = count_next == 3'd0;
+    assign queue_empty_next[b] = count_next == '0;
 
     // SRAM
     logic [63:0] read_data;
@@ -155,9 +157,9 @@ module trsv_xstore
 
     // Checks
     a_queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
-      !push || count < 3'(WRITE_DEPTH) || write_go);
+      !push || count < COUNT_BITS'(WRITE_DEPTH) || write_go);
     a_reserved_limit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed)
-      outstanding <= 3'(WRITE_DEPTH) && count <= outstanding);
+      outstanding <= COUNT_BITS'(WRITE_DEPTH) && count <= outstanding);
   end
 
   assign writes_idle_next = &queue_empty_next;

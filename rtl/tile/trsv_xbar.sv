@@ -61,9 +61,6 @@ module trsv_xbar
   entry_t  [LANES-1:0]            second;
   logic    [LANES-1:0][BANKS-1:0] first_hit;
   logic    [LANES-1:0][BANKS-1:0] second_hit;
-  logic    [BANKS-1:0][LANES-1:0] request;
-  logic    [BANKS-1:0][LANES-1:0] grant;
-  logic    [LANES-1:0][BANKS-1:0] grant_to_lane;
   logic    [LANES-1:0]            got_first;
   logic    [LANES-1:0]            got_second;
   logic    [LANES-1:0]            pop_first;
@@ -120,53 +117,98 @@ module trsv_xbar
     end
   end
 
-  // Offer the oldest two entries of each queue
+  // Offer the oldest two entries of each queue, in two steps
+  // Each bank first grants one of the oldest entries that ask for it. A bank that no oldest entry
+  // asks for then grants one of the second entries of the lanes still without a grant. Each lane
+  // asks for one bank in each step, so every grant is kept, and a bank stays idle only when no
+  // lane that could take it asks for it.
+  logic [BANKS-1:0][LANES-1:0] first_request;
+  logic [BANKS-1:0][LANES-1:0] first_grant;
+  logic [BANKS-1:0][LANES-1:0] second_request;
+  logic [BANKS-1:0][LANES-1:0] second_grant;
+  logic [BANKS-1:0]            first_asked;
+  logic [BANKS-1:0]            first_used;
+  logic [BANKS-1:0]            second_used;
+  logic [LANES-1:0]            won_first;
+
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
         first_hit[l][b] = first_valid[l] && first[l].target == 4'(b);
         second_hit[l][b] = second_valid[l] && second[l].target == 4'(b);
-        request[b][l] = (first_hit[l][b] || second_hit[l][b]) && !blocked[b];
+        first_request[b][l] = first_hit[l][b] && !blocked[b];
+      end
+      first_asked[b] = |first_request[b];
+    end
+  end
+
+  // Grant the oldest entries
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_first
+    trsv_round_robin #(.WIDTH(LANES)) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (first_request[bank]),
+      .advance (first_used[bank]),
+      .grant   (first_grant[bank])
+    );
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      won_first[l] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        won_first[l] = won_first[l] || first_grant[b][l];
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      first_used[b] = first_asked[b];
+      for (int l = 0; l < LANES; l++) begin
+        second_request[b][l] = second_hit[l][b] && !blocked[b] && !first_asked[b] && !won_first[l];
       end
     end
   end
 
-  // Pick one lane per bank
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+  // Grant the second entries to the banks left
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_second
     trsv_round_robin #(.WIDTH(LANES)) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (request[bank]),
-      .advance (used[bank]),
-      .grant   (grant[bank])
+      .request (second_request[bank]),
+      .advance (second_used[bank]),
+      .grant   (second_grant[bank])
     );
   end
 
-  // Keep the oldest grant of each lane
+  // Take each lane's grant
   always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      second_used[b] = |second_request[b];
+      used[b] = first_used[b] || second_used[b];
+    end
     for (int l = 0; l < LANES; l++) begin
+      got_first[l] = won_first[l];
+      got_second[l] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        grant_to_lane[l][b] = grant[b][l];
+        got_second[l] = got_second[l] || second_grant[b][l];
       end
-      got_first[l] = |(grant_to_lane[l] & first_hit[l]);
-      got_second[l] = |(grant_to_lane[l] & second_hit[l]);
       pop_first[l] = got_first[l];
-      pop_second[l] = got_second[l] && !got_first[l];
+      pop_second[l] = got_second[l];
       granted[l] = got_first[l] || got_second[l];
       ticket[l].target = got_first[l] ? first[l].target : second[l].target;
       ticket[l].tag = got_first[l] ? first[l].tag : second[l].tag;
     end
   end
 
-  // A bank's grant is lost when its lane kept an older one
+  // Address of each bank's grant
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      used[b] = 1'b0;
       granted_addr[b] = '0;
       for (int l = 0; l < LANES; l++) begin
-        used[b] = used[b] || (grant[b][l] && (first_hit[l][b] || !got_first[l]));
-        if (grant[b][l]) begin
-          granted_addr[b] = granted_addr[b] | (first_hit[l][b] ? first[l].addr : second[l].addr);
+        if (first_grant[b][l]) begin
+          granted_addr[b] = granted_addr[b] | first[l].addr;
+        end
+        if (second_grant[b][l]) begin
+          granted_addr[b] = granted_addr[b] | second[l].addr;
         end
       end
     end
@@ -243,7 +285,21 @@ module trsv_xbar
     end
   end
 
+  // Lanes without a grant that offer an entry to each free bank
+  logic [BANKS-1:0][LANES-1:0] left_waiting;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        left_waiting[b][l] = !granted[l] && !blocked[b] && (first_hit[l][b] || second_hit[l][b]);
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
+    // A bank is left idle only when no lane without a grant offers it an entry
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) used[bank] || !(|left_waiting[bank]));
+
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !assert_armed) $onehot0(ticket_hit[bank]) && (|ticket_hit[bank]) == used[bank]);
 
     // A blocked bank is never granted
