@@ -90,9 +90,11 @@ where the test runs and fails.
        ``START_REFUSED``.
      - ``+test=regs`` (start while busy), ``+test=core_reset`` (start in
        core reset and in the first cycle after it), ``+test=axi_reset``
-       (a status read in the first cycle after the AXI reset)
-     - open, since no test writes ``START`` in the first cycle after an
-       AXI reset
+       (a status read in the first cycle after the AXI reset),
+       ``+test=axi_reset_start`` (``make axi-reset-start``, a ``START``
+       offered for H+1 and taken there)
+     - covered; the ``axi_reset_start`` run passed its 56 cases in run
+       ``release_1_3``
    * - 5
      - ``rst_n`` is sampled low at one edge while the station's registered
        ready is still high. A beat is then handshaken at the next edge, at
@@ -168,8 +170,8 @@ where the test runs and fails.
      - The result stream carries two results a cycle, one for each row, so
        SpMV with two nonzeros a row cannot exceed 4 a cycle.
      - medium
-     - The specification states the bound of three or more nonzeros a row
-       for SpMV, and the SpMV workload has 16.
+     - The specification states the bound of more than three nonzeros a
+       row for SpMV, and the SpMV workload has 16.
      - ``+test=spmv`` and the sign-off goal ``spmv_nnz_per_lane_cycle``
      - covered
    * - 12

@@ -259,6 +259,8 @@ of ``clk`` at which ``nz_valid`` and ``nz_ready`` are both high. A beat has
      -
      - malformed
 
+A field that the kind does not use is ignored, except bits 95:92.
+
 Global row g belongs to lane g mod ``LANES`` as local row g div
 ``LANES``. The column of a nonzero names a global row, so the x value is
 fetched from lane (column mod ``LANES``), local row (column div
@@ -277,7 +279,7 @@ in the same level, by ``LOAD_X`` or by the finisher, returns either the
 old or the new value, and which one is free, so a stream must put a
 barrier between the write and the gather. Likewise, b and 1/d of a row
 that is open may be reloaded, but whether the row's result uses the old
-or the new values is free. The SRAMs keep their contents
+or the new b, and the old or the new 1/d, each on its own, is free. The SRAMs keep their contents
 through a core reset, but an operation cut short by the reset may have
 written some of them.
 b, 1/d and x are undefined after a reset until they are loaded or
@@ -302,17 +304,12 @@ behind a barrier takes effect before its release. A solve uses one barrier
 after each level, and SpMV one after its ``LOAD_X`` beats. If the lanes
 disagree on the last bit of a barrier, the barrier is taken as the last
 one and ``ERROR.LAST_MISMATCH`` is set. Beats behind it then wait for
-the next start in every lane whose barrier carried last = 1. A lane whose
-barrier carried last = 0 cannot know that it ends the operation before
-the release, and it takes the beats behind the barrier on as the next
-level's until then, since the release allows only 8 cycles from the last
-x write to the next gather (*Norham-TRSV specification*, Cycle budgets).
-Those beats run in the ending operation, with its mode, and the next
-operation starts behind them. Their error bits and counts belong to the
-ending operation. How many beats a lane takes so depends on timing, so
-``ERROR`` bits 6:0 and the counters of the ending operation and of the
-next one are not defined; ``LAST_MISMATCH`` is, and so is every result,
-in the mode of the operation that ran its beats.
+the next start in every lane and run in the next operation, with its
+mode. A lane whose barrier carried last = 0 may take some of them into its
+intake before the release, and the errors that it flags for them fall in
+the ending operation. How many beats a lane takes so depends on timing,
+so ``ERROR`` bits 6:0 and the counters of the ending operation and of the
+next one are not defined, while ``LAST_MISMATCH`` and every result are.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
@@ -329,10 +326,12 @@ sets every bit that applies to it, also when it is dropped.
    * - reserved kind, reserved bits set, or last = 1 on a kind other than
        ``LEVEL_END``
      - ``BAD_KIND``
-     - an ``NZ`` or ``NZ_LAST`` passes on as a malformed nonzero, a
-       ``LEVEL_END`` still takes effect as a barrier with its last bit, and
-       any other beat is dropped
-   * - column bits 15:12 not 0, or column at least 512 x ``LANES``
+     - an ``NZ`` or ``NZ_LAST`` passes on as a malformed nonzero and its
+       row still opens and closes, a ``LEVEL_END`` still takes effect as a
+       barrier with its last bit, and any other beat is dropped, so that a
+       dropped ``LOAD_DINV`` leaves its ``LOAD_B`` unpaired
+   * - an ``NZ`` or ``NZ_LAST`` with column bits 15:12 not 0, or with a
+       column of at least 512 x ``LANES``
      - ``BAD_COLUMN``
      - ``NZ`` or ``NZ_LAST`` passes on with no gather and adds -0 to its
        row, which leaves the sum unchanged. The row still opens and closes
@@ -406,7 +405,9 @@ loads:
 Registers
 ---------
 
-The AXI4-Lite block decodes bits 11:2 of the address. Bits 1:0 must be 0,
+A register reads v from edge N when it holds v after edge N, so a read
+taken at edge N+1 or later returns v. The AXI4-Lite block decodes bits
+11:2 of the address. Bits 1:0 must be 0,
 and an unaligned or unmapped access gets SLVERR with read data 0 and no
 effect. A write takes effect only on the bytes that ``axi_wstrb`` enables.
 The block takes one write and one read at a time. A write takes effect in
@@ -467,11 +468,13 @@ A write of 1 to ``START`` bit 0 while ``STATUS.BUSY`` and
 ``STATUS.CORE_RESET`` are 0 is answered OKAY. In the cycle in which it is
 taken, ``DONE`` is cleared and ``BUSY`` is set, so a status read that
 follows the write response sees the new operation. The start is held as a
-request until the core takes it. The core then latches ``CTRL.MODE``,
-clears its error bits and counters, and starts the lanes. ``BUSY`` stays
+request until the core takes it. The core then clears its error bits and
+counters and starts the lanes. The operation runs in the mode that
+``CTRL.MODE`` holds when its ``START`` write takes effect. ``BUSY`` stays
 set until the operation's last barrier has been released and the core's
 acknowledgement of the start has been withdrawn, and ``DONE``
-is set in the cycle in which ``BUSY`` falls. A write of 1 to ``START``
+is set in the cycle in which ``BUSY`` falls. A write that clears ``DONE``
+at the edge at which ``DONE`` is set leaves it set. A write of 1 to ``START``
 while ``BUSY`` or ``CORE_RESET`` is 1 gets SLVERR, sets
 ``ERROR.START_REFUSED`` (which can raise ``irq``, see Interrupt) and changes
 nothing else. A write of 0 to
@@ -495,7 +498,8 @@ This section holds from release 1.3. Count ``clk_axi`` edges from E, the
 edge that first samples ``axi_rst_n`` low, to H, the first edge after E
 that samples it high. A pulse of one cycle has H = E+1. The block
 registers ``axi_rst_n`` once, so its registers take their reset values at
-the edges E+1 to H, and it works normally again from H+1. W is the edge
+the edges E+1 to H, and it works normally again from H+1. A write or
+read offered at H is taken at H+1. W is the edge
 that takes a write of 1 to ``START``, at which ``axi_bvalid`` rises with
 the response.
 
@@ -636,10 +640,9 @@ Each reset alone:
   read 1 for only one or two ``clk_axi`` cycles, or not at all, so ``irq``
   may pulse briefly then, and it is low by P9 in every case. A write of 1
   to ``START`` is refused, sets ``START_REFUSED`` and raises ``irq`` only
-  once ``CORE_RESET`` reads 1, which is from P8 where P0 is a ``clk_axi``
-  edge and from P7 otherwise. A start taken at an earlier edge, up to P6
-  or P5, is answered OKAY and discarded with no ``DONE`` and no
-  ``START_REFUSED``.
+  once ``CORE_RESET`` reads 1, which is from P6 where P0 is a ``clk_axi``
+  edge and from P5 otherwise. A start taken at an edge up to P6 or P5 is
+  answered OKAY and discarded with no ``DONE`` and no ``START_REFUSED``.
 
 The first access after a reset is like any other. After an AXI reset, a
 write of ``CTRL`` that the block takes in the first cycle in which it
@@ -653,9 +656,10 @@ Throughput
 ----------
 
 Throughput counts ``NZ`` and ``NZ_LAST`` beats, from the first such beat
-taken to the last result sent. With columns spread evenly over the lanes,
-SpMV reaches at least 0.75 x ``LANES`` nonzeros a cycle with three or more
-nonzeros a row, and a solve at least 0.5 x ``LANES`` with levels of
+taken to the last result sent. With columns spread evenly over the lanes
+(every column drawn uniformly at random over the x of all lanes, and a
+level's rows anywhere in the lanes), SpMV reaches at least 0.75 x
+``LANES`` nonzeros a cycle with more than three nonzeros a row, and a solve at least 0.5 x ``LANES`` with levels of
 8 x ``LANES`` rows or more and six or more nonzeros a row. These are
 goals of the design, measured by the testbench's workloads and held by
 the sign-off configuration, and a run that falls short of one does not

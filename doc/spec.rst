@@ -254,13 +254,15 @@ Throughput
 ----------
 
 Throughput counts ``NZ`` and ``NZ_LAST`` beats from the first one taken to
-the last result sent. Columns are spread evenly over the lanes.
+the last result sent. Columns are spread evenly over the lanes: every
+column drawn uniformly at random over the x of all lanes, and a level's
+rows anywhere in the lanes.
 
 SpMV is limited by the crossbar. An estimate of its matching under uniform
 traffic gives 0.85 requests a lane a cycle at saturation, which is
 0.85 x 8 = 6.8 nonzeros a cycle against the 6 required. The result stream
 carries two results a cycle, one a row. With r nonzeros a row SpMV
-cannot exceed 2r a cycle. It therefore needs at least three nonzeros a
+cannot exceed 2r a cycle. It therefore needs more than three nonzeros a
 row, and the SpMV workload has 16.
 
 A solve level ends when its slowest lane does. A level of 64 rows with
