@@ -260,12 +260,14 @@ threads:
 	@echo $(NUM_THREADS)
 
 # Latest release's tile
-# The project's checks, the tile's views and the hand-off read release 1.3's ECO tile, its sign-off
-# run and its configuration.
-RELEASE_TILE = build/eco2
+# The project's checks, the tile's views and the hand-off read release 1.4's tile, built from rtl/,
+# its sign-off run and its configuration.
+RELEASE_TILE = build/tile
 RELEASE_FINAL = $(RELEASE_TILE)/final
-RELEASE_SIGNOFF_TILE = build/signoff/trsv_tile_eco2
-RELEASE_TILE_CONFIG = signoff/trsv_tile_eco2.toml
+RELEASE_SIGNOFF_TILE = build/signoff/trsv_tile
+RELEASE_TILE_CONFIG = signoff/trsv_tile.toml
 
 # Other parts of the build
-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk)) $(wildcard flow/*/*.mk scripts/*.mk tb/*.mk eco/*.mk)
+# Earlier releases' ECO rules and checks (eco/eco.mk and tools/eco.mk) stand outside the build: they
+# run at commit d0ab702, whose rtl/ still holds release 1.1's RTL that their patches apply to.
+include $(filter-out tools/tools.mk tools/eco.mk,$(wildcard tools/*.mk)) $(wildcard flow/*/*.mk scripts/*.mk tb/*.mk)

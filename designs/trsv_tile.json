@@ -55,7 +55,7 @@
   "bench": {
     "top": "trsv_tile_tb",
     "files": [
-      "tb/trsv_tile_tb.sv"
+      "build/bench/src/tb/trsv_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -73,7 +73,8 @@
       "+test=regs",
       "+test=fp_special",
       "+test=budgets",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=err_irq"
     ]
   },
   "spec": "doc/spec.rst",

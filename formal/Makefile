@@ -59,26 +59,24 @@ PROOF_LIMIT ?= 1800
 ACK_BUSY = $(BUILD)/ack_busy
 ACK_BUSY_FILES = ack_busy.sv ack_busy.sby lane_model.sv lane_rules.sv lane_rules.sby lane_check.sv cut_register.sv
 
-# Patch a copy of the RTL with both ECOs, as release 1.3 has it
-RTL_PATCHES = ../eco/1_2/rtl.patch ../eco/1_3/rtl.patch
-
-$(ACK_BUSY)/src/patched: $(RTL_PATCHES) $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
-	@echo "ack_busy: patching a copy of the RTL"
+# Copy the RTL, which holds releases 1.2 and 1.3's fixes
+$(ACK_BUSY)/src/patched: $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
+	@echo "ack_busy: copying the RTL"
 	@rm -rf $(ACK_BUSY)/src
 	@mkdir -p $(ACK_BUSY)/src
 	@cp -r ../rtl $(ACK_BUSY)/src/rtl
 	@cp -r ../tb/models $(ACK_BUSY)/src/models
-	@for patch in $(RTL_PATCHES); do patch -s -p1 -d $(ACK_BUSY)/src < $$patch || exit 1; done
 	@touch $@
 
-# Patch another copy with release 1.2's ECO alone, which drops a start through an AXI reset
-$(ACK_BUSY)/release_1_2/patched: ../eco/1_2/rtl.patch $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
-	@echo "ack_busy: patching a copy of the RTL as release 1.2"
+# Copy it again with release 1.3's AXI reset fix taken out, as release 1.2's register block drops
+# a start through an AXI reset
+$(ACK_BUSY)/release_1_2/patched: ../eco/1_3/rtl.patch $(wildcard ../rtl/*/*.sv ../tb/models/*.sv)
+	@echo "ack_busy: copying the RTL with release 1.2's register block"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@cp -r ../rtl $(@D)/rtl
 	@cp -r ../tb/models $(@D)/models
-	@patch -s -p1 -d $(@D) < ../eco/1_2/rtl.patch
+	@patch -R -s -p1 -d $(@D) < ../eco/1_3/rtl.patch
 	@touch $@
 
 # Break a copy so that an operation ends at the sequencer's first edge after the start

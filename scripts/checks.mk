@@ -72,7 +72,7 @@ scan-lane: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v tb/scan_shi
 	@$(call run_gate_simulator,$(CHECKS)/scan_lane/files.f,trsv_scan_shift_tb,$(CHECKS)/scan_lane) 2>&1 \
 	  | tee $(CHECKS)/scan_lane/shift.log
 
-SCAN_TILE_STITCH_LOG ?= $(RELEASE_TILE)/logs/eco.log
+SCAN_TILE_STITCH_LOG ?= $(RELEASE_TILE)/logs/8_scan_stitch.log
 
 scan-tile: $(CELL_MODELS) $(BENCH_MODELS) $(CHECKS)/lane/trsv_lane.v $(CHECKS)/tile/trsv_tile.v tb/scan_shift_tb.sv
 	@echo "== scan shift, tile"
@@ -138,7 +138,7 @@ flat-timing: $(FLAT_REPORTS) scripts/port_budget.py signoff/trsv_lane.budget.tom
 # log of the stage that gave the final layout.
 TARGETS_LANE_DEF ?= $(LANE_FINAL)/$(LANE_TOP).def
 TARGETS_TILE_DEF ?= $(RELEASE_FINAL)/$(TILE_TOP).def
-TARGETS_TILE_LOG ?= $(RELEASE_TILE)/logs/eco.log
+TARGETS_TILE_LOG ?= $(RELEASE_TILE)/logs/13_eco.log
 TARGETS_TILE_REPORT ?= $(RELEASE_SIGNOFF_TILE)/report.json
 
 .PHONY: targets

@@ -24,11 +24,11 @@ step() {
 }
 
 # Three groups run side by side so that CI ends within 20 minutes, on about 16 threads in all.
-# None writes another's files. The ECO's patched sources are made first, because two groups read
-# them.
-step eco_sources make eco-sources eco2-sources
+# None writes another's files. The testbench's patched sources are made first, because all three
+# groups read them.
+step bench_sources make bench-sources
 
-# Release 1.1's function and the RTL checks
+# The tile's function and the RTL checks
 simulations() {
   step tile_function signoff run signoff/trsv_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
   step fpu_unit make fpu-unit
@@ -36,20 +36,18 @@ simulations() {
   step lane_ports make lane-ports-rtl lane-ports-mutant
 }
 
-# Layout, synthesis and release 1.3's checks and proofs
+# Layout and synthesis
 layout() {
   step lane_flow make lane-ci
   step tile_early make tile-early
-  step eco_level_count make eco-level-count
-  step eco_axi_reset_start make eco-axi-reset-start
-  step eco_equivalence make eco2-synth eco-lec-synth
-  step start_handshake make -C formal ack-busy-held ack-busy-ports
 }
 
-# Release 1.3's testbench and the lane's
+# The lane's testbench, the long runs and the proofs
 benches() {
-  step eco_function signoff run signoff/trsv_tile_eco2.toml -j 4 --only lock,design,bench --out build/ci/eco_function
   step lane_function signoff run signoff/trsv_lane.toml -j 4 --only lock,design,bench --out build/ci/lane_function
+  step level_count make level-count
+  step axi_reset_start make axi-reset-start
+  step start_handshake make -C formal ack-busy-held ack-busy-ports
 }
 
 simulations > build/ci/simulations.out 2>&1 &
@@ -62,8 +60,8 @@ wait $first $second $third
 cat build/ci/simulations.out build/ci/layout.out build/ci/benches.out
 
 # Count the verdicts, a step without one as failed
-names=(eco_sources tile_function lane_function fpu_unit four_state lane_ports start_handshake
-  lane_flow tile_early eco_function eco_level_count eco_axi_reset_start eco_equivalence)
+names=(bench_sources tile_function lane_function fpu_unit four_state lane_ports start_handshake
+  lane_flow tile_early level_count axi_reset_start)
 passed=0
 failures=()
 for name in "${names[@]}"; do

@@ -40,7 +40,7 @@ handoff:
 	@echo "== hand-off, lane"
 	$(MAKE) lane-views lane-gds
 	@echo "== hand-off, tile"
-	$(MAKE) tile-gds tile-gds-check eco-gds eco2-gds
+	$(MAKE) tile-gds tile-gds-check
 	@for file in $(HANDOFF_SIGNOFF_LANE) $(HANDOFF_SIGNOFF_TILE); do \
 	  test -s $$file || { echo "FAIL: handoff: no $$file, so flat timing would run on placement"; exit 1; }; \
 	done

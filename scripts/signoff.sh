@@ -70,22 +70,15 @@ step lane_tree make lane-tree
 # Sign off the lane, which the tile's run needs first
 step lane_signoff signoff run signoff/trsv_lane.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_lane
 
-# Build release 1.1's tile to GDS with the lanes merged
-step tile_build make tile-gds tile-gds-check
+# Build the tile to GDS with the lanes merged, and the testbench's sources
+step tile_build make bench-sources tile-gds tile-gds-check tile-routed-picture
 
-# Build release 1.2's ECO on it, which must be the layout of run release_1_2, and stream it
-step eco_build make eco-gds eco-def-check
+# Sign off the tile
+step tile_signoff signoff run signoff/trsv_tile.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile
 
-# Make release 1.3's ECO on release 1.2's tile and stream it
-step eco2_build make eco2-gds eco2-routed-picture
-
-# Sign off release 1.3's ECO tile
-step eco2_signoff signoff run signoff/trsv_tile_eco2.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile_eco2
-
-# Run the project's own checks on the routed lane and release 1.3's tile
-step eco_equivalence make eco-equivalence
-step eco_level_count make eco-level-count
-step eco_axi_reset_start make eco-axi-reset-start
+# Run the project's own checks on the RTL, the routed lane and the tile
+step level_count make level-count
+step axi_reset_start make axi-reset-start
 step start_handshake make -C formal ack-busy-ports
 step flat_timing make flat-timing
 step scan_shift make scan-shift
@@ -94,10 +87,6 @@ step lane_ports make lane-ports lane-ports-mutant
 step targets make targets
 step power_solve make power-solve
 step handoff make handoff
-
-# Run release 1.2's testbench on release 1.3, last and alone
-# Its gate-level runs take up to an hour each and, beside a sign-off run, more memory than the machine has.
-step eco_regression make eco-regression
 
 echo
 echo "Failed steps: ${failures[*]:-none}"

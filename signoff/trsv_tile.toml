@@ -1,4 +1,4 @@
-# Norham-TRSV tile sign-off
+# Norham-TRSV tile sign-off, release 1.4
 
 include = "signoff/trsv_tile.limits.toml"
 design = "designs/trsv_tile.json"
@@ -113,9 +113,9 @@ text = ["return sum[32] ? '1 : sum[31:0];"]
 reason = "a 32-bit counter saturates only after about five seconds of traffic, which no simulation of the bench reaches"
 
 # Register write bits without a register
-# Only CTRL bits 1:0, START bit 0, STATUS bit 1 and ERROR bit 8 can be written, and every other
+# Only CTRL bits 2:0, START bit 0, STATUS bit 1 and ERROR bit 8 can be written, and every other
 # bit of a write is ignored, as the interface's register map gives, so these inputs are unread.
 [[allow]]
 what = "unread_input"
-names = ["axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
-reason = "the register map has writable bits only in byte lanes 0 and 1, at CTRL 1:0, START 0, STATUS 1 and ERROR 8"
+names = ["axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the register map has writable bits only in byte lanes 0 and 1, at CTRL 2:0, START 0, STATUS 1 and ERROR 8"
