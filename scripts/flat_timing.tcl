@@ -283,8 +283,10 @@ puts $report "end tile_clock_mean"
 
 read_sdc $tile_sdc
 
-# The SRAMs have a typical view only, so their arcs and checks take 10% in place of 5%, as in the lane.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+# The SRAMs have a typical view only, so their arcs take 10% in place of 5%, and their setup checks
+# 10% more, as in the lane. Their hold checks keep the library's figure, since an early check
+# derate would shorten them.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 
 read_tile_parasitics $lanes
@@ -298,6 +300,34 @@ puts $report "setup_wns [captured {report_worst_slack -max -digits 4} {worst sla
 puts $report "setup_tns [captured {report_tns -max -digits 4} {tns max (\S+)}]"
 puts $report "hold_wns [captured {report_worst_slack -min -digits 4} {worst slack min (\S+)}]"
 puts $report "hold_tns [captured {report_tns -min -digits 4} {tns min (\S+)}]"
+
+# Worst hold slack at an SRAM input, over every SRAM of every lane
+set sram_hold 1e30
+set sram_hold_pin ""
+set sram_pins 0
+foreach cell [get_cells -hierarchical *] {
+  if {![string match fakeram_256x* [get_property $cell ref_name]]} continue
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    incr sram_pins
+    foreach edge {rise fall} {
+      set hold [get_property $pin slack_min_$edge]
+      if {![string is double -strict $hold] && ![regexp {^-?INF$} $hold]} {
+        fail "unreadable hold slack '$hold' at [get_full_name $pin]"
+      }
+      if {[string is double -strict $hold] && abs($hold) < 1e9 && $hold < $sram_hold} {
+        set sram_hold $hold
+        set sram_hold_pin [get_full_name $pin]
+      }
+    }
+  }
+}
+if {$sram_hold_pin eq ""} {
+  fail "no timed SRAM input among $sram_pins"
+}
+puts "flat timing: worst SRAM hold slack $sram_hold at $sram_hold_pin, over $sram_pins SRAM inputs"
+puts $report "sram_hold_wns $sram_hold"
+puts $report "sram_hold_pin $sram_hold_pin"
 puts $report "end worst"
 report_checks -path_delay max -group_path_count 8 -format end
 report_checks -path_delay min -group_path_count 8 -format end

@@ -10,7 +10,7 @@ import tomllib
 from pathlib import Path
 
 SECTIONS = ("lane_reference", "tile_clock_mean", "worst", "clock_mean", "lane_ports")
-WORST_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
+WORST_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "sram_hold_wns")
 HEADER_KEYS = ("unit_ns", "mode", "corner", "parasitics", "clocks")
 TOLERANCE_NS = 0.0005
 
@@ -78,6 +78,9 @@ def read_report(path):
             raise ReportError(f"{where}: {words[0]} has no mean on a propagated clock")
         report["tile_means"][words[0]] = (top_mean, all_mean, words[3], words[4])
     for where, words in sections["worst"]:
+        if len(words) == 2 and words[0] == "sram_hold_pin":
+            report["sram_hold_pin"] = words[1]
+            continue
         if len(words) != 2 or words[0] not in WORST_KEYS:
             raise ReportError(f"{where}: unknown worst-path line")
         value = figures(where, words[1:])[0]
@@ -87,6 +90,8 @@ def read_report(path):
     for key in WORST_KEYS:
         if key not in report["worst"]:
             raise ReportError(f"{path}: no {key} in section worst")
+    if "sram_hold_pin" not in report:
+        raise ReportError(f"{path}: no sram_hold_pin in section worst")
     for where, words in sections["clock_mean"]:
         if len(words) != 2:
             raise ReportError(f"{where}: a clock mean line needs a lane and a time")
@@ -215,6 +220,10 @@ def main():
                              f"({all_mean:.3f} ns with the lanes'), at {pin}")
         lines.append(f"  setup WNS {worst['setup_wns']:.3f} ns, TNS {worst['setup_tns']:.3f} ns; "
                      f"hold WNS {worst['hold_wns']:.3f} ns, TNS {worst['hold_tns']:.3f} ns")
+        lines.append(f"  worst hold slack at an SRAM input {worst['sram_hold_wns']:.3f} ns, at {report['sram_hold_pin']}")
+        if worst["sram_hold_wns"] < 0:
+            lines.append(f"  FAIL: hold at an SRAM input misses by {-worst['sram_hold_wns']:.3f} ns")
+            failures += 1
         for kind in ("setup", "hold"):
             if worst[f"{kind}_wns"] < 0:
                 lines.append(f"  FAIL: flat {kind} misses by {-worst[f'{kind}_wns']:.3f} ns")
