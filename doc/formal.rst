@@ -400,14 +400,15 @@ Running the check
 ~~~~~~~~~~~~~~~~~
 
 Run ``make ack-busy-held`` in ``formal/`` for the proofs with
-``axi_rst_n`` held high. It patches a copy of the RTL with both ECOs under
-``build/formal/ack_busy``, makes two broken copies from it, and runs the
+``axi_rst_n`` held high. It copies the RTL, which holds both ECOs' fixes,
+under ``build/formal/ack_busy``, makes two broken copies from it, and runs the
 steps below with sby on two jobs (``SBY_JOBS``) and a limit of 30 minutes
 each (``PROOF_LIMIT``). A step passes only when sby ends with the result in
 the table, so a time-out or an unknown result fails. ``make ack-busy-ports``
-runs the two proofs with AXI resets and the reset cover on release 1.3's
-RTL, where they must pass, and the two proofs on a copy with release
-1.2's ECO alone, where they must fail. ``make ack-busy`` runs both
+runs the two proofs with AXI resets and the reset cover on the RTL, where
+they must pass, and the two proofs on a copy with release 1.3's fix taken
+back out (``patch -R`` of ``eco/1_3/rtl.patch``), whose register block is
+release 1.2's, where they must fail. ``make ack-busy`` runs both
 targets.
 
 .. list-table::

@@ -811,8 +811,10 @@ from the edge at which a request is registered at the ``gq_`` port (cycle
      - data in the reorder buffer
 
 The crossbar offers the two oldest requests of each lane's queue to the
-banks. A request behind an older one whose bank is busy is therefore not
-held up by it. If it is one of the two oldest when it enters the queue
+banks. Each bank grants an oldest request that asks for it ahead of any
+second-oldest one, and grants a second-oldest request only to a lane
+that has no other grant in that cycle. A request behind an older one
+whose bank is busy is therefore not held up by it. If it is one of the two oldest when it enters the queue
 at edge 1 and no other lane asks for its bank, it is granted at edge 2
 and its response is registered at the source's ``gr_`` input at edge 8,
 as in the table, while the older request still waits. A request third or

@@ -85,3 +85,5 @@ eco_1_3_power_par,tile,eco,,,,,,,eco_1_3
 eco_1_3_handoff_par,tile,eco,,,,,,,eco_1_3
 release_1_3,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_3
 release_1_3,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_3
+throughput_1_4,tile,rtl,,,,,,,throughput_1_4
+cases_1_4,tile,rtl,,,,,,,throughput_1_4
