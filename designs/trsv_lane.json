@@ -43,7 +43,7 @@
       "rtl/tile/trsv_tile.sv",
       "rtl/tile/trsv_xbar.sv",
       "rtl/tile/trsv_xbar_queue.sv",
-      "tb/trsv_tile_tb.sv"
+      "build/bench/src/tb/trsv_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -61,7 +61,8 @@
       "+test=regs",
       "+test=fp_special",
       "+test=budgets",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=err_irq"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },
