@@ -62,7 +62,8 @@
       "+test=fp_special",
       "+test=budgets",
       "+test=ordering",
-      "+test=err_irq"
+      "+test=err_irq",
+      "+test=write_queue"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },

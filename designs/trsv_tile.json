@@ -74,7 +74,8 @@
       "+test=fp_special",
       "+test=budgets",
       "+test=ordering",
-      "+test=err_irq"
+      "+test=err_irq",
+      "+test=write_queue"
     ]
   },
   "spec": "doc/spec.rst",

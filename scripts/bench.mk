@@ -3,7 +3,7 @@
 # The testbench in tb/ stays as release 1.1 delivered it. Releases 1.2 and 1.3 added their runs as
 # patches, which are applied to a copy under build and never in place. Release 1.4's testbench is
 # that copy.
-BENCH_PATCHES = eco/1_2/tb.patch eco/1_3/tb.patch
+BENCH_PATCHES = eco/1_2/tb.patch eco/1_3/tb.patch tests/bench_1_4.patch
 BENCH_SRC = build/bench/src
 BENCH_TB = $(BENCH_SRC)/tb/trsv_tile_tb.sv
 

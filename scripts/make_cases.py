@@ -458,15 +458,15 @@ def scenario_empty_rows_into_busy_bank(rng):
     return op.streams()
 
 
-def scenario_burst_into_busy_bank(rng, lane, bank):
-    """Six rows of one lane close back to back into a bank that every other lane reads."""
+def scenario_burst_into_busy_bank(rng, lane, bank, count=6):
+    """count rows of one lane close back to back into a bank that every other lane reads."""
     op = Directed(rng, SOLVE)
     hot = bank_rows(lane, bank, 40, 16)
     op.rows_in(storm(rng, other_lanes(lane), 100, hot, 8))
 
     # Queue more of the lane's own gathers from the busy bank than its credits cover
     op.rows_in([(global_row(lane, 110), [term(rng, column) for column in hot[:12]])])
-    burst = [global_row(lane, bank + 2 * k) for k in range(6)]
+    burst = [global_row(lane, bank + 2 * k) for k in range(count)]
     op.rows_in([(row, []) for row in burst], interleaved=False)
     op.next_level()
     op.rows_in([(global_row(other, 120), [term(rng, row) for row in burst]) for other in range(LANES)])
@@ -1230,6 +1230,20 @@ def case_ordering():
     return case
 
 
+def case_write_queue():
+    """Bursts of 16 rows, twice the entries of a bank's write queue, into each bank of each lane."""
+    rng = random.Random(1401)
+    case = Case("write_queue")
+    hot = {global_row(lane, local): random_double(rng, -3, 3) for lane in range(LANES) for local in range(40, 72)}
+    case.add(SPMV, spmv_streams(hot, spmv_rows(rng, range(512, 576), 3, list(hot))), "x for the bursts")
+    for lane in range(LANES):
+        for bank in (0, 1):
+            lanes, burst = scenario_burst_into_busy_bank(rng, lane, bank, count=16)
+            case.add(SOLVE, lanes, f"16-row burst into lane {lane} bank {bank}", flags=WRITE_BURST,
+                     offset=len(burst), trigger=burst[0])
+    return case
+
+
 CASES = {
     "spmv": case_spmv,
     "solve": lambda: case_solve("solve", 8, 111),
@@ -1242,6 +1256,7 @@ CASES = {
     "fp_special": case_fp_special,
     "budgets": case_budgets,
     "ordering": case_ordering,
+    "write_queue": case_write_queue,
 }
 
 
