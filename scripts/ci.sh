@@ -33,7 +33,7 @@ simulations() {
   step tile_function signoff run signoff/trsv_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
   step fpu_unit make fpu-unit
   step four_state make four-state-rtl
-  step lane_ports make lane-ports-rtl lane-ports-mutant
+  step lane_ports make lane-ports-rtl lane-ports-mutant-release lane-ports-mutant-second-miss
 }
 
 # Layout and synthesis
