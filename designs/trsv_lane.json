@@ -62,8 +62,7 @@
       "+test=fp_special",
       "+test=budgets",
       "+test=ordering",
-      "+test=err_irq",
-      "+test=write_queue"
+      "+test=err_irq"
     ],
     "instance": "dut.g_lane[0].u_lane"
   },

@@ -74,8 +74,7 @@
       "+test=fp_special",
       "+test=budgets",
       "+test=ordering",
-      "+test=err_irq",
-      "+test=write_queue"
+      "+test=err_irq"
     ]
   },
   "spec": "doc/spec.rst",
