@@ -23,23 +23,23 @@ step() {
   fi
 }
 
-# Three groups run side by side so that CI ends within 20 minutes, on about 16 threads in all.
+# Three groups run side by side so that CI ends within 20 minutes, on about 18 threads at first.
 # None writes another's files. The testbench's patched sources are made first, because all three
 # groups read them.
 step bench_sources make bench-sources
 
-# The tile's function and the RTL checks
+# The tile's function, the longest step, alone
 simulations() {
-  step tile_function signoff run signoff/trsv_tile.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
-  step fpu_unit make fpu-unit
-  step four_state make four-state-rtl
-  step lane_ports make lane-ports-rtl lane-ports-mutant-release lane-ports-mutant-second-miss
+  step tile_function signoff run signoff/trsv_tile.toml -j 6 --only lock,design,bench,coverage,mutants --out build/ci/tile_function
 }
 
-# Layout and synthesis
+# Layout, synthesis and the RTL checks
 layout() {
   step lane_flow make lane-ci
   step tile_early make tile-early
+  step fpu_unit make fpu-unit
+  step four_state make four-state-rtl
+  step lane_ports make lane-ports-rtl lane-ports-mutant-release lane-ports-mutant-second-miss
 }
 
 # The lane's testbench, the long runs and the proofs
