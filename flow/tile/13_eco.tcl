@@ -50,6 +50,53 @@ set before [net_pins $block]
 # Repair hold, then setup, with the fillers out of the rows
 remove_fillers
 global_route -start_incremental
+
+# Split the long wires that lane outputs drive
+# This timer takes the slew at a lane output's loads from the lane view's table at the net's
+# capacitance and adds nothing for the wire's resistance, where sign-off's timer does. On release
+# 1.4's first routed tile three result nets of lane 2, about 6.7 kohm and 44 fF each, read 183 ps
+# here and up to 354 ps at sign-off, against the 320 ps limit. Each net that a lane output drives
+# and whose resistance times capacitance exceeds eco_lane_rc_ps gets a buffer halfway between the
+# pin and its loads, which leaves each half about a quarter of the product.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] getName] ne $lane_master} continue
+  set rc_ps [expr {[$net getTotalResistance] * [$net getTotalCapacitance] * 1e-3}]
+  if {$rc_ps <= $eco_lane_rc_ps} continue
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    error "eco: no place for the lane pin on [$net getName]"
+  }
+  set load_x 0.0
+  set load_y 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found lx ly
+    if {!$found} {
+      error "eco: no place for a load pin on [$net getName]"
+    }
+    set load_x [expr {$load_x + $lx}]
+    set load_y [expr {$load_y + $ly}]
+  }
+  set middle [list [expr {($x + $load_x / [llength $loads]) / 2.0 / $dbu}] \
+    [expr {($y + $load_y / [llength $loads]) / 2.0 / $dbu}]]
+  puts [format "eco: split %s, %.0f ps of resistance times capacitance, buffer at %.1f %.1f" [$net getName] \
+    $rc_ps {*}$middle]
+  insert_buffer -net [$net getName] -buffer_cell $eco_lane_buffer -location $middle -buffer_name eco_lane_buffer \
+    -net_name eco_lane_net
+  incr split
+}
+puts "eco: $split lane output nets split"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells

@@ -119,3 +119,9 @@ set filler_masters {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx1_ASAP7_75t_R
 # within 0.7 ps of sign-off's, and the repair leaves every end several picoseconds over its margin.
 set eco_setup_margin 10
 set eco_hold_margin 4
+
+# Lane output nets that the ECO stage splits with a buffer, in ps of resistance times capacitance
+# on its own extraction. On release 1.4's first routed tile sign-off's slew passed 320 ps on nets of
+# 237 to 298 ps, and the 25 nets over 150 ps are split.
+set eco_lane_rc_ps 150.0
+set eco_lane_buffer BUFx4_ASAP7_75t_R
