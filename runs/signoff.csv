@@ -2,42 +2,42 @@ name,figure,value
 trsv_lane,bench_lanes,8
 trsv_lane,bench_level_gap_cycles,33
 trsv_lane,bench_single_latency_cycles,30
-trsv_lane,bench_solve6_nnz_per_cycle,4.034
-trsv_lane,bench_solve_nnz_per_cycle,4.425
-trsv_lane,bench_spmv_nnz_per_cycle,6.696
-trsv_lane,cell_area_um2,5106.16
+trsv_lane,bench_solve6_nnz_per_cycle,4.215
+trsv_lane,bench_solve_nnz_per_cycle,4.689
+trsv_lane,bench_spmv_nnz_per_cycle,7.258
+trsv_lane,cell_area_um2,5489.36
 trsv_lane,core_area_um2,13301.2
 trsv_lane,die_area_um2,17522.1
 trsv_lane,excepted_endpoints,0
 trsv_lane,exceptions,2
-trsv_lane,hold_slack_ns,0.009524
+trsv_lane,hold_slack_ns,0.004415
 trsv_lane,period_ns,1.176
-trsv_lane,power_mw,37.5137
-trsv_lane,setup_slack_ns,0.115195
-trsv_lane,synth_cells,22474
-trsv_lane,timed_endpoints,31618
-trsv_lane,wire_length_um,221534
+trsv_lane,power_mw,38.2895
+trsv_lane,setup_slack_ns,0.094111
+trsv_lane,synth_cells,23267
+trsv_lane,timed_endpoints,33970
+trsv_lane,wire_length_um,227675
 trsv_tile,bench_lanes,8
 trsv_tile,bench_level_gap_cycles,33
 trsv_tile,bench_single_latency_cycles,30
-trsv_tile,bench_solve6_nnz_per_cycle,4.034
-trsv_tile,bench_solve_nnz_per_cycle,4.425
-trsv_tile,bench_spmv_nnz_per_cycle,6.696
-trsv_tile,cell_area_um2,6094.03
+trsv_tile,bench_solve6_nnz_per_cycle,4.215
+trsv_tile,bench_solve_nnz_per_cycle,4.689
+trsv_tile,bench_spmv_nnz_per_cycle,7.258
+trsv_tile,cell_area_um2,6177.65
 trsv_tile,core_area_um2,76396.4
 trsv_tile,die_area_um2,223859
 trsv_tile,excepted_endpoints,0
 trsv_tile,exceptions,1
-trsv_tile,hold_slack_ns,0.006861
+trsv_tile,hold_slack_ns,0.010492
 trsv_tile,period_ns,1.176
-trsv_tile,power_mw,322.795
-trsv_tile,setup_slack_ns,0.054843
-trsv_tile,solve6_nnz_per_lane_cycle,0.50425
-trsv_tile,solve_nnz_per_lane_cycle,0.553125
-trsv_tile,spmv_nnz_per_lane_cycle,0.837
-trsv_tile,synth_cells,27133
-trsv_tile,timed_endpoints,42534
-trsv_tile,wire_length_um,1.16546e+06
+trsv_tile,power_mw,329.431
+trsv_tile,setup_slack_ns,0.061322
+trsv_tile,solve6_nnz_per_lane_cycle,0.526875
+trsv_tile,solve_nnz_per_lane_cycle,0.586125
+trsv_tile,spmv_nnz_per_lane_cycle,0.90725
+trsv_tile,synth_cells,28307
+trsv_tile,timed_endpoints,43184
+trsv_tile,wire_length_um,1.16126e+06
 trsv_tile_eco,bench_lanes,8
 trsv_tile_eco,bench_level_gap_cycles,33
 trsv_tile_eco,bench_single_latency_cycles,30
