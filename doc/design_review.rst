@@ -22,7 +22,8 @@ the findings of the review of release 1.3's fix of row 47, in which a
 reviewer who had no part in the fix, its interface text or its ECO plan
 worked their cases on the patched RTL in small simulations and proofs,
 and row 57 came from sign-off's equivalence check of the first ECO
-netlist.
+netlist. Row 58 came from solve runs with evenly spread columns, and its
+fix is release 1.4.
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -162,10 +163,11 @@ where the test runs and fails.
      - The specification derives and states the bound of six or more
        nonzeros a row at 64-row levels. The solve workload has eight a
        row, and a second run has six.
-     - ``+test=solve``, ``+test=solve6`` and the sign-off goal
-       ``solve6_nnz_per_lane_cycle``
-     - covered; 0.504 a lane after the lane's solve tail was shortened
-       (run ``lane_signoff_pins``, ``runs/lane_solve_tail.rst``)
+     - ``+test=solve``, ``+test=solve6`` and the sign-off goals
+       ``solve_nnz_per_lane_cycle`` and ``solve6_nnz_per_lane_cycle``, on
+       the cases of row 58
+     - covered; 0.586 and 0.527 a lane at eight and six a row on release
+       1.4 (run ``record_1_4``)
    * - 11
      - The result stream carries two results a cycle, one for each row, so
        SpMV with two nonzeros a row cannot exceed 4 a cycle.
@@ -624,6 +626,12 @@ where the test runs and fails.
      - The generator mends a changed register by ORing its old next state with a product of two or three start register outputs where that product is exactly the added term (here ``request_q`` AND NOT ``core_ack_q`` AND NOT ``core_reset_q``, one inverter and one AO31), and reuses no logic net there. The proofs are the guard against a wrong match.
      - sign-off's ``equiv`` and ``make eco-equivalence`` on the final ECO tile
      - covered
+   * - 58
+     - The solve goals were held on workloads whose levels took 64 consecutive rows, eight a lane and four a bank, each row gathering from a fixed rotation of lanes, which is nearly free of crossbar and write-queue conflicts. With every column drawn uniformly over the x of earlier levels and a level's rows drawn at random in each lane, release 1.3 gives 3.64 to 3.67 nonzeros a cycle at six a row. A row's x write held one of four entries of its bank from its closing term's issue, so a fifth closing row on one bank waited for the first x to be written, and the crossbar's banks granted on their own, so a lane that won two banks kept one and the other stayed idle while another lane asked for it.
+     - high
+     - The x store's write queue holds eight entries a bank, one for each closing term that the result buffer lets be under way. The crossbar grants in two steps, the oldest requests first and then the second-oldest requests of lanes still without a grant at the banks left, so that no grant is lost. The ``solve`` and ``solve6`` cases are drawn so, in 32 levels of 64 rows.
+     - ``+test=solve`` and ``+test=solve6`` with the goals of row 10, ``+test=budgets`` with sixteen-row bursts into each bank of each lane (which fail the x store's ``write_space`` held at 1 and its write wait held in reset), the crossbar's assertion that no bank stays idle while a lane without a grant offers it an entry (which fails on release 1.3's allocation), and ``make throughput`` at four to eight a row over four more seeds
+     - covered; 4.689 and 4.215 nonzeros a cycle (run ``record_1_4``), and 4.66 to 4.69 and 4.19 to 4.22 over the seeds, against 4.08 to 4.10 and 3.64 to 3.67 on release 1.3 (run ``throughput_1_4``)
 
 The first review also left two budgets to be measured, because the plan's
 figures could neither confirm nor refute them. The static drop split of

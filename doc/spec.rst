@@ -101,9 +101,13 @@ X store
    The x store (``trsv_xstore``) holds two 256x64 SRAMs, banked by local
    row bit 0. Each bank serves one granted remote read a cycle at the
    fixed latency of the gather round trip. Local writes (x from the
-   finisher and ``LOAD_X``) wait in a short queue and take their bank in
-   a cycle in which the ``gs_`` input register holds no read for it. An x
-   from the finisher that finds its bank's queue empty and no read in the
+   finisher and ``LOAD_X``) wait in a queue of eight entries a bank and
+   take their bank in a cycle in which the ``gs_`` input register holds no
+   read for it. A row's x write holds its entry from the issue of the
+   row's closing term, and the result buffer lets at most eight closing
+   terms be under way, so the rows that a lane closes wait for an entry
+   only behind queued ``LOAD_X`` writes, however they fall on the banks.
+   An x from the finisher that finds its bank's queue empty and no read in the
    bank is written in the cycle in which it arrives.
 
 Multiplier and accumulator
@@ -145,9 +149,13 @@ Stations
 Crossbar
    The gather crossbar (``trsv_xbar``) sits at the middle of the spine.
    Each lane has an eight-entry input queue, fed under eight credits. The
-   targets are the 2 x ``LANES`` x-store banks. In each cycle a bank
-   grants one of the two oldest requests of any queue, round robin over
-   lanes, and each lane gets at most one grant. All lane-to-bank pairs
+   targets are the 2 x ``LANES`` x-store banks. In each cycle the
+   crossbar grants in two steps. Each bank first grants one of the oldest
+   requests of the queues that ask for it, round robin over lanes. A bank
+   that no oldest request asks for then grants one of the second-oldest
+   requests of the lanes still without a grant, round robin again. Each
+   lane so gets at most one grant, every grant is used, and a bank stays
+   idle only when no lane that could take it asks for it. All lane-to-bank pairs
    have the same latency. A lane therefore receives at most one response
    a cycle, and the response side needs no arbiter. While a lane sets
    ``gs_write_wait`` for a bank, the crossbar leaves that bank ungranted
@@ -282,14 +290,24 @@ With n nonzeros a row at 64 rows a level, the level takes about
 more nonzeros a row at levels of 64 rows, and the testbench runs the solve
 at six a row as well as eight.
 
-==============  ==============  ================
-Nonzeros a row  Level (cycles)  Nonzeros a cycle
-==============  ==============  ================
-8               114             4.5
-6               93              4.1
-5               83              3.9
-4               72              3.6
-==============  ==============  ================
+The estimate holds only while no bank stays idle when a lane that could
+take it waits, which the crossbar's two-step grant gives, and while a
+closing row never waits for an x-store entry, which the eight entries a
+bank give. The last two columns are measured on the RTL with the
+testbench's solve workloads: 32 levels of 64 rows, each level taking
+eight rows in each lane at random, and every column drawn uniformly over
+the x of the levels before it. Eight and six a row are the ``solve`` and
+``solve6`` cases (run ``record_1_4``), and five and four the lowest of
+four seeds each (``make throughput``, run ``throughput_1_4``).
+
+==============  ==============  ================  ==============  ================
+Nonzeros a row  Level (cycles)  Nonzeros a cycle  Measured level  Measured a cycle
+==============  ==============  ================  ==============  ================
+8               114             4.5               109             4.69
+6               93              4.1               91              4.22
+5               83              3.9               83              3.87
+4               72              3.6               74              3.47
+==============  ==============  ================  ==============  ================
 
 Even a crossbar that granted one request to each lane in each cycle
 would take about 8n + 30 cycles a level. It would reach 4.1 nonzeros a
