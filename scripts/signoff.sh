@@ -63,15 +63,16 @@ step() {
   fi
 }
 
-# Build the lane to GDS and its hand-off views, and check its clock tree
-step lane_build make lane-gds lane-views lane-routed-picture
+# Build the testbench's sources, which both sign-off runs read, the lane to GDS and its hand-off
+# views, and check its clock tree
+step lane_build make bench-sources lane-gds lane-views lane-routed-picture
 step lane_tree make lane-tree
 
 # Sign off the lane, which the tile's run needs first
 step lane_signoff signoff run signoff/trsv_lane.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_lane
 
-# Build the tile to GDS with the lanes merged, and the testbench's sources
-step tile_build make bench-sources tile-gds tile-gds-check tile-routed-picture
+# Build the tile to GDS with the lanes merged
+step tile_build make tile-gds tile-gds-check tile-routed-picture
 
 # Sign off the tile
 step tile_signoff signoff run signoff/trsv_tile.toml -j "$threads" "${record[@]}" --out build/signoff/trsv_tile
