@@ -87,3 +87,9 @@ release_1_3,lane,13_eco,0.115,0.000,0.0095,0,0,5106,release_1_3
 release_1_3,tile,eco,0.055,0.000,0.007,0,0,6096,release_1_3
 throughput_1_4,tile,rtl,,,,,,,throughput_1_4
 cases_1_4,tile,rtl,,,,,,,throughput_1_4
+record_1_4,lane,13_eco,0.094,0.000,0.0044,0,0,5489,record_1_4
+record_1_4,tile,13_eco,0.061,0.000,0.0105,0,0,6178,record_1_4
+flat_1_4,tile,flat,0.061,0.000,0.010,,,,record_1_4
+targets_1_4,tile,13_eco,,,,,,,record_1_4
+release_1_4,lane,13_eco,0.094,0.000,0.0044,0,0,5489,release_1_4
+release_1_4,tile,13_eco,0.061,0.000,0.0105,0,0,6178,release_1_4
