@@ -10,11 +10,12 @@ M9, so no chip wiring may cross it on M1 to M9. The ports, stream formats
 and registers are given in *Norham-TRSV interface*, and the design in
 *Norham-TRSV specification*.
 
-These notes describe release 1.3, which is release 1.1's routed tile with
-two functional ECOs: release 1.2's error interrupt (*Norham-TRSV error
-interrupt ECO*) and release 1.3's fix of an AXI reset at a start
-(*Norham-TRSV AXI reset ECO*). The ports, the register map and the views'
-pins are those of release 1.2. ``irq`` is raised on done or on error.
+These notes describe release 1.4, a new layout of the lane and the tile
+from the RTL that holds release 1.2's error interrupt (*Norham-TRSV error
+interrupt ECO*), release 1.3's fix of an AXI reset at a start
+(*Norham-TRSV AXI reset ECO*) and release 1.4's mend of the solve
+throughput. The ports, the register map and the views' pins are those of
+release 1.2. ``irq`` is raised on done or on error.
 Set ``CTRL.ERR_IRQ_EN`` for the error interrupt, and write 0 to ``CTRL``
 bit 2 from software written for release 1.1, which ignored it
 (*Norham-TRSV interface*, Interrupt). ``irq`` is a register on
@@ -57,20 +58,18 @@ edge.
 ===============================================  ============  ============  ============
 Figure                                           slow (SS)     typical (TT)  fast (FF)
 ===============================================  ============  ============  ============
-``clk`` pin to the mean of the top's registers   586.4 ps      464.6 ps      394.9 ps
-``clk_axi`` pin to the mean of its registers     606.7 ps      441.0 ps      343.9 ps
-lane ``clk`` pin to the mean of its flops        193.9 ps      143.4 ps      115.1 ps
+``clk`` pin to the mean of the top's registers   581.6 ps      458.7 ps      388.2 ps
+``clk_axi`` pin to the mean of its registers     588.0 ps      429.0 ps      335.8 ps
+lane ``clk`` pin to the mean of its flops        194.2 ps      141.7 ps      113.1 ps
 ===============================================  ============  ============  ============
 
-The tile's figures come from sign-off's extraction of release 1.3's ECO
-tile in the release run ``release_1_3``, and the lane's from its clock tree
-check on its views' parasitics. The spine's clock is an H-tree, so the top's registers spread
-over 39.3 ps at the slow corner and 16.9 ps at the fast one in the flow's
-extraction (*Norham-TRSV floorplan*, Clocks), and sign-off puts the port
-registers within 25.1 ps of the mean. Release 1.2's two new ``clk_axi``
-sinks moved that clock's mean by 0.2 ps at most from release 1.1's
-figures, and release 1.3's ECO, which adds no clock sink, by less than
-0.1 ps from release 1.2's. Release 1.0.1's figures were 486.1
+The figures come from sign-off's extraction of release 1.4's tile and
+lane in the release run ``release_1_4``. The spine's clock is an H-tree,
+so the top's registers spread over 37.1 ps at the slow corner and 16.3 ps
+at the fast one in the flow's extraction (*Norham-TRSV floorplan*,
+Clocks), and sign-off puts the port registers within 24.0 ps of the mean.
+Release 1.3's figures were 586.4 and 394.9 ps for ``clk`` and 606.7 and
+343.9 ps for ``clk_axi``. Release 1.0.1's figures were 486.1
 and 308.4 ps, with its ``clk_axi`` registers 283 ps ahead at the slow
 corner.
 
@@ -182,11 +181,12 @@ Functional mode holds ``scan_en`` at 0. In shift mode ``scan_en`` is free,
 so that the enable tree and the capture paths are timed against the shift
 clock.
 
-In the release run ``release_1_3`` the ECO tile's own sign-off met setup
-with 55 ps and hold with 7 ps to spare, as releases 1.1 and 1.2 did.
-Timed flat with every lane linked in, the tile met setup with 52 ps and
-hold with 4.9 ps to spare, as release 1.2 did (6 ps in release 1.1), and
-every lane port lay within its budget.
+In the release run ``release_1_4`` the tile's own sign-off met setup
+with 61 ps and hold with 10 ps to spare, and the lane's with 94 ps and
+4.4 ps. Timed flat with every lane linked in, the tile met setup with
+61 ps and hold with 10 ps to spare, every lane port lay within its
+budget, and with the SRAMs' hold checks at the library's figures the
+worst hold at an SRAM input had 21 ps to spare.
 
 Scan
 ----
@@ -205,12 +205,12 @@ levels. Shift runs at 10 ns on both clock ports.
    * - 0 to 31, lane i on 4i to 4i+3
      - ``scan_in[31:0]``, ``scan_out[31:0]``
      - ``clk``
-     - 1,885 or 1,886 in the lane, and a register at the west end on the
+     - 2,031 or 2,032 in the lane, and a register at the west end on the
        way in and on the way out
    * - 32 to 34
      - ``scan_in[34:32]``, ``scan_out[34:32]``
      - ``clk``
-     - 2,508 or 2,509
+     - 2,551
    * - 35
      - ``scan_in[35]``, ``scan_out[35]``
      - ``clk_axi``
@@ -238,22 +238,23 @@ sparsely, the static drop must be analysed again with the real sites.
 =====================================  ===============  ===============
 Part, typical corner                   SpMV (mW)        Solve (mW)
 =====================================  ===============  ===============
-one lane                               37.5             34.8
+one lane                               38.3             35.3
 of which the lane's four SRAMs         25.8             25.8
 of which the lane's clock tree         1.6              1.5
-top cells                              22.7             16.3
-of which the top's clock tree          3.7              3.5
-tile, eight lanes and the top          322.8            294.7
+top cells                              23.1             16.9
+of which the top's clock tree          3.9              3.7
+tile, eight lanes and the top          329.4            299.2
 =====================================  ===============  ===============
 
-Both rails carry the tile's current, about 460 mA at 0.7 V on SpMV. The
-figures come from sign-off's power check on release 1.3's ECO tile and
-the lane in the release run ``release_1_3``, on the bench's SpMV and solve
-workloads, and give release 1.2's totals (release 1.0.1's top drew 27.1
-and 18.9 mW). In the tile's own run each lane counts
-with the lane's SpMV figure, so the solve's tile total is the top's solve
-figure with eight times the lane's. Leakage is 0.5 mW a lane and
-0.1 mW in the top. The SRAM figures rest on the specification's
+Both rails carry the tile's current, about 470 mA at 0.7 V on SpMV. The
+figures come from sign-off's power check on release 1.4's tile and lane
+in the release run ``release_1_4``, on the bench's SpMV and solve
+workloads (release 1.3's tile drew 322.8 and 294.7 mW, and release
+1.0.1's top 27.1 and 18.9 mW). SpMV runs at 7.258 nonzeros a cycle
+against release 1.3's 6.696, which accounts for most of the rise. In the
+tile's own run each lane counts with the lane's SpMV figure, so the
+solve's tile total is the top's solve figure with eight times the
+lane's. Leakage is 0.5 mW a lane and 0.05 mW in the top. The SRAM figures rest on the specification's
 assumption (see below), so every total here is an estimate.
 
 The static drop is held to 2.5% of the supply on each rail, 1.0% in the
@@ -262,12 +263,12 @@ lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
 =======  ==========  ====================  ====================  ==========================
 Level    Share       ``VDD``               ``VSS``               Run
 =======  ==========  ====================  ====================  ==========================
-lane     1.0%        0.57%                 0.53%                 ``lane_release_1_0``
-top      1.5%        0.78%                 0.84%                 ``release_1_3``
+lane     1.0%        0.57%                 0.53%                 ``release_1_4``
+top      1.5%        0.81%                 1.02%                 ``release_1_4``
 =======  ==========  ====================  ====================  ==========================
 
 The lane's worst drop lies at its x-store SRAMs and the top's in the
-spine at the crossbar. The two add to at most 1.41% on a rail.
+spine at the crossbar. The two add to at most 1.55% on a rail.
 
 Hand-off views
 --------------
@@ -283,13 +284,13 @@ with the port budget table. Last, it copies the files and writes
 ``MANIFEST.txt``, which gives each file, the build file it came from and
 its SHA-256.
 
-In release 1.3 the tile's files come from release 1.3's ECO tile
-(``build/eco2/final`` and its sign-off run), and the lane's are those of
-release 1.1, which neither ECO changes. ``make handoff`` and ``make
-signoff`` take the latest release's tile (``RELEASE_TILE`` in the
-``Makefile``). In the release run ``release_1_3`` the hand-off wrote
-41 files, and the tile's Liberty check found none of its 2,196 figures a
-comparison out of bounds. Release 1.2's views build from commit ``ce5de82``.
+In release 1.4 the tile's files come from ``build/tile/final`` and its
+sign-off run, and the lane's from ``build/lane``. ``make handoff`` and
+``make signoff`` take the latest release's tile (``RELEASE_TILE`` in the
+``Makefile``). In the release run ``release_1_4`` the hand-off wrote 41
+files, and the tile's Liberty check found none of its 2,196 figures a
+comparison out of bounds. Release 1.3's views build from commit
+``b18e354`` and release 1.2's from ``ce5de82``.
 
 Run the whole sign-off of both levels (``make signoff``) first, because
 the tile's views, the resolved constraints and flat timing read the

@@ -52,15 +52,16 @@ registers. The figures come from the runs ``lane_place_first`` and
 The lane decision counts synthesized cells. Layout adds buffers for
 timing, slew, hold and the clock trees, so the placed size is larger. You
 should plan the tile's area and power on the placed size below, from the
-release run ``release_1_1`` (``runs/tile_repair_buffers.rst``), without
-fill, decap and tap cells. Release 1.0.1 placed 68,903 top cells.
+release run ``release_1_4`` (``runs/record_1_4.rst``), without fill,
+decap and tap cells. Release 1.1 placed 28,737 lane cells and 42,934 top
+cells, and release 1.0.1 68,903 top cells.
 
 ==========  ===============  ============  =======================
 Level       Synthesized      Placed        Placed, tile total
 ==========  ===============  ============  =======================
-lane        22,474           28,737        229,896 (eight lanes)
-top         27,133           42,934        42,934
-tile        206,925                        272,830
+lane        23,267           31,226        249,808 (eight lanes)
+top         28,307           43,902        43,902
+tile        214,443                        293,710
 ==========  ===============  ============  =======================
 
 Lane
