@@ -6,7 +6,9 @@ interrupt on error, enabled by ``CTRL.ERR_IRQ_EN`` (*Norham-TRSV
 interface*, Registers, Interrupt). The change is made as an ECO on release
 1.1's routed database. The lane, its views and its port budget do not
 change, and neither do the tile's RTL, testbench, test cases, constraints
-and layout scripts, so ``make`` still builds release 1.1's tile.
+and layout scripts, so ``make`` at commit ``d0ab702`` still builds release 1.1's
+tile. From release 1.4, ``rtl/`` holds this change and ``make`` builds the
+tile from it.
 
 What changes
 ------------

@@ -11,8 +11,10 @@ the core was busy. The change is made as an ECO on release 1.2's routed
 database. The lane, its views and its port budget do not change, and
 neither do release 1.1's RTL, testbench, test cases, constraints and
 layout scripts, nor release 1.2's patches, ECO stage and sign-off
-configuration. ``make`` builds release 1.1's tile, release 1.2's ECO on
-it with the DEF of run ``release_1_2``, and this ECO on that.
+configuration. At commit ``d0ab702``, ``make`` builds release 1.1's tile,
+release 1.2's ECO on it with the DEF of run ``release_1_2``, and this ECO on
+that. From release 1.4, ``rtl/`` holds this change and ``make`` builds the
+tile from it.
 
 What changes
 ------------
