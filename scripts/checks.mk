@@ -171,28 +171,3 @@ power-solve-tile:
 	signoff run $(POWER_TILE_CONFIG) -j $(NUM_THREADS) --only power -D power_workload=+test=solve \
 	  --out build/signoff/$(basename $(notdir $(POWER_TILE_CONFIG))).solve_power
 
-# Listed miss: the lane port check's crossbar mutant survives the spmv run
-# tb/lane_ports.mk requires each mutant to fail every run. With release 1.4's two-step grant the
-# saturated spmv run never offers lane 5 a second-oldest request whose bank no other lane asks for
-# while its oldest waits, which is the case that the monitor's second oldest check judges, so the
-# mutant that hides lane 5's second request shows no violation there (Norham-TRSV release notes,
-# Known weaknesses). This target runs that mutant as tb/lane_ports.mk has it and passes only while
-# the miss is exactly that: budgets, solve and backpressure fail by the second oldest check, and
-# spmv does not fail.
-LANE_PORTS_SECOND_MISS = $(LANE_PORTS_MUTANTS)/second_miss.log
-
-.PHONY: lane-ports-mutant-second-miss
-lane-ports-mutant-second-miss:
-	@mkdir -p $(LANE_PORTS_MUTANTS)
-	@status=0; $(MAKE) --no-print-directory lane-ports-mutant-second > $(LANE_PORTS_SECOND_MISS) 2>&1 || status=$$?; \
-	  grep -E '^mutant second' $(LANE_PORTS_SECOND_MISS); \
-	  miss=0; \
-	  for run in budgets solve backpressure; do \
-	    grep -q "^mutant second, $$run: failed by the monitor's second oldest check, as expected" $(LANE_PORTS_SECOND_MISS) || miss=1; \
-	  done; \
-	  grep -q "^mutant second, spmv: not failed by the monitor's second oldest check" $(LANE_PORTS_SECOND_MISS) || miss=1; \
-	  if [ $$status -ne 0 ] && [ $$miss -eq 0 ]; then \
-	    echo "lane-ports-mutant-second: fails on spmv alone, the listed miss"; \
-	  else \
-	    echo "lane-ports-mutant-second: not the listed miss (exit $$status), see $(LANE_PORTS_SECOND_MISS)"; exit 1; \
-	  fi

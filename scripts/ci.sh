@@ -39,7 +39,7 @@ layout() {
   step tile_early make tile-early
   step fpu_unit make fpu-unit
   step four_state make four-state-rtl
-  step lane_ports make lane-ports-rtl lane-ports-mutant-release lane-ports-mutant-second-miss
+  step lane_ports make lane-ports-rtl lane-ports-mutant
 }
 
 # The lane's testbench, the long runs and the proofs

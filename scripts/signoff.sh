@@ -84,7 +84,7 @@ step start_handshake make -C formal ack-busy-ports
 step flat_timing make flat-timing
 step scan_shift make scan-shift
 step four_state make four-state
-step lane_ports make lane-ports lane-ports-mutant-release lane-ports-mutant-second-miss
+step lane_ports make lane-ports lane-ports-mutant
 step targets make targets
 step power_solve make power-solve
 step handoff make handoff

@@ -44,10 +44,10 @@ lane-ports-tile: $(addprefix lane-ports-tile-,$(LANE_PORTS_GATE_RUNS))
 lane-ports:
 	@$(MAKE) --no-print-directory -j1 lane-ports-rtl lane-ports-lane lane-ports-tile
 
-# Mutants of the RTL, each of which the monitor must fail with the named check in every run
+# Mutants of the RTL, each of which the monitor must fail with the named check in every run named
 LANE_PORTS_MUTANTS = $(LANE_PORTS)/mutants
 
-# lane_ports_mutant: name, file, sed script, expected check
+# lane_ports_mutant: name, file, sed script, expected check, runs
 define lane_ports_mutant
 .PHONY: lane-ports-mutant-$(1)
 lane-ports-mutant-$(1): $(LANE_PORTS_RTL) tb/trsv_tile_tb.sv $(LANE_PORTS_MONITOR)
@@ -59,7 +59,7 @@ lane-ports-mutant-$(1): $(LANE_PORTS_RTL) tb/trsv_tile_tb.sv $(LANE_PORTS_MONITO
 	@diff $(2) $(LANE_PORTS_MUTANTS)/$(1)/$(2) | tee $(LANE_PORTS_MUTANTS)/$(1)/change.diff; \
 	  [ $$$$(grep -c '^>' $(LANE_PORTS_MUTANTS)/$(1)/change.diff) -eq 1 ] || \
 	    { echo "mutant $(1): the change did not apply to exactly one line of $(2)"; exit 1; }
-	@for run in $(LANE_PORTS_RUNS); do \
+	@for run in $(5); do \
 	  printf '%s\n' $$(patsubst rtl/%,$(LANE_PORTS_MUTANTS)/$(1)/rtl/%,$$(LANE_PORTS_RTL)) tb/trsv_tile_tb.sv \
 	    $(LANE_PORTS_MONITOR) +test=$$$$run > $(LANE_PORTS_MUTANTS)/$(1)/$$$$run.f; \
 	  timeout $(LANE_PORTS_TIMEOUT) $$(call run_simulator,$(LANE_PORTS_MUTANTS)/$(1)/$$$$run.f,trsv_tile_tb,tb) \
@@ -75,8 +75,10 @@ lane-ports-mutant-$(1): $(LANE_PORTS_RTL) tb/trsv_tile_tb.sv $(LANE_PORTS_MONITO
 endef
 
 # The lanes release a cycle late, and lane 5 offers only its oldest request
-$(eval $(call lane_ports_mutant,release,rtl/lane/trsv_gather.sv,/assign gate_open/s/release_level && !release_finish/1\x27b0/,release gap))
-$(eval $(call lane_ports_mutant,second,rtl/tile/trsv_xbar.sv,/second_hit\[l\]\[b\] =/s/second_valid\[l\]/(second_valid[l] \&\& l != 5)/,second oldest))
+# The saturated spmv run gives lane 5 no second-oldest request whose bank is free while its oldest
+# waits, so the second mutant is run on the other three.
+$(eval $(call lane_ports_mutant,release,rtl/lane/trsv_gather.sv,/assign gate_open/s/release_level && !release_finish/1\x27b0/,release gap,$(LANE_PORTS_RUNS)))
+$(eval $(call lane_ports_mutant,second,rtl/tile/trsv_xbar.sv,/second_hit\[l\]\[b\] =/s/second_valid\[l\]/(second_valid[l] \&\& l != 5)/,second oldest,budgets solve backpressure))
 
 .PHONY: lane-ports-mutant
 lane-ports-mutant: lane-ports-mutant-release lane-ports-mutant-second
