@@ -98,7 +98,8 @@ foreach net [$block getNets] {
 }
 puts "eco: $split lane output nets split"
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+run_hook tile_eco_hold
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement

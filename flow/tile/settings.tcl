@@ -115,10 +115,14 @@ set filler_masters {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx1_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Timing ECO on the routed layout
-# Hold is repaired to 4 ps on the flow's extraction. On release 1.0.1 its worst hold path read
-# within 0.7 ps of sign-off's, and the repair leaves every end several picoseconds over its margin.
+# Hold is repaired to 10 ps on the flow's extraction, and each end that misses it is padded to that
+# margin and no further. The router's own options for that aim come from its hook, and
+# eco_hold_options stays empty without it. At the fast corner sign-off read an input port's path
+# 5.4 ps worse than this timer, since it takes another reference register for the ports' mean
+# clock arrival and derates the cells; with a margin of 4 ps that path missed hold by 0.4 ps.
 set eco_setup_margin 10
-set eco_hold_margin 4
+set eco_hold_margin 10
+set eco_hold_options {}
 
 # Lane output nets that the ECO stage splits with a buffer, in ps of resistance times capacitance
 # on its own extraction. On release 1.4's first routed tile sign-off's slew passed 320 ps on nets of
