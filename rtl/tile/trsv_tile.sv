@@ -265,6 +265,7 @@ module trsv_tile
   trsv_xbar u_xbar (
     .clk           (clk),
     .rst_n         (middle_rst_n),
+    .scan_en       (scan_en),
     .gq_valid      (gq_valid),
     .gq_lane       (gq_lane),
     .gq_bank       (gq_bank),

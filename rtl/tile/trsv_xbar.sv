@@ -5,6 +5,7 @@ module trsv_xbar
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Requests from the lanes
   input  logic [LANES-1:0]            gq_valid,
@@ -86,6 +87,7 @@ module trsv_xbar
     trsv_xbar_queue #(.WIDTH($bits(entry_t)), .DEPTH(QUEUE_DEPTH)) u_queue (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .push         (gq_valid[lane]),
       .push_entry   (arriving[lane]),
       .first_valid  (first_valid[lane]),

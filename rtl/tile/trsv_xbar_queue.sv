@@ -6,6 +6,7 @@ module trsv_xbar_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_entry,
   output logic             first_valid,
@@ -130,12 +131,20 @@ module trsv_xbar_queue #(
 
   // Write every arriving entry at the tail
   // The slot is free whenever the entry goes to the window instead, so the
-  // write does not wait for the grant.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BACKLOG; i++) begin
-      if (push && tail == POINTER'(i)) begin
-        backlog[i] <= push_entry;
-      end
+  // write does not wait for the grant. Each slot is clocked only in the
+  // cycle that writes it.
+  for (genvar i = 0; i < BACKLOG; i++) begin : g_slot
+    logic slot_clk;
+
+    trsv_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (push && tail == POINTER'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      backlog[i] <= push_entry;
     end
   end
 
