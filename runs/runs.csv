@@ -93,3 +93,10 @@ flat_1_4,tile,flat,0.061,0.000,0.010,,,,record_1_4
 targets_1_4,tile,13_eco,,,,,,,record_1_4
 release_1_4,lane,13_eco,0.094,0.000,0.0044,0,0,5489,release_1_4
 release_1_4,tile,13_eco,0.061,0.000,0.0105,0,0,6178,release_1_4
+base_1_4,tile,13_eco,0.061,,0.0105,,,,targets_1_4_1
+eco_aim_4,tile,13_eco,0.061,,0.0054,,,,targets_1_4_1
+aim_all,tile,13_eco,0.070,,-0.0076,,,,targets_1_4_1
+aim_all_recover,tile,13_eco,0.109,,0.0001,,,,targets_1_4_1
+eco_aim_recover,tile,13_eco,0.055,,0.0052,,,,targets_1_4_1
+gate_aim_4,tile,13_eco,0.092,,-0.0004,,,,targets_1_4_1
+gate_aim_10,tile,13_eco,0.041,,0.0048,,,,targets_1_4_1
