@@ -23,21 +23,21 @@ trsv_tile,bench_single_latency_cycles,30
 trsv_tile,bench_solve6_nnz_per_cycle,4.215
 trsv_tile,bench_solve_nnz_per_cycle,4.689
 trsv_tile,bench_spmv_nnz_per_cycle,7.258
-trsv_tile,cell_area_um2,6177.65
+trsv_tile,cell_area_um2,5994.26
 trsv_tile,core_area_um2,76396.4
 trsv_tile,die_area_um2,223859
 trsv_tile,excepted_endpoints,0
 trsv_tile,exceptions,1
-trsv_tile,hold_slack_ns,0.010492
+trsv_tile,hold_slack_ns,0.004827
 trsv_tile,period_ns,1.176
-trsv_tile,power_mw,329.431
-trsv_tile,setup_slack_ns,0.061322
+trsv_tile,power_mw,328.685
+trsv_tile,setup_slack_ns,0.041373
 trsv_tile,solve6_nnz_per_lane_cycle,0.526875
 trsv_tile,solve_nnz_per_lane_cycle,0.586125
 trsv_tile,spmv_nnz_per_lane_cycle,0.90725
-trsv_tile,synth_cells,28307
-trsv_tile,timed_endpoints,43184
-trsv_tile,wire_length_um,1.16126e+06
+trsv_tile,synth_cells,27261
+trsv_tile,timed_endpoints,43328
+trsv_tile,wire_length_um,1.16045e+06
 trsv_tile_eco,bench_lanes,8
 trsv_tile_eco,bench_level_gap_cycles,33
 trsv_tile_eco,bench_single_latency_cycles,30
