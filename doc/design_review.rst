@@ -23,7 +23,8 @@ reviewer who had no part in the fix, its interface text or its ECO plan
 worked their cases on the patched RTL in small simulations and proofs,
 and row 57 came from sign-off's equivalence check of the first ECO
 netlist. Row 58 came from solve runs with evenly spread columns, and its
-fix is release 1.4.
+fix is release 1.4. Row 59 came from ``make targets`` in release 1.4's
+release run, and its fix is release 1.4.1.
 
 Each row names the testbench run (``+test=NAME``), the sign-off check or
 the run that covers it. A row is covered only where that test stands in
@@ -632,6 +633,12 @@ where the test runs and fails.
      - The x store's write queue holds eight entries a bank, one for each closing term that the result buffer lets be under way. The crossbar grants in two steps, the oldest requests first and then the second-oldest requests of lanes still without a grant at the banks left, so that no grant is lost. The ``solve`` and ``solve6`` cases are drawn so, in 32 levels of 64 rows.
      - ``+test=solve`` and ``+test=solve6`` with the goals of row 10, ``+test=budgets`` with sixteen-row bursts into each bank of each lane (which fail the x store's ``write_space`` held at 1 and its write wait held in reset), the crossbar's assertion that no bank stays idle while a lane without a grant offers it an entry (which fails on release 1.3's allocation), and ``make throughput`` at four to eight a row over four more seeds
      - covered; 4.689 and 4.215 nonzeros a cycle (run ``record_1_4``), and 4.66 to 4.69 and 4.19 to 4.22 over the seeds, against 4.08 to 4.10 and 3.64 to 3.67 on release 1.3 (run ``throughput_1_4``)
+   * - 59
+     - Release 1.4 misses two of release 1.1's targets of the top: 3,071 hold buffers against at most 3,000, and 23.11 mW on SpMV, 14.7% under release 1.0.1's 27.103 mW against at least 15%. The ECO's hold repair padded every end to 7 to 9 ps past its 4 ps margin, 1,387 buffers for 17 ends that missed, and the crossbar's 2,968 registers, none behind a clock gate, drew 4.66 mW, of which the queues' backlogs, written one slot at a time, drew 0.83 mW.
+     - medium
+     - Each backlog slot of the crossbar's queues has its own clock gate, open only in the cycle that writes it, with ``scan_en`` as its test enable. The ECO pads each end that misses hold to a 10 ps margin and no further, since sign-off read an input port's path 5.4 ps worse than the router at the fast corner.
+     - ``make targets``, with the tile's power from sign-off's ``power`` check on ``+test=spmv``; sign-off's ``slack`` check at the fast corner; ``make scan-shift`` through the chains that hold the gated slots
+     - covered; 1,798 hold buffers and 22.37 mW, clock 3.78 mW, 17.5% under 27.103 mW, with sign-off's hold +4.8 ps at the fast corner and all 36 chains shifted (run ``release_1_4_1``)
 
 The first review also left two budgets to be measured, because the plan's
 figures could neither confirm nor refute them. The static drop split of

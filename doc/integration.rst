@@ -10,12 +10,13 @@ M9, so no chip wiring may cross it on M1 to M9. The ports, stream formats
 and registers are given in *Norham-TRSV interface*, and the design in
 *Norham-TRSV specification*.
 
-These notes describe release 1.4, a new layout of the lane and the tile
+These notes describe release 1.4.1, a layout of the lane and the tile
 from the RTL that holds release 1.2's error interrupt (*Norham-TRSV error
 interrupt ECO*), release 1.3's fix of an AXI reset at a start
-(*Norham-TRSV AXI reset ECO*) and release 1.4's mend of the solve
-throughput. The ports, the register map and the views' pins are those of
-release 1.2. ``irq`` is raised on done or on error.
+(*Norham-TRSV AXI reset ECO*), release 1.4's mend of the solve
+throughput and release 1.4.1's clock gates on the crossbar's backlog.
+The ports, the register map and the views' pins are those of release
+1.2. ``irq`` is raised on done or on error.
 Set ``CTRL.ERR_IRQ_EN`` for the error interrupt, and write 0 to ``CTRL``
 bit 2 from software written for release 1.1, which ignored it
 (*Norham-TRSV interface*, Interrupt). ``irq`` is a register on
@@ -50,28 +51,25 @@ registers, not from the pins. Balance the chip's clock tree against the
 ``clk`` figure below, and deliver ``clk_axi`` aligned with ``clk`` at the
 pins rather than balanced against its own registers. Inside the tile a
 chain of buffers delays ``clk_axi`` toward ``clk``'s registers, so the
-``clk_axi`` registers take their edge 20.3 ps after the ``clk`` registers
-at the slow corner, 23.6 ps before them at the typical corner and 51.0 ps
+``clk_axi`` registers take their edge 12.0 ps after the ``clk`` registers
+at the slow corner, 22.3 ps before them at the typical corner and 44.6 ps
 before them at the fast corner, and the AXI4-Lite budgets count from that
 edge.
 
 ===============================================  ============  ============  ============
 Figure                                           slow (SS)     typical (TT)  fast (FF)
 ===============================================  ============  ============  ============
-``clk`` pin to the mean of the top's registers   581.6 ps      458.7 ps      388.2 ps
-``clk_axi`` pin to the mean of its registers     588.0 ps      429.0 ps      335.8 ps
+``clk`` pin to the mean of the top's registers   568.8 ps      446.8 ps      377.2 ps
+``clk_axi`` pin to the mean of its registers     580.8 ps      424.5 ps      332.6 ps
 lane ``clk`` pin to the mean of its flops        194.2 ps      141.7 ps      113.1 ps
 ===============================================  ============  ============  ============
 
-The figures come from sign-off's extraction of release 1.4's tile and
-lane in the release run ``release_1_4``. The spine's clock is an H-tree,
-so the top's registers spread over 37.1 ps at the slow corner and 16.3 ps
-at the fast one in the flow's extraction (*Norham-TRSV floorplan*,
-Clocks), and sign-off puts the port registers within 24.0 ps of the mean.
-Release 1.3's figures were 586.4 and 394.9 ps for ``clk`` and 606.7 and
-343.9 ps for ``clk_axi``. Release 1.0.1's figures were 486.1
-and 308.4 ps, with its ``clk_axi`` registers 283 ps ahead at the slow
-corner.
+The figures are the means of sign-off's ``clocks`` check on its
+extraction of release 1.4.1's tile and lane in the release run
+``release_1_4_1``. The spine's clock is an H-tree, so the top's registers
+spread over 41.9 ps at the slow corner and 23.3 ps at the fast one in the
+flow's extraction (*Norham-TRSV floorplan*, Clocks), and sign-off puts
+every port register within 21.1 ps of the mean.
 
 Resets
 ------
@@ -181,10 +179,10 @@ Functional mode holds ``scan_en`` at 0. In shift mode ``scan_en`` is free,
 so that the enable tree and the capture paths are timed against the shift
 clock.
 
-In the release run ``release_1_4`` the tile's own sign-off met setup
-with 61 ps and hold with 10 ps to spare, and the lane's with 94 ps and
+In the release run ``release_1_4_1`` the tile's own sign-off met setup
+with 41 ps and hold with 4.8 ps to spare, and the lane's with 94 ps and
 4.4 ps. Timed flat with every lane linked in, the tile met setup with
-61 ps and hold with 10 ps to spare, every lane port lay within its
+41 ps and hold with 5 ps to spare, every lane port lay within its
 budget, and with the SRAMs' hold checks at the library's figures the
 worst hold at an SRAM input had 21 ps to spare.
 
@@ -241,20 +239,18 @@ Part, typical corner                   SpMV (mW)        Solve (mW)
 one lane                               38.3             35.3
 of which the lane's four SRAMs         25.8             25.8
 of which the lane's clock tree         1.6              1.5
-top cells                              23.1             16.9
-of which the top's clock tree          3.9              3.7
-tile, eight lanes and the top          329.4            299.2
+top cells                              22.4             16.2
+of which the top's clock tree          3.8              3.5
+tile, eight lanes and the top          328.7            298.4
 =====================================  ===============  ===============
 
 Both rails carry the tile's current, about 470 mA at 0.7 V on SpMV. The
-figures come from sign-off's power check on release 1.4's tile and lane
-in the release run ``release_1_4``, on the bench's SpMV and solve
-workloads (release 1.3's tile drew 322.8 and 294.7 mW, and release
-1.0.1's top 27.1 and 18.9 mW). SpMV runs at 7.258 nonzeros a cycle
-against release 1.3's 6.696, which accounts for most of the rise. In the
-tile's own run each lane counts with the lane's SpMV figure, so the
+figures come from sign-off's power check on release 1.4.1's tile and
+lane in the release run ``release_1_4_1``, on the bench's SpMV and solve
+workloads (release 1.4's top drew 23.1 and 16.9 mW, and release 1.0.1's
+27.1 and 18.9 mW). In the tile's own run each lane counts with the lane's SpMV figure, so the
 solve's tile total is the top's solve figure with eight times the
-lane's. Leakage is 0.5 mW a lane and 0.05 mW in the top. The SRAM figures rest on the specification's
+lane's. Leakage is 0.5 mW a lane and 0.07 mW in the top. The SRAM figures rest on the specification's
 assumption (see below), so every total here is an estimate.
 
 The static drop is held to 2.5% of the supply on each rail, 1.0% in the
@@ -263,12 +259,13 @@ lane and 1.5% in the top. Drop above the tile's M9 is the chip's.
 =======  ==========  ====================  ====================  ==========================
 Level    Share       ``VDD``               ``VSS``               Run
 =======  ==========  ====================  ====================  ==========================
-lane     1.0%        0.57%                 0.53%                 ``release_1_4``
-top      1.5%        0.81%                 1.02%                 ``release_1_4``
+lane     1.0%        0.57%                 0.53%                 ``release_1_4_1``
+top      1.5%        0.72%                 0.83%                 ``release_1_4_1``
 =======  ==========  ====================  ====================  ==========================
 
 The lane's worst drop lies at its x-store SRAMs and the top's in the
-spine at the crossbar. The two add to at most 1.55% on a rail.
+middle of the spine, at the clock trunk. The two add to at most 1.36% on
+a rail.
 
 Hand-off views
 --------------
@@ -284,13 +281,14 @@ with the port budget table. Last, it copies the files and writes
 ``MANIFEST.txt``, which gives each file, the build file it came from and
 its SHA-256.
 
-In release 1.4 the tile's files come from ``build/tile/final`` and its
+In release 1.4.1 the tile's files come from ``build/tile/final`` and its
 sign-off run, and the lane's from ``build/lane``. ``make handoff`` and
 ``make signoff`` take the latest release's tile (``RELEASE_TILE`` in the
-``Makefile``). In the release run ``release_1_4`` the hand-off wrote 41
+``Makefile``). In the release run ``release_1_4_1`` the hand-off wrote 41
 files, and the tile's Liberty check found none of its 2,196 figures a
-comparison out of bounds. Release 1.3's views build from commit
-``b18e354`` and release 1.2's from ``ce5de82``.
+comparison out of bounds. Release 1.4's views build from commit
+``77c69bf``, release 1.3's from ``b18e354`` and release 1.2's from
+``ce5de82``.
 
 Run the whole sign-off of both levels (``make signoff``) first, because
 the tile's views, the resolved constraints and flat timing read the
@@ -384,5 +382,5 @@ What rests on estimates
 * The top's 21 mW and the bump sites are estimates, as given under Power.
 
 Measured figures, and every target still missed, are in the README, in
-*Norham-TRSV release notes*, in ``signoff/pending`` and in the table of
+*Norham-TRSV release notes*, in ``tb/pending`` and in the table of
 runs in ``runs/``.

@@ -52,16 +52,17 @@ registers. The figures come from the runs ``lane_place_first`` and
 The lane decision counts synthesized cells. Layout adds buffers for
 timing, slew, hold and the clock trees, so the placed size is larger. You
 should plan the tile's area and power on the placed size below, from the
-release run ``release_1_4`` (``runs/record_1_4.rst``), without fill,
-decap and tap cells. Release 1.1 placed 28,737 lane cells and 42,934 top
-cells, and release 1.0.1 68,903 top cells.
+release run ``release_1_4_1`` (run record *Release 1.4.1*), without
+fill, decap and tap cells. Release 1.4 placed 43,902 top cells, release
+1.1 28,737 lane cells and 42,934 top cells, and release 1.0.1 68,903 top
+cells.
 
 ==========  ===============  ============  =======================
 Level       Synthesized      Placed        Placed, tile total
 ==========  ===============  ============  =======================
 lane        23,267           31,226        249,808 (eight lanes)
-top         28,307           43,902        43,902
-tile        214,443                        293,710
+top         27,261           41,797        41,797
+tile        213,397                        291,605
 ==========  ===============  ============  =======================
 
 Lane
@@ -161,7 +162,10 @@ Crossbar
    a cycle, and the response side needs no arbiter. While a lane sets
    ``gs_write_wait`` for a bank, the crossbar leaves that bank ungranted
    at least one cycle in four. A local write then waits at most four
-   cycles for its bank.
+   cycles for its bank. A queue's two oldest entries sit in a window that
+   the allocator reads, and the rest in a backlog of six slots. Each
+   backlog slot has its own clock gate, open only in the cycle that
+   writes the slot.
 
 Level sequencer
    The level sequencer (``trsv_level_seq``), also at the middle of the

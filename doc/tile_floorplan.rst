@@ -177,16 +177,16 @@ is a ``BUFx16f`` in LVT on the middle row of the spine (y = 136.1 um),
 and every wire between them runs on M6, which the router's layer setting
 holds them to.
 
-======================  ===================================  ==============  ==================
-Cell                    x (um)                               Drives          Wire
-======================  ===================================  ==============  ==================
-``clk_root``            3.0                                  the repeater    204.1 um
-``clk_trunk_0``         207.2                                the split       204.1 um
-``clk_trunk_middle``    411.3                                both arms       208.2 um each way
-``clk_trunk_west``      203.1                                taps 0 and 1    104.1 um each way
-``clk_trunk_east``      619.5                                taps 2 and 3    104.1 um each way
-``clk_tap_0`` to ``_3``  99.0, 307.2, 515.4, 723.7           its column      the tree builder's
-======================  ===================================  ==============  ==================
+=========================  ===================================  ==============  ==================
+Cell                       x (um)                               Drives          Wire
+=========================  ===================================  ==============  ==================
+``clk_root``               3.0                                  the repeater    204.1 um
+``clk_trunk_0``            207.2                                the split       204.1 um
+``clk_trunk_middle``       411.3                                both arms       208.2 um each way
+``clk_trunk_west``         203.1                                taps 0 and 1    104.1 um each way
+``clk_trunk_east``         619.5                                taps 2 and 3    104.1 um each way
+``clk_tap_0`` to ``_3``    99.0, 307.2, 515.4, 723.7            its column      the tree builder's
+=========================  ===================================  ==============  ==================
 
 The split stands midway between the ``clk`` pins of columns 0 and 3, and
 each arm midway between its two columns. Every tap therefore ends the same
@@ -233,10 +233,11 @@ Trees below the taps
 ~~~~~~~~~~~~~~~~~~~~
 
 Every sink on ``clk``, port registers, clock gates and lanes included,
-goes to the tap of the column nearest to it. The trees behind the 49
+goes to the tap of the column nearest to it. The trees behind the 97
 clock gates are built first and the four taps' trees then in one call of
 the tree builder, with a skew limit of 30 ps so that it spends no skew on
-timing. The builder takes SLVT for the 265 buffers of the gated trees, to
+timing. The builder takes SLVT for the 318 buffers of the gated trees
+(release 1.4.1), to
 balance them against the free branches. Once built, the trees are marked
 so that repair neither resizes their cells nor swaps their threshold
 voltage.
@@ -500,5 +501,5 @@ figures of each run.
 Open items
 ----------
 
-The open sign-off items stand in ``signoff/pending``, and *Norham-TRSV
+The open sign-off items stand in ``tb/pending``, and *Norham-TRSV
 release notes* lists the known weaknesses.

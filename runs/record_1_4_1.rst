@@ -58,22 +58,22 @@ top's hold buffers and SpMV power*.
 Figures
 -------
 
-=================================  ==============  ==============
-Figure                             Lane            Tile
-=================================  ==============  ==============
-synthesized cells                  23,267          27,261 (top)
-placed cells, sign-off's count     31,226          41,797 (top)
-cells over both levels                             213,397 synthesized,
-                                                   291,605 placed
-die                                197.856 x 88.56 822.528 x 272.16
-setup slack, func SS               +94.1 ps        +41.4 ps
-hold slack, worst corner           +4.4 ps (FF)    +4.8 ps (FF)
-clock skew, sign-off               18.9 ps         41.0 ps
-power, SpMV workload               38.29 mW        328.69 mW
-of which the top, and its clock                    22.37 mW, 3.78 mW
-static drop, VDD and VSS           0.57%, 0.53%    0.72%, 0.83%
-``solve`` / ``solve6`` / ``spmv``  4.689 / 4.215 / 7.258 nonzeros a cycle
-=================================  ==============  ==============
+=================================  ================  ========================
+Figure                             Lane              Tile
+=================================  ================  ========================
+synthesized cells                  23,267            27,261 (top)
+placed cells, sign-off's count     31,226            41,797 (top)
+cells over both levels                               213,397 synthesized,
+                                                     291,605 placed
+die                                197.856 x 88.56   822.528 x 272.16
+setup slack, func SS               +94.1 ps          +41.4 ps
+hold slack, worst corner           +4.4 ps (FF)      +4.8 ps (FF)
+clock skew, sign-off               18.9 ps           41.0 ps
+power, SpMV workload               38.29 mW          328.69 mW
+of which the top, and its clock                      22.37 mW, 3.78 mW
+static drop, VDD and VSS           0.57%, 0.53%      0.72%, 0.83%
+``solve`` / ``solve6`` / ``spmv``                     4.689 / 4.215 / 7.258 nonzeros a cycle
+=================================  ================  ========================
 
 The tile's worst setup path runs from ``nz_data[211]`` to a nonzero
 station's head register, and its worst hold from ``nz_data[514]`` to a

@@ -102,3 +102,5 @@ gate_aim_4,tile,13_eco,0.092,,-0.0004,,,,targets_1_4_1
 gate_aim_10,tile,13_eco,0.041,,0.0048,,,,targets_1_4_1
 record_1_4_1,lane,13_eco,0.094,0.000,0.0044,0,0,5489,record_1_4_1
 record_1_4_1,tile,13_eco,0.041,0.000,0.0048,0,0,5994,record_1_4_1
+release_1_4_1,lane,13_eco,0.094,0.000,0.0044,0,0,5489,release_1_4_1
+release_1_4_1,tile,13_eco,0.041,0.000,0.0048,0,0,5994,release_1_4_1
